@@ -1,0 +1,412 @@
+..
+   ---------------------------------------------------------------------------
+   specification.rst  Ventspils-AGE block specification
+   ---------------------------------------------------------------------------
+
+=======================================
+Ventspils-AGE Specification
+=======================================
+
+1. Design
+=========
+
+Ventspils-AGE is the all-gather engine of one compute tile. The accelerator's eight tiles sit on a
+bidirectional ring. Each tile loads its 8 KB shard through the tile stream. On START it sends the
+first half of the shard clockwise (CW) and the second half counterclockwise (CCW). Every tile stores
+each half that it receives in its banks and reads it back out to the next tile in the same
+direction, for seven hops, so each direction carries half the data. When both directions have
+finished, the gathered 64 KB tensor is drained through the tile stream.
+
+The block is built in ASAP7 for a core clock of 1.125 GHz (888.8 ps) and is implemented flat as
+one level, ventspils_age. It holds 16 SRAM macros (fakeram_256x128) and the logic described below.
+What is seen at the ports and registers is specified in the interface document, which this
+specification does not repeat.
+
+2. Units
+========
+
+The RTL is written as one module per file. The units and their instance counts in the top are
+listed below.
+
+=====================  =====  =========================================================  ==================
+Module                 Count  Contents                                                   Location
+=====================  =====  =========================================================  ==================
+bank_allocator         1      Skid occupancy, credit flip-flops, step and flit counters,  Centre, south strip
+                              address generation, 8 arbiters, bank command stage 1,
+                              read tag pipeline, forward reservations, completion
+round_robin_arbiter    8      Four requesters, one grant per cycle                        In the allocator
+ring_receive           2      Skid buffer (SKID_DEPTH x 288 bits), write pointer,        W edge (CW),
+                              write-bus source register, header compare                  E edge (CCW)
+ring_forward           2      Forward buffer (8 x 256 bits), transmit register, credit   E edge (CW),
+                              counter, header generation, drain hand-off                 W edge (CCW)
+memory_bank            8      Command stage 2, input register, two SRAM wrappers,         Channel between
+                              output register, return-bus gating                          its two SRAMs
+sram_256x128           16     One fakeram_256x128                                        Macro row
+tile_stream            1      Load buffer (4 x 256 bits), drain output queue (2 x 257)    NW and NE corners
+ahb_registers          1      AHB-Lite slave, registers, command request (hclk)           South strip
+config_crossing        1      Request synchronizer, configuration capture, phase,         South strip
+                              completion code and acknowledge (core_clk)
+clock_gate             many   ICGx1_ASAP7_75t_R                                          With its registers
+synchronizer           3      Two flip-flops a bit                                       At the receiving side
+reset_synchronizer     1      Two flip-flops and the test-mode bypass                    South centre
+=====================  =====  =========================================================  ==================
+
+The control and data planes are separated. Every flip-flop that takes part in the one-cycle grant
+loop is in the allocator at the centre. The wide data registers sit at the short edges (ports) and
+beside each bank, and are steered by registered commands, so no 256-bit path turns round inside one
+cycle.
+
+The crossbar has exactly four ports: CW write, CW read, CCW write and CCW read. Loads enter the CW
+write bus at its source register at the west end. Drains leave through the CW read-return bus and
+the CW forward buffer at the east end. Ring writes are only granted while a gather runs, loads only
+during LOAD and drains only during DRAIN, so these uses never meet.
+
+3. Address map
+==============
+
+The banks hold 2,048 flits: 8 banks of 256 rows of 256 bits, each bank formed by two 256 x 128
+macros side by side (bits [127:0] in the low macro). Each bank is split into two regions of 128
+rows. Rows 0 to 127 hold clockwise halves and rows 128 to 255 counterclockwise halves.
+
+Within a region, flit i of tile o's half has the region index
+
+    c = (BASE + o x H + i) mod 1024
+
+and is placed as follows.
+
+==========  ===================  ==================
+Half        Bank                 Row
+==========  ===================  ==================
+CW          c[2:0]               {0, c[9:3]}
+CCW         (c[2:0] + 4) mod 8   {1, c[9:3]}
+==========  ===================  ==================
+
+Each region index maps to one bank and row of its region, so no two flits meet for any BASE,
+shard size or ring size. An earlier map with one shared index (CW half first, bank rotated for CCW
+flits) placed two flits at one row for a BASE or half size that was not a multiple of eight flits
+(for example BASE = 4 with 8 KB shards, or an 8-flit shard). The regions remove that restriction.
+The offset4 and small8 testbench cases cover it.
+
+The CCW bank rotation by four keeps the four streams of a gather in different banks (section 5.3).
+
+4. Function
+===========
+
+4.1 Streams
+-----------
+
+During a gather tile t runs four streams, each of (N-1) x H flits.
+
+================  ===========  =================================================================
+Stream            Port         Order
+================  ===========  =================================================================
+CW write          CW receive   Halves of origins t-1, t-2, ..., t-(N-1) (modulo N)
+CW read           CW forward   Own half (origin t), then origins t-1, ..., t-(N-2)
+CCW write         CCW receive  Halves of origins t+1, ..., t+(N-1)
+CCW read          CCW forward  Own half, then origins t+1, ..., t+(N-2)
+================  ===========  =================================================================
+
+Each stream keeps a position counter, the index within the half, the origin and the region index.
+At the end of a half, the origin steps by one and the region index is reloaded from a register that
+holds the next half's start (BASE + origin x H), computed while the half runs. Read position k may be
+granted only when k < H, or when the write of received position k - H was granted in an earlier
+cycle. Writes stop at (N-1) x H per direction, and later flits stay in the skid buffer.
+
+LOAD writes the S flits of the shard through the CW write port: the first H to the CW region of
+origin t, the next H to the CCW region of origin t. DRAIN reads N x S flits through the CW read port
+in tensor order: for each origin, its CW half and then its CCW half.
+
+4.2 Completion
+--------------
+
+LOAD completes when all S writes have been granted and the bank command pipeline is empty. START
+completes when both write streams have reached (N-1) x H with the pipeline empty and both forward
+ports have sent (N-1) x H flits. DRAIN completes when all N x S flits have been handed to the drain
+queue and the queue is empty.
+
+Counting sent flits, and not only received ones, closes a hazard of the plan. If tile 1 starts 100
+cycles after tile 0, tile 0 receives its last flit about 90 cycles before it can send its last CW
+flit. A done based on receives alone would let a drain use the CW read path and forward buffer while
+ring flits still need them.
+
+4.3 Ring flits before START
+---------------------------
+
+A neighbour may finish its drain, load and start while this tile is still draining or loading. Its
+flits are held in the skid buffer, and no credit is returned for them, until this tile's START is
+accepted. This bounds the early flits at SKID_DEPTH and keeps them away from loads, drains and
+undrained data. Flits of the next gather that arrive before this gather completes are held in the
+same way, because each write stream stops at (N-1) x H.
+
+5. Pipeline
+===========
+
+5.1 Grant loop
+--------------
+
+Each cycle up to four requests meet eight round-robin arbiters, one per bank. The requester order
+is CW write, CW read, CCW write, CCW read. A grant advances its stream's counters, which give the
+next request's bank in the next cycle. The loop from the stream registers through the arbiters and
+back is one cycle. Each stream keeps its next bank in flip-flops, so the loop holds only the request
+decode, the arbiter and the counter update.
+
+The receive valid flip-flops, skid occupancy counters and credit flip-flops are in the allocator.
+The ring valid input and credit output therefore travel about 300 um between pin and allocator.
+Their internal budget is 888.8 - 470 - 27 = 392 ps.
+
+5.2 Pipeline of one flit
+------------------------
+
+Every access reaches its SRAM four clock edges after its grant cycle, whatever its port and bank, so
+each bank sees at most one access per cycle. The table follows a flit through an idle tile. Cycle n
+is the interval after clock edge n.
+
+=======  ================================================================================
+Cycle    Event
+=======  ================================================================================
+0        Flit valid at the receive pins
+1        Flit in a skid entry; the allocator grants its bank write
+2        Grant registered (bank command stage 1); credit pulse on the pin; skid index sent
+         to the port; forward read granted
+3        Flit in the write-bus source register; write command stage 2 at the bank
+4        Flit, row and write enable in the bank input register
+5        SRAM write (edge 5); read command in the bank input register
+6        SRAM read (edge 6)
+7        Data in the bank output register, gated onto the return bus
+8        Data in the transmit register (forward buffer bypassed when empty); flit valid
+         at the forward pins
+=======  ================================================================================
+
+The forward latency is exactly 8 cycles, against the limit of 10. With the credit on the pin in
+cycle 2, the credit round trip is 4 cycles, so a skid buffer of four entries sustains one flit per
+cycle.
+
+5.3 Bank phases
+---------------
+
+An eight-tile gather moves 7 x 128 = 896 flits in each direction. At one flit per cycle and about
+14 cycles of start-up it ends after about 910 cycles, under the limit of 1,000, but only if the four
+streams never meet in a bank. A tile's write stream is its neighbour's read stream delayed by the
+loop from the read grant to the neighbour's write grant, which is 7 cycles: read grant in cycle 2,
+flit on the forward pins in cycle 8, neighbour's write grant in cycle 9. With the CCW regions
+rotated by four banks, the four streams of a tile take bank phases p, p+1, p+4 and p+5 and never
+meet.
+
+The plan allowed the flit to reach the forward pins in cycle 8 or 9. A latency of 9 makes the loop
+8 cycles: with all tiles started together a CW write and a CW read then need bank 0 in cycle 8, the
+read slips, and the slip repeats every 9 cycles at the next tile, ending near 1,014 cycles. The
+latency is therefore fixed at exactly 8 and no register may be added on the read path without
+changing the rotation. The cycle model of the ring (model/ring_timing.py) gives the gather time for
+every arbiter order, skid depth and start skew.
+
+5.4 Flow control
+----------------
+
+Credits are described in the interface document (section 3.1). The sender's credit counter adds the
+credit pin directly, so a pulse in cycle n lets a flit leave in cycle n+2. The allocator also holds
+a reservation count for each forward port: a read is granted only while fewer than FORWARD_DEPTH
+reads are granted and not yet sent. A read holds its reservation for six cycles when the flit
+leaves at once, so eight entries sustain one flit per cycle and the forward buffer can never
+overflow.
+
+After core reset the allocator waits 16 cycles, then pulses each credit output SKID_DEPTH times.
+Ring write grants are held off until this announcement is complete, so a credit pulse never has two
+sources in one cycle.
+
+6. Commands and clock crossing
+==============================
+
+6.1 Handshake
+-------------
+
+Commands cross from hclk to core_clk as a four-phase request and acknowledge. Each direction passes
+one two-flop synchronizer. The command code and the configuration (RING_SIZE, TILE_INDEX,
+SHARD_FLITS, BASE) are held stable in hclk registers while the request is high, because COMMAND and
+configuration writes are refused while BUSY. The core captures them when it sees the synchronized
+request. The completion code is written before the acknowledge rises and held until the request
+falls, and the hclk side captures it when it sees the synchronized acknowledge.
+
+=======================================  ==============================================================
+Step                                     Action
+=======================================  ==============================================================
+COMMAND write accepted                   request = 1, BUSY = 1, DONE = 0 (in the write's own cycle)
+Core sees request, armed, idle           Carries out the command, or answers SEQUENCE at once
+Command complete                         Code register written, acknowledge = 1
+hclk sees acknowledge with request high  Code captured, BUSY = 0, DONE = 1, request = 0
+Core sees request low                    acknowledge = 0, armed = 1
+=======================================  ==============================================================
+
+6.2 Resets of one domain
+------------------------
+
+Each reset clears only its own side of the handshake, so a reset never creates an edge on the other
+side. Busy and done live in the hclk domain.
+
+A core reset clears the acknowledge and the armed flag. A request that is still high when the core
+leaves reset is answered with code RESET and not carried out. Without the armed flag the core would
+take a LOAD that was pending across its reset as new, and wait for a full shard that the cluster had
+already partly sent, so BUSY would never end.
+
+An AHB reset clears the request and BUSY. The core finishes any command that it is running, and
+raises no acknowledge if the request has fallen by then. The hclk side refuses commands until the
+core reports idle (core_idle, synchronized) and the synchronized acknowledge is low. Without this, a
+LOAD written just after the AHB reset could take the acknowledge of the old gather as its own
+completion.
+
+core_idle is a core flip-flop that is 1 when the core is out of reset, armed, running no command and
+not acknowledging. It is also the CORE_READY status bit, so a command written while the core is in
+reset is refused.
+
+6.3 Reset lengths
+-----------------
+
+core_rst_n passes a two-flop synchronizer, and every core flip-flop has a synchronous reset, so the
+core is reset once the synchronized reset has been asserted at one clock edge: 3 cycles of the pin.
+The minimum length is 4 core_clk cycles, one more for margin. hresetn drives the hclk domain's
+synchronous reset directly, released synchronously by the fabric as AMBA requires, so one edge
+resets it and the minimum length is 2 hclk cycles. Neither reset needs to clear a handshake on the
+other side, because each side's reset leaves the other's state alone (section 6.2). In test mode
+the synchronized core reset is replaced by the pin, so scan can control it.
+
+7. Clocks, resets and modes
+===========================
+
+7.1 Clocks
+----------
+
+There are two functional clocks, asynchronous to each other in every mode, and three modes.
+
+=========  ==========  =========  ============  ==========
+Mode       core_clk    hclk       scan_enable   test_mode
+=========  ==========  =========  ============  ==========
+func       888.8 ps    2.5 ns     0             0
+shift      10 ns       10 ns      1             1
+capture    10 ns       10 ns      0             1
+=========  ==========  =========  ============  ==========
+
+Setup uncertainty is 27 ps and hold uncertainty 8 ps for every clock in every mode, with derates of
+5% early and late on cells and nets, and 10% on the SRAMs, whose Liberty view is typical only.
+Timing is signed off at SS (0.63 V, 100 C) with maximum RC, and at FF with minimum RC. Every figure
+that rests on the SRAM's timing is an estimate.
+
+7.2 Crossing bounds
+-------------------
+
+Every path between core_clk and hclk, and from the asynchronous input core_rst_n, is bounded with
+set_max_delay -ignore_clock_latency and has no hold check. The bound is one core_clk period,
+888.8 ps, in both directions. The request and acknowledge are single bits into two-flop
+synchronizers, and the command code, configuration and completion code are held stable for at
+least two cycles of the receiving clock before they are sampled, so a skew of under one core_clk
+period between the bits of a bus is sufficient. The same bound on core_rst_n keeps its two
+synchronizer inputs within one cycle of each other.
+
+7.3 Port budgets
+----------------
+
+The port budgets below are the specification's. Input and output delays count from the mean clock
+arrival at the registers.
+
+==================  ==========  =========  ===========  =================  ==========
+Ports               Clock       Input      Output       Driver             Load
+==================  ==========  =========  ===========  =================  ==========
+ring_*              core_clk    470 ps     470 ps       BUFx4_ASAP7_75t_L  10 fF
+tile_*              core_clk    320 ps     320 ps       BUFx4_ASAP7_75t_L  5 fF
+ahb_*, hresetn      hclk        1.0 ns     1.0 ns       BUFx4_ASAP7_75t_L  5 fF
+done                hclk        --         1.0 ns       --                 5 fF
+scan_*              per chain   shift and capture only  BUFx4_ASAP7_75t_L  5 fF
+==================  ==========  =========  ===========  =================  ==========
+
+8. Size
+=======
+
+The sizing parameter is SKID_DEPTH (accepted 4 to 6). Size is compared as placed standard cells
+without taps and fill. The estimate of the plan, for SKID_DEPTH 6 and FORWARD_DEPTH 8, is about
+14,000 flip-flops and 16,000 other cells before buffering, and about 50,000 placed cells once SRAM
+input hold buffers, scan hold buffers, bus repeaters, port buffers and the clock tree are added.
+The measured figures and the chosen SKID_DEPTH are given in section 12.
+
+9. Floorplan
+============
+
+9.1 Outline
+-----------
+
+The outline is a rectangle about 4.5 times as wide as tall, between the compute cluster to the
+north and the L2 slice to the south. Utilization is counted as standard cells (with taps, without
+fill and decap) plus macros over the core area, on the final layout, and its target is 42%. Hold
+buffers on the 2,208 SRAM inputs, scan hold buffers, bus repeaters and the clock tree add about 25%
+to the synthesized cell area, so the trial core is sized as
+
+    core area = (synthesized cell area x 1.3 + tap area + 16 x 1404.5 um2) / 0.42
+
+The outline is fixed at RTL freeze from the final layout of the first full pass.
+
+9.2 Macro row and channels
+--------------------------
+
+The 16 SRAMs (16.72 um x 84 um, pins on the left edge on M4) stand upright in one row across the
+width, as eight face-to-face pairs. The west macro of each pair is mirrored (MY) and the east one is
+R0, so both put their pins into the channel between them, which holds that bank's registers. Banks
+0 to 7 run from west to east. The row sits near the middle of the height and leaves strips north and
+south for the four 256-bit buses, which run on M4 and M6 in the strips and on M6 over the macros.
+End regions at both short edges hold the port logic. Macros are placed before the cells, with halos.
+
+At any vertical cut about 1,024 bus wires and 150 control wires cross, so the floorplan is judged
+first by the global-route congestion map at the centre of the block.
+
+9.3 Pins
+--------
+
+Pins are placed on the edges below.
+
+=============  ========================================================================
+Edge           Pins
+=============  ========================================================================
+North, west    tile_in_*
+North, east    tile_out_*
+West           ring_cw_rx_*, ring_ccw_tx_*
+East           ring_ccw_rx_*, ring_cw_tx_*
+South, centre  ahb_*, hclk, hresetn, core_clk (at the centre), core_rst_n, scan_*, test_mode, done
+=============  ========================================================================
+
+West and east ring pins lie between 5% and 76% of the A0 height. This keeps them in the southern 80%
+of both the A0 edge and the B0 edge, which is 4% lower, so no pin moves between the revisions.
+
+10. Power grid
+==============
+
+The followpin rails are on M1 and M2, and the SRAMs' M4 supply pins are joined by a macro grid. A
+grid that ends on M6 drops about 3.8% with 50 um between feed points, so straps continue on M7 and
+M8, and the block's supply pins are its M8 straps. The parent grid connects to them at feed points
+at most 40 um apart along every M8 strap. Sign-off takes each SRAM as 3 mW, and the static drop
+limit is 3% of the supply on each rail.
+
+11. Clock and scan
+==================
+
+11.1 Clock tree
+---------------
+
+The core_clk pin sits at the centre of the south edge. The tree is built from there along the macro
+row, with the SRAM clock pins on the register tree rather than on a separate macro tree. Clock gates
+sit on the skid entries, forward buffer entries, write-bus source and transmit registers, and the
+bank input and output registers. The hclk tree is small and local to the south strip.
+
+11.2 Scan
+---------
+
+Full scan uses 16 chains, scan_in[15:0] to scan_out[15:0]. No chain mixes clock domains: chain 15
+holds the hclk domain and chains 0 to 14 the core domain, stitched by location. No chain ends on a
+synchronizer's first stage. ASAP7 scan flip-flops have only an inverted output, so the chains invert.
+Clock gates pass the clock while scan_enable is 1.
+
+12. Measured figures
+====================
+
+Figures are filled from the runs named in runs/ once they exist.
+
+13. Protocol models
+===================
+
+Two Murphi models check the ring link and the allocator pipeline before the allocator's RTL is
+relied on. Their scope and findings are listed here once they have run.

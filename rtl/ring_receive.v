@@ -1,0 +1,121 @@
+//------------------------------------------------------------------------------
+// ring_receive.v  Ring receive skid buffer and write-bus source
+//------------------------------------------------------------------------------
+
+module ring_receive #(
+    parameter SKID_DEPTH = 6
+) (
+    input  wire         clock,
+    input  wire         reset,
+    input  wire         test_enable,
+
+    input  wire         rx_valid,
+    // Header bits [31:12] are never checked, so only [11:0] are stored.
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [31:0]  rx_header,
+    /* verilator lint_on UNUSEDSIGNAL */
+    input  wire [255:0] rx_data,
+
+    input  wire         source_load,
+    input  wire         source_from_load,
+    input  wire [2:0]   source_select,
+    input  wire [11:0]  source_expect,
+    input  wire [255:0] load_data,
+
+    output reg  [255:0] write_data,
+    output reg          header_error
+);
+
+    //--------------------------------------------------------------------------
+    // Skid write pointer
+    //--------------------------------------------------------------------------
+
+    localparam [2:0] LAST_ENTRY = SKID_DEPTH - 1;
+
+    reg [2:0] write_pointer;
+
+    always @(posedge clock) begin
+        if (reset)
+            write_pointer <= 3'd0;
+        else if (rx_valid) begin
+            if (write_pointer == LAST_ENTRY)
+                write_pointer <= 3'd0;
+            else
+                write_pointer <= write_pointer + 3'd1;
+        end
+    end
+
+    //--------------------------------------------------------------------------
+    // Skid entries
+    //--------------------------------------------------------------------------
+
+    wire [SKID_DEPTH*268-1:0] skid_store;
+
+    genvar entry;
+    generate
+        for (entry = 0; entry < SKID_DEPTH; entry = entry + 1) begin : skid
+            localparam [2:0] NUMBER = entry;
+
+            wire        entry_clock;
+            reg [267:0] value;
+
+            clock_gate u_gate (
+                .clock       (clock),
+                .enable      (rx_valid && write_pointer == NUMBER),
+                .test_enable (test_enable),
+                .gated_clock (entry_clock)
+            );
+
+            always @(posedge entry_clock) begin
+                value <= {rx_header[11:0], rx_data};
+            end
+
+            assign skid_store[entry*268 +: 268] = value;
+        end
+    endgenerate
+
+    //--------------------------------------------------------------------------
+    // Entry select
+    //--------------------------------------------------------------------------
+
+    reg [267:0] selected;
+    integer     index;
+
+    always @(*) begin
+        selected = 268'd0;
+        for (index = 0; index < SKID_DEPTH; index = index + 1)
+            selected = selected | (skid_store[index*268 +: 268] & {268{source_select == index[2:0]}});
+    end
+
+    //--------------------------------------------------------------------------
+    // Write-bus source register
+    //--------------------------------------------------------------------------
+
+    wire source_clock;
+
+    clock_gate u_source_gate (
+        .clock       (clock),
+        .enable      (source_load),
+        .test_enable (test_enable),
+        .gated_clock (source_clock)
+    );
+
+    always @(posedge source_clock) begin
+        if (source_from_load)
+            write_data <= load_data;
+        else
+            write_data <= selected[255:0];
+    end
+
+    //--------------------------------------------------------------------------
+    // Header check
+    //--------------------------------------------------------------------------
+
+    always @(posedge clock) begin
+        if (reset)
+            header_error <= 1'b0;
+        else
+            header_error <= source_load && !source_from_load && selected[267:256] != source_expect;
+    end
+
+endmodule
