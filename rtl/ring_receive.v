@@ -30,7 +30,7 @@ module ring_receive #(
     // Skid write pointer
     //--------------------------------------------------------------------------
 
-    localparam [2:0] LAST_ENTRY = SKID_DEPTH - 1;
+    localparam [2:0] LAST_ENTRY = SKID_DEPTH[2:0] - 3'd1;
 
     reg [2:0] write_pointer;
 
