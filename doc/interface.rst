@@ -130,7 +130,9 @@ frees one entry of the receiver's skid buffer. Each pulse is worth exactly one f
   is granted. Uncontended, a flit valid on the receive pins in cycle 0 gives its credit pulse in
   cycle 2, and the credit round trip is 4 cycles, so four entries sustain one flit per cycle.
 * While the core is in reset, rx_credit and tx_valid are 0, received flits are ignored and credit
-  pulses are ignored.
+  pulses are ignored. The core's reset follows core_rst_n through two flip-flops, so it holds from
+  the third core_clk edge at which core_rst_n is sampled low to the third edge at which it is sampled
+  high again. A flit or credit pulse can still be on the pins in the cycles before that.
 
 3.2 Header
 ----------

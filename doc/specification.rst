@@ -205,9 +205,16 @@ every arbiter order, skid depth and start skew.
 Credits are described in the interface document (section 3.1). The sender's credit counter adds the
 credit pin directly, so a pulse in cycle n lets a flit leave in cycle n+2. The allocator also holds
 a reservation count for each forward port: a read is granted only while fewer than FORWARD_DEPTH
-reads are granted and not yet sent. A read holds its reservation for six cycles when the flit
-leaves at once, so eight entries sustain one flit per cycle and the forward buffer can never
-overflow.
+reads are granted and not yet sent, so the forward buffer can never overflow. The forward port
+reports each flit that leaves with a registered pulse (sent), and the reservation check counts
+that flit as gone in the same cycle, before the count itself drops at the next edge. A read then
+holds its reservation for six cycles when the flit leaves at once.
+
+The early free matters at SKID_DEPTH 4. With the reservation freed only through the registered
+count, the cycle model finds start skews (a rising skew of up to 6 cycles, for example) at which the
+four streams of a tile lock into a pattern that moves 8 flits every 9 cycles, and the gather takes
+up to 1,021 cycles. With the early free, every arbiter order, depth 4 to 6 and start skew up to 8
+cycles ends within 920 cycles (model/ring_timing.py --check).
 
 After core reset the allocator waits 16 cycles, then pulses each credit output SKID_DEPTH times.
 Ring write grants are held off until this announcement is complete, so a credit pulse never has two
@@ -408,5 +415,72 @@ Figures are filled from the runs named in runs/ once they exist.
 13. Protocol models
 ===================
 
-Two Murphi models check the ring link and the allocator pipeline before the allocator's RTL is
-relied on. Their scope and findings are listed here once they have run.
+Two Murphi models check the ring link and the allocator pipeline. They are run by ``make model``
+(Debian's rumur, C compiled with -O2 -mcx16), outside continuous integration. Each model must end
+within five minutes, so both are cut down to the smallest size at which requests still collide.
+
+13.1 Ring link
+--------------
+
+model/murphi/ring_link.m models one link cycle by cycle: a sender with a credit counter that starts
+at zero, and a receiver with its skid buffer, the 16-cycle wait and announcement, the credit
+flip-flop (write grant or announcement), the hold before START and a three-flit stream for each
+gather, so that later flits wait for the next gather. The receiver's allocator may refuse a write
+for up to three cycles in a row. Both ends are reset together (entering up to 1 cycle apart and
+leaving up to 16 apart), and each end alone. A flit into a full skid buffer, a credit beyond the
+depth, a read of an empty entry and a flit out of order are errors. The invariants are that every
+credit stands for one free entry and that held flits return no credit, and the link must always
+drain. The model runs at SKID_DEPTH 2 with lone resets, and at 4, 5 and 6 without them, because
+depth 6 with lone resets runs past five minutes. Headers beyond a sequence number, other links and
+the RESET completion code are left out.
+
+13.2 Bank pipeline
+------------------
+
+model/murphi/bank_pipeline.m models the allocator and bank pipeline cycle by cycle: four ports, four
+banks, round-robin arbiters, every access at its SRAM four edges after its grant and at the
+transmit register six edges after, reads allowed only on the registered write count, skid
+occupancy, forward reservations with the early free of section 5.4, the forward buffer and its
+bypass, and both credit loops. Two accesses to one bank in one cycle, a read that returns anything
+but its own write, a forward buffer overflow, a forward stream out of order and a full skid are
+errors. Reservations must equal the reads in flight, everything received must be stored at done,
+and both directions must complete. To end within five minutes the model uses one-flit halves on a
+ring of four (two forwarded flits a direction), tile 0 at base 0, FORWARD_DEPTH 2 or 1, and all
+arbiters starting at one pointer, with one run for each pointer. It leaves out resets, load and
+drain, next-gather flits, the bank-phase claim of section 5.3 (covered by the cycle model) and the
+downstream credit timing.
+
+13.3 Findings and decisions
+---------------------------
+
+The models found no case that breaks the rules of this specification. Each rule below was shown to
+be needed by a deliberate bug that the model caught (tests/faults/murphi), and each is a testbench
+case.
+
+=====================================================  ===========================================================
+Rule                                                   What fails without it
+=====================================================  ===========================================================
+Write grants wait for the end of the announcement      At depth 5 and 6 the first write credit meets the last
+                                                       announcement pulse, and one credit is lost.
+The wait before the announcement is 16 cycles          With 15, a sender released 16 cycles after its receiver
+                                                       loses a credit.
+A read is requested only on the registered write       A held flit's forward read and write meet in one bank, the
+count                                                  read is granted first and returns stale data.
+Every access lands four edges after its grant          A read granted one cycle after a write to the same bank
+                                                       meets it at the SRAM.
+Forward reservations                                   The forward buffer overflows while the downstream tile
+                                                       holds its credits.
+No credit for a held flit                              The skid buffer overflows.
+=====================================================  ===========================================================
+
+A lone core reset of either end breaks the link, as section 6.2 of the interface states: a reset
+receiver announces again to a sender that still counts its old credits, and a reset sender loses
+the credits of an announcement that is never repeated. The specification therefore requires both
+neighbours to be reset with it.
+
+The writer of the models had to decide the following, and the RTL follows the same choices. A skid
+entry that is read into the source register at the edge at which it is written again gives the old
+flit. A read sees the SRAM as it was before a write at the same edge. Arbiter pointers are not reset
+between gathers. The flip-flops of the core have synchronous reset and follow core_rst_n through a
+two-flop synchronizer, so the pins can still carry a flit or a credit pulse in the first two cycles
+after core_rst_n falls. The interface states from which edge they read 0.

@@ -129,7 +129,7 @@ module ahb_registers #(
     // data phase itself, so a write is judged after the one just before it.
     // This makes ahb_readyout and ahb_resp depend on ahb_wdata within the
     // cycle.
-    wire command_refused = request
+    wire command_refused = busy
                         || acknowledge_sync
                         || !core_idle_sync
                         || ahb_wdata[1:0] == 2'd0
@@ -139,11 +139,11 @@ module ahb_registers #(
 
     always @(*) begin
         case (data_offset)
-            OFFSET_RING_SIZE:   value_refused = request || ahb_wdata[3:0] < 4'd2 || ahb_wdata[3:0] > 4'd8;
-            OFFSET_TILE_INDEX:  value_refused = request;
-            OFFSET_SHARD_FLITS: value_refused = request || ahb_wdata[0] || ahb_wdata[8:1] == 8'd0
+            OFFSET_RING_SIZE:   value_refused = busy || ahb_wdata[3:0] < 4'd2 || ahb_wdata[3:0] > 4'd8;
+            OFFSET_TILE_INDEX:  value_refused = busy;
+            OFFSET_SHARD_FLITS: value_refused = busy || ahb_wdata[0] || ahb_wdata[8:1] == 8'd0
                                              || (ahb_wdata[8] && ahb_wdata[7:0] != 8'd0);
-            OFFSET_BASE:        value_refused = request;
+            OFFSET_BASE:        value_refused = busy;
             OFFSET_COMMAND:     value_refused = command_refused;
             default:            value_refused = 1'b0;
         endcase
@@ -187,30 +187,37 @@ module ahb_registers #(
     // Command request and status
     //--------------------------------------------------------------------------
 
-    // request doubles as STATUS.BUSY, since both rise with an accepted
-    // command and fall with its answer or with hresetn.
+    // BUSY holds until the handshake is back at rest, acknowledge low and
+    // the core idle, so that a command written as soon as DONE reads 1 is
+    // never refused.
+    reg       busy;
     reg [2:0] status_code;
     reg [1:0] status_command;
 
     wire command_commit = commit && data_offset == OFFSET_COMMAND;
     wire answer         = request && acknowledge_sync;
+    wire rest           = busy && !request && !acknowledge_sync && core_idle_sync;
 
     always @(posedge hclk) begin
         if (hclk_reset) begin
             request         <= 1'b0;
             request_command <= 2'd0;
+            busy            <= 1'b0;
             done            <= 1'b0;
             status_code     <= 3'd0;
             status_command  <= 2'd0;
         end else if (command_commit) begin
             request         <= 1'b1;
             request_command <= ahb_wdata[1:0];
+            busy            <= 1'b1;
             done            <= 1'b0;
         end else if (answer) begin
             request        <= 1'b0;
-            done           <= 1'b1;
             status_code    <= completion_code;
             status_command <= request_command;
+        end else if (rest) begin
+            busy <= 1'b0;
+            done <= 1'b1;
         end
     end
 
@@ -227,7 +234,7 @@ module ahb_registers #(
                 OFFSET_TILE_INDEX:  ahb_rdata = {29'd0, tile_index};
                 OFFSET_SHARD_FLITS: ahb_rdata = {23'd0, shard_flits};
                 OFFSET_BASE:        ahb_rdata = {22'd0, base};
-                OFFSET_STATUS:      ahb_rdata = {24'd0, status_command, core_ready, status_code, done, request};
+                OFFSET_STATUS:      ahb_rdata = {24'd0, status_command, core_ready, status_code, done, busy};
                 OFFSET_PARAMS:      ahb_rdata = {24'd0, FORWARD_DEPTH[3:0], SKID_DEPTH[3:0]};
                 default:            ahb_rdata = 32'd0;
             endcase

@@ -579,9 +579,8 @@ module bank_allocator #(
             cw_ring_open     <= stream_active_next[CW_WRITE] && mode_run_next && announce_done_next;
             load_open        <= stream_active_next[CW_WRITE] && mode_load_next;
             ccw_ring_open    <= stream_active_next[CCW_WRITE] && announce_done_next;
-            cw_read_request  <= stream_active_next[CW_READ] && cw_reserve_next
-                             && (mode_drain_next || cw_readable_next);
-            ccw_read_request <= stream_active_next[CCW_READ] && ccw_reserve_next && ccw_readable_next;
+            cw_read_request  <= stream_active_next[CW_READ] && (mode_drain_next || cw_readable_next);
+            ccw_read_request <= stream_active_next[CCW_READ] && ccw_readable_next;
         end
     end
 
@@ -589,9 +588,13 @@ module bank_allocator #(
 
     assign port_request[CW_WRITE]  = (cw_ring_open && (cw_rx_fresh || cw_skid_waiting))
                                   || (load_open && (load_fresh || load_waiting));
-    assign port_request[CW_READ]   = cw_read_request;
+    // A flit that left the forward port at the last edge frees its
+    // reservation in this cycle already, a cycle before the count drops.
+    // Without this, SKID_DEPTH 4 with start skew settles into 8 flits every
+    // 9 cycles.
+    assign port_request[CW_READ]   = cw_read_request && (cw_reserve_open || cw_sent);
     assign port_request[CCW_WRITE] = ccw_ring_open && (ccw_rx_fresh || ccw_skid_waiting);
-    assign port_request[CCW_READ]  = ccw_read_request;
+    assign port_request[CCW_READ]  = ccw_read_request && (ccw_reserve_open || ccw_sent);
 
     //--------------------------------------------------------------------------
     // Bank arbiters
