@@ -24,12 +24,17 @@
   "more_resets": [{"port": "hresetn", "active": "low", "sync": true}],
   "bench": {
     "top": "ventspils_age_tb",
-    "files": ["models/fakeram_256x128.v", "tb/ventspils_age_tb.sv"],
+    "files": ["models/fakeram_256x128.v", "tb/ahb_master.sv", "tb/ring_sender.sv", "tb/ring_receiver.sv",
+              "tb/tile_source.sv", "tb/tile_sink.sv", "tb/ventspils_age_tb.sv"],
     "inc": ["tb"],
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload +skew=0", "+test=sizes +skew=2", "+test=registers +skew=3",
+                 "+test=change +skew=5", "+test=backpressure +skew=8 +reset_skew=12 +seed=3",
+                 "+test=core_reset +skew=1 +seed=4", "+test=host_reset +skew=6 +seed=5",
+                 "+test=random_reset +skew=4 +seed=6", "+test=crossing +seed=7", "+test=early +skew=7",
+                 "+test=header +skew=1"]
   },
   "spec": "doc/specification.rst",
   "model": "model/ventspils_age_model.py",

@@ -1,0 +1,34 @@
+#------------------------------------------------------------------------------
+# setup.tcl  Libraries, corners and settings shared by the stages
+#------------------------------------------------------------------------------
+
+set build   $::env(FLOW_BUILD)
+set threads $::env(FLOW_THREADS)
+set mode    $::env(FLOW_MODE)
+set_thread_count $threads
+
+source flow/settings.tcl
+
+# Library paths as ORFS resolved them for synthesis
+source $build/objects/vars.tcl
+
+#------------------------------------------------------------------------------
+# Corners
+#------------------------------------------------------------------------------
+
+source $::env(PLATFORM_TCL)
+define_corners slow fast
+foreach library $::env(SLOW_LIB_FILES) { read_liberty -corner slow $library }
+foreach library $::env(FAST_LIB_FILES) { read_liberty -corner fast $library }
+
+#------------------------------------------------------------------------------
+# Stage helpers
+#------------------------------------------------------------------------------
+
+proc load_stage {name} {
+  read_db $::build/$name.odb
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  # Clock nets are routed on M5 and above, whose resistance is well under the platform's default.
+  set_wire_rc -clock -layer M5
+  set_dont_use $::dont_use
+}
