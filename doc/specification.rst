@@ -410,7 +410,26 @@ Clock gates pass the clock while scan_enable is 1.
 12. Measured figures
 ====================
 
-Figures are filled from the runs named in runs/ once they exist.
+The figures below come from the runs named in the last column, whose records are in runs/. Every
+timing figure rests on the SRAM's typical-only Liberty view and is an estimate.
+
+=================================  ===============================  =======================
+Figure                             Value                            Run
+=================================  ===============================  =======================
+Logic cells at synthesis           42,175 (45,534 with buffers)     001_trial_placement
+Flip-flops and clock gates         15,319 and 54                    001_trial_placement
+Placed cells, without taps         50,628 (9,177 um2)               001_trial_placement
+Core outline (trial)               588.4 um x 131.2 um              001_trial_placement
+Utilization after placement        41.5%                            001_trial_placement
+func WNS at SS after placement     +7.7 ps (ideal clocks)           001_trial_placement
+Gather, 8 tiles, 8 KB shards       see the README                   testbench workload run
+Gather, 8 RTL tiles, skew 0 to 8   see the README                   tests/ring
+Forward latency, uncontended       8 cycles                         testbench latency check
+=================================  ===============================  =======================
+
+SKID_DEPTH is 6. At the top of its range the design has 42,175 logic cells at synthesis and
+50,628 placed cells, which is the nearest the range comes to the planned 50,000. The clock tree and
+hold buffers will add to the placed count, and the final figure is recorded at RTL freeze.
 
 13. Protocol models
 ===================

@@ -100,3 +100,13 @@ scheme = "qualified"
 from   = ["u_registers.request_command", "u_registers.ring_size", "u_registers.tile_index",
           "u_registers.shard_flits", "u_registers.base", "u_crossing.completion_code"]
 reason = "held stable while the request or acknowledge is high and sampled only after its synchronizer"
+
+#------------------------------------------------------------------------------
+# Power workload
+#------------------------------------------------------------------------------
+
+# The workload run marks its steady gather with two figures.
+[power]
+workload = "test=workload"
+from_ns  = "activity_start_ns"
+to_ns    = "activity_end_ns"
