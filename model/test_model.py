@@ -190,9 +190,20 @@ class RingTimingTest(unittest.TestCase):
         self.assertLess(result.cycles, 910)
 
     def test_unrotated_banks_conflict(self):
-        order = (0, 1, 3, 2)
+        order = (0, 2, 1, 3)
         result = ring_timing.simulate(ring_timing.Setup(skid_depth=4, order=order, rotation=False))
         self.assertGreater(result.cycles, 1000)
+        rotated = ring_timing.simulate(ring_timing.Setup(skid_depth=4, order=order, rotation=True))
+        self.assertLess(rotated.cycles, 910)
+
+    def test_late_reservation_free_loses_throughput(self):
+        skew = dict(ring_timing.skew_patterns(4))["random1"]
+        late = [ring_timing.simulate(ring_timing.Setup(skid_depth=4, order=order, skew=skew, early_free=False))
+                for order in ring_timing.parse_order("all")]
+        early = [ring_timing.simulate(ring_timing.Setup(skid_depth=4, order=order, skew=skew))
+                 for order in ring_timing.parse_order("all")]
+        self.assertGreater(max(result.cycles for result in late), 1000)
+        self.assertLessEqual(max(result.cycles for result in early), 920)
 
 
 if __name__ == "__main__":
