@@ -3,46 +3,55 @@
    design_review.rst  Findings of the plan reviews and their cover
    ---------------------------------------------------------------------------
 
-=========================================
+=====================================
 Ventspils-AGE Design Review Findings
-=========================================
+=====================================
 
 1. Findings
 ===========
 
 The plan was reviewed against the requirements before design work began, and again after the
 specification was written. Each finding below gives the failing case, its severity, the fix or the
-reason for none, and the test or run that covers it. Test names are testbench runs (+test=NAME) of
-tb/ventspils_age_tb.sv unless another file is named.
+reason for none, and the test or run that covers it. Test names are runs (+test=NAME) of the
+testbench tb/ventspils_age_tb.sv unless another file is named.
 
 1.1 First review
 ----------------
 
 The first review found the faults below in the plan.
 
-=====  =========  ====================================================  ==========================================================  =====================================================
-ID     Severity   Failing case                                          Fix                                                         Cover
-=====  =========  ====================================================  ==========================================================  =====================================================
-R1     Serious    All four streams in one bank phase lose two grants    CCW halves rotated by four banks; read-grant to             model/ring_timing.py (all orders, skews 0 to 8,
-                  every 9 cycles: 8 KB gather near 1,010 cycles         neighbour write-grant loop fixed at 7 cycles                depths 4 and 6); workload run; tests/ring (eight
-                                                                                                                                    RTL tiles, skews 0 to 8, SKID_DEPTH 4 and 6)
-R2     Serious    Shard loaded at a stale tile index or size; a new     LOAD captures the configuration and opens tile_in for one   change run (two gathers with other tile, base and
-                  load overwrites undrained data                        shard; phases IDLE, LOADED, GATHERED enforce the order      size; LOAD during a drain)
-R3     Serious    Status reads just after START return the old gather;  Four-phase request and acknowledge, BUSY set by the         ahb run (status reads right after START);
-                  a lone reset makes a spurious start                   COMMAND write, each reset clears only its own side          reset runs (each reset alone; START in core reset)
-R4     Serious    First AHB transfer after hresetn lost                 hresetn is the hclk domain's synchronous reset, timed as    reset runs (write and read in the first cycle after
-                                                                        an AHB input                                                hresetn rises)
-R5     Serious    First credit announcement lost when the sender        Announcement starts 16 cycles after reset; core reset is    Murphi ring_link model; reset runs with release skew
-                  leaves reset late; lone core reset leaves old credits one chip-wide net; lone reset is outside the protocol        between the block and its neighbour models
-R6     Serious    Credit on the skid read makes a 5-cycle round trip    Credit flip-flop set from the registered write grant        workload run; tests/ring at SKID_DEPTH 4 and 6
-R7     Serious    Ring size below 8 has no path round the ring          Ring size is the number of tiles on the physical ring;      ring run (sizes 2, 3 and 8); ahb run (out-of-range
-                                                                        out-of-range values get an AHB ERROR                        value)
-R8     Serious    Trial outline formula left out taps and growth        Core = (cell area x 1.3 + taps + macros) / 0.42             scripts/check_floorplan on the placed layout
-R9     Minor      Stock straps drop 3.8% at 50 um feed pitch            Straps on M7 and M8, feed points at most 40 um apart        signoff ir (full run)
-R10    Minor      Ring valid and credit paths have 392 ps, not 470      LVT drivers, M6 and M7, flip-flops on the allocator's       placed and signed-off port paths
-                                                                        west and east sides
-R11    Minor      Cell count compared before buffering                  Size compared as placed cells without taps and fill         runs/ table (trial placement count)
-=====  =========  ====================================================  ==========================================================  =====================================================
+====  =========  ============================================  ================================================  ============================================
+ID    Severity   Failing case                                  Fix                                               Cover
+====  =========  ============================================  ================================================  ============================================
+R1    Serious    All four streams in one bank phase lose two   CCW halves rotated by four banks, and the         model/ring_timing.py --check (all orders,
+                 grants every 9 cycles, so the 8 KB gather     read-grant to neighbour write-grant loop fixed    skews 0 to 8, depths 4 to 6); workload run;
+                 ends near 1,010 cycles                        at 7 cycles                                       tests/ring (eight RTL tiles, skews 0 to 8,
+                                                                                                                 SKID_DEPTH 4 and 6)
+R2    Serious    Shard loaded at a stale tile index or size,   LOAD captures the configuration and opens         change run (two gathers with another tile,
+                 and a new load overwrites undrained data      tile_in for one shard; the phases IDLE, LOADED    base and size; LOAD and register writes
+                                                               and GATHERED enforce the order                    during a drain)
+R3    Serious    Status reads just after START return the old  Four-phase request and acknowledge, BUSY set by   registers run (status reads right after
+                 gather, and a lone reset makes a spurious     the COMMAND write, each reset clearing only its   START, START in core reset); core_reset and
+                 start                                         own side                                          host_reset runs
+R4    Serious    First AHB transfer after hresetn lost         hresetn is the hclk domain's synchronous reset,   host_reset run (write and read in the first
+                                                               timed as an AHB input                             cycle after hresetn rises)
+R5    Serious    First credit announcement lost when the       Announcement 16 cycles after reset; the core      Murphi ring_link model; backpressure run
+                 sender leaves reset late; a lone core reset   reset is one chip-wide net; a lone reset is       (neighbours leave reset 12 cycles after the
+                 leaves old credits                            outside the protocol                              block)
+R6    Serious    A credit on the skid read makes a 5-cycle     Credit flip-flop set from the registered write    sizes run (every credit 2 cycles after its
+                 round trip                                    grant                                             flit); workload run; tests/ring at
+                                                                                                                 SKID_DEPTH 4 and 6
+R7    Serious    A ring size below 8 has no path round the     Ring size is the number of tiles on the physical  sizes run (ring sizes 2 and 3); workload run
+                 ring                                          ring; out-of-range values get an AHB ERROR        (8); registers run (out-of-range values)
+R8    Serious    The trial outline formula left out taps and   Core = (cell area x 1.3 + taps + macros) / 0.42   scripts/check_floorplan.tcl on the placed
+                 growth                                                                                          layout (run 001)
+R9    Minor      Stock straps drop 3.8% at a 50 um feed pitch  Straps on M7 and M8, feed points at most 40 um    signoff ir in the full run (not yet run)
+                                                               apart
+R10   Minor      The ring valid and credit paths have 392 ps,  LVT drivers, M6 and M7, flip-flops on the         placed timing of the port paths (run 001);
+                 not 470                                       allocator's west and east sides                   signed-off timing (not yet run)
+R11   Minor      Cell count compared before buffering          Size compared as placed cells without taps and    runs/ table (run 001)
+                                                               fill
+====  =========  ============================================  ================================================  ============================================
 
 1.2 Second review
 -----------------
@@ -50,17 +59,48 @@ R11    Minor      Cell count compared before buffering                  Size com
 The second review worked cases through the specification draft. Each case held for the plan and was
 fixed in the specification before the RTL was written.
 
-=====  =========  ====================================================  ==========================================================  =====================================================
-ID     Severity   Failing case                                          Fix                                                         Cover
-=====  =========  ====================================================  ==========================================================  =====================================================
-S1     Serious    A neighbour that starts early overwrites undrained    Ring flits are held in the skid buffer, with no credit,     early run (neighbours start while the block is
-                  data or meets a load; done counts only receives, so   until START is accepted; START completes only when both     loaded or draining); late run (START 100 cycles after
-                  a late neighbour's drain meets ring traffic           forward streams have sent their last flit                   the neighbours)
-S2     Serious    Shared bank map puts two flits in one row when BASE   One 128-row region per direction, each with its own         offset4 and small8 cases in the ring run
-                  or the half is not a multiple of eight flits          region index                                                
-S3     Serious    A lone hresetn lets LOAD take an old acknowledge; a   Core answers a request pending across its reset with        reset runs (each reset alone mid-gather, then a full
-                  lone core reset restarts a half-done LOAD forever     RESET; hclk refuses commands until the core is idle and     gather); reset sweep over the START crossing
-                                                                        the acknowledge is low                                      
-S4     Serious    A 9-cycle forward latency makes an 8-cycle loop and   Forward latency fixed at exactly 8 cycles; gather time      latency run (FIGURE forward_latency_cycles 8);
-                  a repeating slip, ending near 1,014 cycles            measured on eight connected RTL tiles                       tests/ring
-=====  =========  ====================================================  ==========================================================  =====================================================
+====  =========  ============================================  ================================================  ============================================
+ID    Severity   Failing case                                  Fix                                               Cover
+====  =========  ============================================  ================================================  ============================================
+S1    Serious    A neighbour that starts early overwrites      Ring flits wait in the skid buffer, with no       early run (neighbours start during the drain
+                 undrained data or meets a load; done counts   credit, until START is accepted; START completes  and while the block is loaded; START 100
+                 only receives, so a drain can meet ring       only when both forward streams have sent their    cycles after the neighbours)
+                 traffic of a late neighbour                   last flit
+S2    Serious    The shared bank map puts two flits in one     One 128-row region per direction, each with its   sizes run (offset4, small8 and wrap cases);
+                 row when BASE or the half is not a multiple   own region index                                  model/make_vectors.py (one-to-one check)
+                 of eight flits
+S3    Serious    A lone hresetn lets LOAD take an old          The core answers a request pending across its     core_reset and host_reset runs (each reset
+                 acknowledge; a lone core reset restarts a     reset with RESET; the hclk side refuses commands  alone mid-gather, then a full gather);
+                 half-done LOAD that never ends                until the core is idle and the acknowledge is     crossing run (reset at every point of the
+                                                               low                                               START crossing)
+S4    Serious    A 9-cycle forward latency makes an 8-cycle    Forward latency fixed at exactly 8 cycles;        sizes run (every forward exactly 8 cycles);
+                 loop and a repeating slip, ending near 1,014  gather time measured on eight connected RTL       FIGURE forward_latency_cycles 8; tests/ring
+                 cycles                                        tiles
+====  =========  ============================================  ================================================  ============================================
+
+1.3 Findings of the models and tests
+------------------------------------
+
+The cycle model, the Murphi models and the testbench found the cases below after the reviews. Each
+is listed with its fix, or as an open weakness.
+
+====  =========  ============================================  ================================================  ============================================
+ID    Severity   Failing case                                  Fix or reason for none                            Cover
+====  =========  ============================================  ================================================  ============================================
+M1    Serious    At SKID_DEPTH 4 some start skews lock the     The read request counts the sent pulse of the     model/ring_timing.py --check;
+                 streams into 8 flits every 9 cycles when a    current cycle as freed (early free)               model/test_model.py; tests/ring at
+                 reservation is freed only through the                                                           SKID_DEPTH 4
+                 registered count (1,021 cycles)
+M2    Minor      The pins can carry a flit or a credit in the  Stated in the interface: outputs read 0 from the  core_reset run (ports quiet in reset)
+                 first two cycles after core_rst_n falls       third edge at which core_rst_n is sampled low
+M3    Minor      A command written just after DONE got an      BUSY holds until the acknowledge is low and the   registers run (START in the first cycle
+                 ERROR while the acknowledge was still         core is idle again                                after DONE)
+                 returning
+M4    Open       Five mutants that change the round-robin      None yet. The interface leaves the order between  mutants check (28 of 30 and 16 of 20 caught)
+                 priority inside an arbiter are not caught     ports free, so no port-level check sees them; a
+                                                               test needs a stated priority and a forced bank
+                                                               conflict
+M5    Open       Writes with bits above a register's field (a  None yet. The extra bits are ignored, which the   not tested
+                 TILE_INDEX of 8, a BASE of 1,024) are not     interface does not state
+                 tested
+====  =========  ============================================  ================================================  ============================================

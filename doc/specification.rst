@@ -28,28 +28,32 @@ specification does not repeat.
 The RTL is written as one module per file. The units and their instance counts in the top are
 listed below.
 
-=====================  =====  =========================================================  ==================
-Module                 Count  Contents                                                   Location
-=====================  =====  =========================================================  ==================
-bank_allocator         1      Skid occupancy, credit flip-flops, step and flit counters,  Centre, south strip
-                              address generation, 8 arbiters, bank command stage 1,
-                              read tag pipeline, forward reservations, completion
-round_robin_arbiter    8      Four requesters, one grant per cycle                        In the allocator
-ring_receive           2      Skid buffer (SKID_DEPTH x 288 bits), write pointer,        W edge (CW),
-                              write-bus source register, header compare                  E edge (CCW)
-ring_forward           2      Forward buffer (8 x 256 bits), transmit register, credit   E edge (CW),
-                              counter, header generation, drain hand-off                 W edge (CCW)
-memory_bank            8      Command stage 2, input register, two SRAM wrappers,         Channel between
-                              output register, return-bus gating                          its two SRAMs
-sram_256x128           16     One fakeram_256x128                                        Macro row
-tile_stream            1      Load buffer (4 x 256 bits), drain output queue (2 x 257)    NW and NE corners
-ahb_registers          1      AHB-Lite slave, registers, command request (hclk)           South strip
-config_crossing        1      Request synchronizer, configuration capture, phase,         South strip
-                              completion code and acknowledge (core_clk)
-clock_gate             many   ICGx1_ASAP7_75t_R                                          With its registers
-synchronizer           3      Two flip-flops a bit                                       At the receiving side
-reset_synchronizer     1      Two flip-flops and the test-mode bypass                    South centre
-=====================  =====  =========================================================  ==================
+===================  =====  ========================================================  ====================
+Module               Count  Contents                                                  Location
+===================  =====  ========================================================  ====================
+bank_allocator       1      Skid occupancy, credit flip-flops, step and flit          Centre, south strip
+                            counters, address generation, eight arbiters, bank
+                            command stage 1, read tag pipeline, forward
+                            reservations, completion
+round_robin_arbiter  8      Four requesters, one grant per cycle                      In the allocator
+ring_receive         2      Skid buffer (SKID_DEPTH x 268 bits: header bits [11:0]    W edge (CW), E edge
+                            and data), write pointer, write-bus source register,      (CCW)
+                            header compare
+ring_forward         2      Forward buffer (8 x 256 bits), transmit register, credit  E edge (CW), W edge
+                            counter, header generation, drain hand-off                (CCW)
+memory_bank          8      Command stage 2, input register, two SRAM wrappers,       Channel between its
+                            output register, return-bus gating                        two SRAMs
+sram_256x128         16     One fakeram_256x128                                       Macro row
+tile_stream          1      Load buffer (4 x 256 bits), drain output queue (2 x 257   NW and NE corners
+                            bits)
+ahb_registers        1      AHB-Lite slave, registers, command request (hclk)         South strip
+config_crossing      1      Request synchronizer, configuration capture, phase,       South strip
+                            completion code and acknowledge (core_clk)
+clock_gate           54     ICGx1_ASAP7_75t_R                                         With its registers
+synchronizer         3      Two flip-flops a bit                                      At the receiving
+                                                                                      side
+reset_synchronizer   1      Two flip-flops and the test-mode bypass                   South centre
+===================  =====  ========================================================  ====================
 
 The control and data planes are separated. Every flip-flop that takes part in the one-cycle grant
 loop is in the allocator at the centre. The wide data registers sit at the short edges (ports) and
@@ -311,17 +315,18 @@ synchronizer inputs within one cycle of each other.
 ----------------
 
 The port budgets below are the specification's. Input and output delays count from the mean clock
-arrival at the registers.
+arrival at the registers. The scan ports are timed in shift and capture only, at a fifth of the
+10 ns test period, and the test modes keep the functional budgets of the other ports.
 
-==================  ==========  =========  ===========  =================  ==========
-Ports               Clock       Input      Output       Driver             Load
-==================  ==========  =========  ===========  =================  ==========
-ring_*              core_clk    470 ps     470 ps       BUFx4_ASAP7_75t_L  10 fF
-tile_*              core_clk    320 ps     320 ps       BUFx4_ASAP7_75t_L  5 fF
-ahb_*, hresetn      hclk        1.0 ns     1.0 ns       BUFx4_ASAP7_75t_L  5 fF
-done                hclk        --         1.0 ns       --                 5 fF
-scan_*              per chain   shift and capture only  BUFx4_ASAP7_75t_L  5 fF
-==================  ==========  =========  ===========  =================  ==========
+=================  =========  ======  ======  =================  =====
+Ports              Clock      Input   Output  Driver             Load
+=================  =========  ======  ======  =================  =====
+ring_*             core_clk   470 ps  470 ps  BUFx4_ASAP7_75t_L  10 fF
+tile_*             core_clk   320 ps  320 ps  BUFx4_ASAP7_75t_L  5 fF
+ahb_*, hresetn     hclk       1.0 ns  1.0 ns  BUFx4_ASAP7_75t_L  5 fF
+done               hclk       --      1.0 ns  BUFx4_ASAP7_75t_L  5 fF
+scan_in, scan_out  per chain  2 ns    2 ns    BUFx4_ASAP7_75t_L  5 fF
+=================  =========  ======  ======  =================  =====
 
 8. Size
 =======

@@ -3,16 +3,16 @@
    runs.rst  Table of flow runs
    ---------------------------------------------------------------------------
 
-================
+==================
 Ventspils-AGE Runs
-================
+==================
 
 Each row below is one run of the flow that decided something. Times are in picoseconds at the
 slow corner (SS) in func mode, and the area is the standard-cell area without taps. A dash means
 that the stage was not reached. The record of each run is the file named in the first column.
 
-=========================  ======  ==========  =======  =======  ========  ========  =====  ===========  ======
-Run                        Commit  Stage       WNS      TNS      Hold      Overflow  DRC    Cells        Area
-=========================  ======  ==========  =======  =======  ========  ========  =====  ===========  ======
-001_trial_placement        3e3f526 placement   +7.7     0        --        --        --     50,628       9,177
-=========================  ======  ==========  =======  =======  ========  ========  =====  ===========  ======
+====================  =======  ==========  ======  =====  =====  ========  ====  =======  ======
+Run                   Commit   Stage       WNS     TNS    Hold   Overflow  DRC   Cells    Area
+====================  =======  ==========  ======  =====  =====  ========  ====  =======  ======
+001_trial_placement   3e3f526  placement   +7.7    0      --     --        --    50,628   9,177
+====================  =======  ==========  ======  =====  =====  ========  ====  =======  ======
