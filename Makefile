@@ -3,12 +3,13 @@
 #------------------------------------------------------------------------------
 SHELL   := /bin/bash
 PYTHON  ?= python3
+PYTHON_EXE ?= /opt/eda/bin/python3
 CONFIG  := signoff/ventspils_age.toml
 THREADS ?= 8
 
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: all test bench mutants vectors model-check ring place early check-floorplan clean
+.PHONY: all test bench mutants vectors model-check ring place early check-floorplan picture clean
 
 all: test
 
@@ -42,6 +43,13 @@ place: flow-place
 early: flow-early
 
 check-floorplan: flow-check
+
+# Picture of the placed layout for the README
+picture: build/flow/4_place.odb
+	mkdir -p build/picture
+	STAGE_DB=build/flow/4_place.odb STAGE_DEF=build/picture/4_place.def \
+	    openroad -no_init -no_splash -threads 1 -exit scripts/write_def.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py build/picture/4_place.def doc/images/placed_a0.png --width 1400
 
 #------------------------------------------------------------------------------
 # Continuous integration
