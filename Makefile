@@ -9,7 +9,7 @@ THREADS ?= 8
 
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: all test bench mutants vectors model-check ring place early check-floorplan picture clean
+.PHONY: all test bench mutants vectors model-check ring place early check-floorplan check-floorplan-fault picture clean
 
 all: test
 
@@ -44,6 +44,16 @@ early: flow-early
 
 check-floorplan: flow-check
 
+# The floorplan check must fail on a flipped macro
+check-floorplan-fault: build/flow/4_place.odb
+	mkdir -p build/faults
+	FAULT_DB=build/faults/flipped_macro.odb \
+	    openroad -no_init -no_splash -threads 1 -exit -db build/flow/4_place.odb tests/faults/flip_macro.tcl
+	if openroad -no_init -no_splash -threads 1 -exit -db build/faults/flipped_macro.odb scripts/check_floorplan.tcl \
+	    > build/faults/flipped_macro.log 2>&1; then \
+	    echo "check_floorplan passed a flipped macro"; exit 1; fi
+	grep "bank 3 low macro is R0" build/faults/flipped_macro.log
+
 # Picture of the placed layout for the README
 picture: build/flow/4_place.odb
 	mkdir -p build/picture
@@ -54,7 +64,7 @@ picture: build/flow/4_place.odb
 #------------------------------------------------------------------------------
 # Continuous integration
 #------------------------------------------------------------------------------
-test: vectors model-check mutants ring place early check-floorplan
+test: vectors model-check mutants ring place early check-floorplan check-floorplan-fault
 
 clean:
 	rm -rf build/*

@@ -58,7 +58,9 @@ signed off. `make model` also needs Debian's `rumur`, which it installs.
 This is what continuous integration runs (`.ci/run`). It checks the generated vectors and the
 reference model, runs the ring cycle model, runs `signoff run signoff/ventspils_age.toml --only
 lock,design,bench,mutants`, simulates eight connected RTL tiles, runs the flow through global
-placement, `signoff run --early` on the placed database, and the floorplan and scan check.
+placement, `signoff run --early` on the placed database, and the floorplan and scan check, which
+must also fail on a copy of the layout with one macro turned the wrong way
+(tests/faults/flip_macro.tcl). A clean clone runs it in about 20 minutes on 8 threads.
 
 ## Other targets
 
@@ -70,3 +72,4 @@ placement, `signoff run --early` on the placed database, and the floorplan and s
 | `make place` | Synthesis, floorplan, power grid, scan and placement |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | Floorplan and scan targets on the placed database |
+| `make picture` | The placed layout picture of this README |
