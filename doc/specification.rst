@@ -335,7 +335,10 @@ The sizing parameter is SKID_DEPTH (accepted 4 to 6). Size is compared as placed
 without taps and fill. The estimate of the plan, for SKID_DEPTH 6 and FORWARD_DEPTH 8, is about
 14,000 flip-flops and 16,000 other cells before buffering, and about 50,000 placed cells once SRAM
 input hold buffers, scan hold buffers, bus repeaters, port buffers and the clock tree are added.
-The measured figures and the chosen SKID_DEPTH are given in section 12.
+The first synthesis gave 42,175 logic cells at SKID_DEPTH 6, and the trial placement 50,628 placed
+cells without taps (run 001_trial_placement). The placed count is within 2% of the planned 50,000,
+so the planned size stands and SKID_DEPTH stays at 6, the top of its range and the value nearest
+the plan. Section 12 lists the measured figures.
 
 9. Floorplan
 ============
