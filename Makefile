@@ -52,7 +52,8 @@ check-floorplan-fault: build/flow/4_place.odb
 	if openroad -no_init -no_splash -threads 1 -exit -db build/faults/flipped_macro.odb scripts/check_floorplan.tcl \
 	    > build/faults/flipped_macro.log 2>&1; then \
 	    echo "check_floorplan passed a flipped macro"; exit 1; fi
-	grep "bank 3 low macro is R0" build/faults/flipped_macro.log
+	grep -q "bank 3 low macro is R0" build/faults/flipped_macro.log
+	@echo "check-floorplan-fault: the flipped macro was reported"
 
 # Picture of the placed layout for the README
 picture: build/flow/4_place.odb
