@@ -58,16 +58,70 @@ $(FLOW_BUILD)/4_place.odb: $(FLOW_BUILD)/4_1_global.odb flow/place.tcl
 	$(call FLOW_RUN,place)
 
 #------------------------------------------------------------------------------
+# Clock tree, routing and finishing
+#------------------------------------------------------------------------------
+
+$(FLOW_BUILD)/5_1_cts.odb: $(FLOW_BUILD)/4_place.odb flow/cts.tcl flow/report.tcl $(FLOW_SDC)
+	$(call FLOW_RUN,cts)
+
+$(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_cts.odb flow/route.tcl
+	$(call FLOW_RUN,route)
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_2_route.odb flow/finish.tcl
+	$(call FLOW_RUN,finish)
+
+$(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v: $(FLOW_BUILD)/6_final.odb
+
+# KLayout reads the LEFs by the absolute paths written into this technology file.
+FLOW_PLATFORM = $(FLOW_HOME)/platforms/asap7
+FLOW_LEFS     = $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef $(wildcard $(FLOW_PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+                $(FLOW_PLATFORM)/lef/fakeram_256x128.lef
+FLOW_GDS      = $(wildcard $(FLOW_PLATFORM)/gds/asap7sc7p5t_28_*_220121a.gds)
+
+$(FLOW_BUILD)/objects/klayout.lyt: $(FLOW_PLATFORM)/KLayout/asap7.lyt
+	mkdir -p $(FLOW_BUILD)/objects
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(FLOW_LEFS) --reference-dir $(CURDIR)/$(FLOW_BUILD)
+
+# The SRAM views have no layout, so their cells stay empty in the stream.
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/objects/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeram_.*' /usr/bin/time -f '%e s %M kB' -o $(FLOW_BUILD)/logs/gds.time \
+	  klayout -zz -rd design_name=ventspils_age -rd in_def=$(FLOW_BUILD)/6_final.def -rd in_files="$(FLOW_GDS)" \
+	  -rd seal_file= -rd layer_map= -rd out_file=$@ -rd tech_file=$(FLOW_BUILD)/objects/klayout.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_BUILD)/logs/gds.log 2>&1 || (tail -20 $(FLOW_BUILD)/logs/gds.log; exit 1)
+
+#------------------------------------------------------------------------------
+# Layout pictures
+#------------------------------------------------------------------------------
+
+FLOW_PYTHON   ?= $(or $(PYTHON_EXE),python3)
+FLOW_PICTURES = $(FLOW_BUILD)/reports/layout_placed.png $(FLOW_BUILD)/reports/layout_routed.png
+
+$(FLOW_BUILD)/4_place.def: $(FLOW_BUILD)/4_place.odb
+	STAGE_DB=$< STAGE_DEF=$@ openroad -no_init -no_splash -threads 1 -exit scripts/write_def.tcl
+
+$(FLOW_BUILD)/reports/layout_placed.png: $(FLOW_BUILD)/4_place.def scripts/layout_picture.py
+	$(FLOW_PYTHON) scripts/layout_picture.py $< $@
+
+$(FLOW_BUILD)/reports/layout_routed.png: $(FLOW_BUILD)/6_final.def scripts/layout_picture.py
+	$(FLOW_PYTHON) scripts/layout_picture.py $< $@
+
+#------------------------------------------------------------------------------
 # Entry points
 #------------------------------------------------------------------------------
 
 .PHONY: flow-synth flow-floorplan flow-grid flow-global flow-place flow-check flow-early flow-clean
+.PHONY: flow-cts flow-route flow-final flow-picture
 
 flow-synth:     $(FLOW_BUILD)/synth/1_2_yosys.v
 flow-floorplan: $(FLOW_BUILD)/2_floorplan.odb
 flow-grid:      $(FLOW_BUILD)/3_grid.odb
 flow-global:    $(FLOW_BUILD)/4_1_global.odb
 flow-place:     $(FLOW_BUILD)/4_place.odb
+flow-cts:       $(FLOW_BUILD)/5_1_cts.odb
+flow-route:     $(FLOW_BUILD)/5_2_route.odb
+flow-final:     $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds
+flow-picture:   $(FLOW_PICTURES)
 
 flow-check: $(FLOW_BUILD)/4_place.odb
 	openroad -no_init -no_splash -threads 1 -exit -db $(FLOW_BUILD)/4_place.odb scripts/check_floorplan.tcl
