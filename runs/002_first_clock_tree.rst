@@ -1,0 +1,58 @@
+..
+   ---------------------------------------------------------------------------
+   002_first_clock_tree.rst  First clock tree and repair
+   ---------------------------------------------------------------------------
+
+=============================
+002 First clock tree
+=============================
+
+The placed database of run 001 was taken through flow/cts.tcl: scan chains regrouped by clock
+gate, SRAM clock pins held off the tree, clock_tree_synthesis from the core_clk pin, delay buffers
+ahead of the gated branches that ran ahead of the free registers, the SRAM clock pins joined to the
+net of their bank's input clock gate, the constraints read again with the tree built, and setup
+and hold repair at both corners. Timing uses estimated wires, SS for setup and FF and SS for hold.
+
+Cause and fix
+=============
+
+Chains stitched by location alone crossed from one clock-gate branch to another 11,263 times, and
+each crossing needed hold buffers once the tree stood. Regrouping each chain by clock gate, with
+its registers unchanged, cut this to 215. Earlier trials in which the tree builder balanced the
+SRAMs and the gated branches itself missed setup by up to 302 ps and hold by 128 ps with about
+410 ps of skew. With the gated branches delayed to the free registers' median arrival and the SRAM
+clocks taken from their bank's clock-gate net, the repair closed both.
+
+The figures before and after repair are listed below.
+
+==================  =========================  ====================
+Figure              Tree only (5_1_cts_tree)   After repair (5_1_cts)
+==================  =========================  ====================
+Setup WNS, SS       -302.3 ps                  -0.2 ps
+Setup TNS, SS       -14,872 ps                 -0.2 ps
+Setup WNS, FF       +97.8 ps                   +117.2 ps
+Hold WNS, SS        -127.5 ps                  +13.3 ps
+Hold WNS, FF        -106.2 ps                  +7.0 ps
+Placed cells        55,393                     60,784
+SLVT share          5.1%                       4.8%
+Utilization         --                         43%
+==================  =========================  ====================
+
+From reports/5_1_cts_timing.rpt:
+
+::
+
+    Clock core_clk
+     667.65 source latency u_cw_forward.credit_count[0]/CLK ^
+    -357.45 target latency u_cw_forward.forward[0].u_gate.u_cell/CLK ^
+      27.00 clock uncertainty
+    --------------
+     337.20 setup skew
+
+Not checked
+===========
+
+The insertion delay reaches 668 ps, most of a period, and the skew that the timer reports is
+between a register and a clock-gate input. Clock-pin slew, port skew and the final figures need
+routing and extraction, which were not run. The -0.2 ps setup miss is left for repair after
+routing.
