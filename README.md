@@ -29,7 +29,7 @@ commit it ran on.
 | Same, eight RTL tiles, start skew 0 to 8 | at most 1,000 cycles | 934 to 937 at SKID_DEPTH 4 and 6 | tests/ring | 80484cd | met on RTL |
 | Forward latency, uncontended | at most 10 cycles | 8 | bench | 80484cd | met on RTL |
 | Bench, mutants | signoff bars | 15 of 15 bench items; 28 of 30 and 16 of 20 mutants caught | signoff --only lock,design,bench,mutants | 80484cd | met |
-| Size | about 50,000 cells | 42,175 logic cells at synthesis, 50,628 placed, 60,784 with the clock tree and hold buffers | runs/001_trial_placement | 3e3f526 | met at placement |
+| Size | about 50,000 cells | 42,175 logic cells at synthesis, 50,628 placed, 60,784 with the clock tree and hold buffers | runs/001 and 002 | 3e3f526, a6f6db2 | met at placement |
 | core_clk 1.125 GHz at SS, 5% OCV | WNS at least 0 | -0.2 ps after the clock tree and repair (estimated wires); +7.7 ps at placement | runs/002_first_clock_tree | a6f6db2 | open: not routed |
 | hclk 400 MHz | WNS at least 0 | +108 ps at placement | runs/001_trial_placement | 3e3f526 | open: no clock tree or routing |
 | Hold at FF and SS | at least 0 | +7.0 ps at FF, +13.3 ps at SS after the clock tree | runs/002_first_clock_tree | a6f6db2 | open: not routed |
