@@ -22,7 +22,7 @@ import ventspils_age_model as model
 
 PORT_NAMES = ("cw_write", "cw_read", "ccw_write", "ccw_read")
 CW_WRITE, CW_READ, CCW_WRITE, CCW_READ = range(4)
-CONTRACT_ORDER = (0, 1, 2, 3)
+SPECIFIED_ORDER = (0, 1, 2, 3)
 
 GRANT_TO_SRAM  = 4     # edges from grant cycle to the SRAM capture
 CREDIT_VISIBLE = 2     # write grant g: pulse on the pin in g+1, counted at the sender from g+2
@@ -35,7 +35,7 @@ HANG_LIMIT     = 20000
 @dataclass(frozen=True)
 class Setup:
     skid_depth:  int   = 6
-    order:       tuple = CONTRACT_ORDER
+    order:       tuple = SPECIFIED_ORDER
     skew:        tuple = (0,) * 8
     rotation:    bool  = True
     loop:        int   = 7

@@ -184,7 +184,7 @@ class RingStreamTest(unittest.TestCase):
 
 class RingTimingTest(unittest.TestCase):
 
-    def test_contract_point_has_no_conflict(self):
+    def test_specified_point_has_no_conflict(self):
         result = ring_timing.simulate(ring_timing.Setup(skid_depth=6))
         self.assertEqual(result.lost, 0)
         self.assertLess(result.cycles, 910)
