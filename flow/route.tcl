@@ -18,8 +18,13 @@ set dbu   [$block getDbUnitsPerMicron]
 # Global route
 #------------------------------------------------------------------------------
 
-# The router stops with an error on overflow, so no congested layout reaches detailed routing.
-set_global_routing_layer_adjustment $signal_layers 0.25
+# Over the macro row only M6 runs horizontally, and the 1,024 bus wires cross it there. The platform's derating of
+# a quarter on every layer left the row short of horizontal tracks (25,000 overflows on M4 above the macros), so the
+# horizontal layers M4 and M6 are derated by 5% only. The router stops with an error on overflow, so no congested
+# layout reaches detailed routing.
+foreach {layer adjustment} {M2 0.15 M3 0.15 M4 0.05 M5 0.15 M6 0.05 M7 0.15} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route \
   -congestion_iterations       50 \
   -congestion_report_file      $build/reports/5_2_congestion.rpt \
