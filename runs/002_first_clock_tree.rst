@@ -49,6 +49,22 @@ From reports/5_1_cts_timing.rpt:
     --------------
      337.20 setup skew
 
+Global route
+============
+
+A global route of this database by flow/route.tcl (commit of this record) ended with no overflow on
+any layer. Usage was 24% over M2 to M7 and 42% on M6, which carries the horizontal buses over the
+macros, and the wirelength was 1.61 m over 61,689 nets. From its log:
+
+::
+
+    M6             1656306        703742           42.49%             0 /  0 /  0
+    M7             1480160         87088            5.88%             0 /  0 /  0
+    Total         10701054       2563170           23.95%             0 /  0 /  0
+
+Slew repair after global route then found 658 slew violations and inserted 959 buffers. Timing at
+global route and detailed routing were not reached in this run.
+
 Not checked
 ===========
 
