@@ -10,8 +10,9 @@ load_stage 5_2_route
 # Fill
 #------------------------------------------------------------------------------
 
-# Plain fill only: decap cells placed after routing can break spacing to the wires above them.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Plain fill only, of every threshold, since a gap takes the filler of its neighbours' implant. Decap cells placed
+# after routing can break spacing to the wires above them.
+filler_placement [lsearch -all -inline -not $::env(FILL_CELLS) DECAP*]
 check_placement -verbose
 global_connect
 

@@ -1,92 +1,26 @@
 #------------------------------------------------------------------------------
-# route.tcl  Global route, antennas and detailed route
+# route.tcl  Antennas and detailed route
 #------------------------------------------------------------------------------
 
 source flow/setup.tcl
 source flow/report.tcl
-load_stage 5_1_cts
+load_stage 5_1_grt
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-estimate_parasitics -placement
+estimate_parasitics -global_routing
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
-
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
-
-#------------------------------------------------------------------------------
-# Global route
-#------------------------------------------------------------------------------
-
-# Over the macro row only M6 runs horizontally, and the 1,024 bus wires cross it there. The platform's derating of
-# a quarter on every layer left the row short of horizontal tracks (25,000 overflows on M4 above the macros), so the
-# horizontal layers M4 and M6 are derated by 5% only. The router stops with an error on overflow, so no congested
-# layout reaches detailed routing.
-foreach {layer adjustment} {M2 0.15 M3 0.15 M4 0.05 M5 0.15 M6 0.05 M7 0.15} {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route \
-  -congestion_iterations       50 \
-  -congestion_report_file      $build/reports/5_2_congestion.rpt \
-  -verbose
-
-#------------------------------------------------------------------------------
-# Repair on global-route parasitics
-#------------------------------------------------------------------------------
-
-set setup_margin 0
-set hold_margin  10
 estimate_parasitics -global_routing
-repair_design
-repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
-for {set pass 0} {$pass < 3} {incr pass} {
-  repair_timing -hold -hold_margin $hold_margin
-}
 
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/5_2_congestion_repair.rpt
-
-#------------------------------------------------------------------------------
-# Centre cut
-#------------------------------------------------------------------------------
-
-# The four 256-bit buses cross the middle of the block, so the horizontal layers' use of the column of routing
-# cells at the centre is the floorplan's figure of merit.
-set grid    [$block getGCellGrid]
-set columns [$grid getGridX]
-set centre  [expr {([[$block getCoreArea] xMin] + [[$block getCoreArea] xMax]) / 2}]
-set column  0
-while {$column + 1 < [llength $columns] && [lindex $columns [expr {$column + 1}]] <= $centre} { incr column }
-set rows [llength [$grid getGridY]]
-
-foreach layer [[ord::get_db_tech] getLayers] {
-  if {[$layer getType] ne "ROUTING" || [$layer getDirection] ne "HORIZONTAL"} continue
-  if {[$layer getRoutingLevel] > 7} continue
-  set capacity 0
-  set usage    0
-  set peak     0.0
-  for {set row 0} {$row < $rows} {incr row} {
-    set cell_capacity [$grid getCapacity $layer $column $row]
-    set cell_usage    [$grid getUsage $layer $column $row]
-    incr capacity $cell_capacity
-    incr usage    $cell_usage
-    if {$cell_capacity > 0} { set peak [expr {max($peak, double($cell_usage) / $cell_capacity)}] }
-  }
-  puts [format "Centre   %-3s %5d of %5d tracks used (%.0f%%), busiest cell %.0f%%" [$layer getName] $usage \
-    $capacity [expr {$capacity ? 100.0 * $usage / $capacity : 0}] [expr {100 * $peak}]]
-}
-
-estimate_parasitics -global_routing
-report_stage 5_2_grt
-report_wire_length -global_route -summary
-write_db $build/5_2_grt.odb
-
-# Detailed routing starts only from a layout whose timing is nearly met.
-set setup_limit -40.0
+# Detailed routing starts only from a layout whose timing is nearly met: a few paths that need a placement or RTL
+# change may stay, as long as the total stays within a nanosecond.
+set worst_limit -150.0
+set total_limit -1000.0
 set worst [sta::time_sta_ui [sta::worst_slack_scene slow max]]
-if {$worst < $setup_limit} {
-  error [format "setup slack %.1f ps at global route is below %.1f ps, detailed routing not started" $worst $setup_limit]
+set total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd slow max]]
+if {$worst < $worst_limit || $total < $total_limit} {
+  error [format "setup WNS %.1f ps, TNS %.1f ps at global route, beyond %.0f and %.0f ps: detailed routing not started" \
+    $worst $total $worst_limit $total_limit]
 }
 
 #------------------------------------------------------------------------------

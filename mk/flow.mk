@@ -64,7 +64,10 @@ $(FLOW_BUILD)/4_place.odb: $(FLOW_BUILD)/4_1_global.odb flow/place.tcl
 $(FLOW_BUILD)/5_1_cts.odb: $(FLOW_BUILD)/4_place.odb flow/cts.tcl flow/report.tcl $(FLOW_SDC)
 	$(call FLOW_RUN,cts)
 
-$(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_cts.odb flow/route.tcl
+$(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/5_1_cts.odb flow/global_route.tcl
+	$(call FLOW_RUN,global_route)
+
+$(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_grt.odb flow/route.tcl
 	$(call FLOW_RUN,route)
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_2_route.odb flow/finish.tcl
@@ -111,7 +114,7 @@ $(FLOW_BUILD)/reports/layout_routed.png: $(FLOW_BUILD)/6_final.def scripts/layou
 #------------------------------------------------------------------------------
 
 .PHONY: flow-synth flow-floorplan flow-grid flow-global flow-place flow-check flow-early flow-clean
-.PHONY: flow-cts flow-route flow-final flow-picture
+.PHONY: flow-cts flow-grt flow-route flow-final flow-picture
 
 flow-synth:     $(FLOW_BUILD)/synth/1_2_yosys.v
 flow-floorplan: $(FLOW_BUILD)/2_floorplan.odb
@@ -119,6 +122,7 @@ flow-grid:      $(FLOW_BUILD)/3_grid.odb
 flow-global:    $(FLOW_BUILD)/4_1_global.odb
 flow-place:     $(FLOW_BUILD)/4_place.odb
 flow-cts:       $(FLOW_BUILD)/5_1_cts.odb
+flow-grt:       $(FLOW_BUILD)/5_1_grt.odb
 flow-route:     $(FLOW_BUILD)/5_2_route.odb
 flow-final:     $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds
 flow-picture:   $(FLOW_PICTURES)

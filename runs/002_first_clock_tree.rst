@@ -62,8 +62,13 @@ macros, and the wirelength was 1.61 m over 61,689 nets. From its log:
     M7             1480160         87088            5.88%             0 /  0 /  0
     Total         10701054       2563170           23.95%             0 /  0 /  0
 
-Slew repair after global route then found 658 slew violations and inserted 959 buffers. Timing at
-global route and detailed routing were not reached in this run.
+Timing at global route, after repair (flow/global_route.tcl, 5,030 s on 8 threads), was far from
+met: setup -108.5 ps WNS and -47.4 ns TNS at SS, hold -30.5 ps at FF, 65,484 cells. The route
+stage's gate therefore stopped before detailed routing (setup WNS -183.2 ps as read there, against
+a gate of -150 ps). The causes found: the clock arrives about 598 ps on the west side and 704 ps on
+the east under global-route parasitics; about 250 ps of delay buffers on the free-register trunk;
+u_ccw_forward.tx_valid placed 260 um from its west pin; one-cycle buses of about 500 um without
+planned repeaters; and hold buffers on input-port paths that push the skid inputs to -104 ps.
 
 Not checked
 ===========

@@ -15,5 +15,5 @@ that the stage was not reached. The record of each run is the file named in the 
 Run                   Commit   Stage       WNS     TNS    Hold   Overflow  DRC   Cells    Area
 ====================  =======  ==========  ======  =====  =====  ========  ====  =======  ======
 001_trial_placement   3e3f526  placement   +7.7    0      --     --        --    50,628   9,177
-002_first_clock_tree  a6f6db2  glob. rte.  -0.2    -0.2   +7.0   0         --    60,784   10,711
+002_first_clock_tree  a6f6db2  glob. rte.  -108.5  -47k   -30.5  0         --    60,784   10,711
 ====================  =======  ==========  ======  =====  =====  ========  ====  =======  ======
