@@ -106,17 +106,19 @@ for {set chain 0} {$chain < 16} {incr chain} {
 
 # Configuration and completion words are held from one handshake edge to the next and are read no sooner than one
 # destination period after their request or acknowledge can first be sampled, because that bit passes a two-flop
-# synchronizer. A bound of one core_clk period (888.8 ps), the shorter of the two periods, therefore lets every bit
+# synchronizer. A bound of the shorter of the two periods (888.8 ps in the functional mode) therefore lets every bit
 # settle before it is read in either direction, and hold is not checked between the unrelated clocks.
-set crossing_bound 888.8
+set crossing_bound [expr {min($core_clk_period, $hclk_period)}]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks hclk]     -to [get_clocks core_clk]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk]     -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 
-# core_rst_n is asynchronous and reaches the reset synchronizer (and, in test mode, the core registers through its
-# bypass). Bounding it to one core_clk period lets every register that it drives see an edge within the cycle in which
-# it is released, and the zero input delay only gives the bound its start, so hold is not checked.
+# core_rst_n is asynchronous and reaches the reset synchronizer, and in test mode the core registers through its
+# bypass. Bounding it to one core_clk period of the mode (888.8 ps, or the 10 ns test clock) lets every register that it
+# drives see an edge within the cycle in which it is released. The zero input delay only gives the bound its start, so
+# hold is not checked.
+set reset_bound $core_clk_period
 set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
