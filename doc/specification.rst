@@ -309,12 +309,15 @@ that rests on the SRAM's timing is an estimate.
 -------------------
 
 Every path between core_clk and hclk, and from the asynchronous input core_rst_n, is bounded with
-set_max_delay -ignore_clock_latency and has no hold check. The bound is one core_clk period,
-888.8 ps, in both directions. The request and acknowledge are single bits into two-flop
-synchronizers, and the command code, configuration and completion code are held stable for at
-least two cycles of the receiving clock before they are sampled, so a skew of under one core_clk
-period between the bits of a bus is sufficient. The same bound on core_rst_n keeps its two
-synchronizer inputs within one cycle of each other.
+set_max_delay -ignore_clock_latency and has no hold check. Between the clocks the bound is the
+shorter of the two periods of the mode (888.8 ps in func, 10 ns in shift and capture), in both
+directions. The request and acknowledge are single bits into two-flop synchronizers, and the
+command code, configuration and completion code are held stable for at least two cycles of the
+receiving clock before they are sampled, so a skew of under one period between the bits of a bus
+is sufficient. core_rst_n is bounded to one core_clk period of the mode. In func this keeps its two
+synchronizer inputs within one cycle of each other. In the test modes it also reaches the core
+registers through the reset bypass, and the bound of one 10 ns test cycle lets every one of them
+see the release within that cycle.
 
 7.3 Port budgets
 ----------------

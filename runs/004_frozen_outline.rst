@@ -132,6 +132,48 @@ scan shift simulation (15,331 flip-flops on 16 chains, 162 s), the four-state re
 runs), check_floorplan (41.9% utilization, pins in their band) and check_cells (SLVT 4.8%).
 
 
+Complete sign-off run
+=====================
+
+A second whole run (make signoff-checks with --record, signoff on 5 threads, commit 0727727) ran on
+the same layout once the core_rst_n and crossing bounds followed the periods of the mode read in.
+It finished in 6,561 s and wrote runs/signoff.csv. The timing audit again took most of that: 16
+minutes for func at SS and 35 minutes each for shift and capture. Its verdict line was:
+
+::
+
+    SIGNOFF FAIL ventspils_age (not signed off): 23 passed; failed: slack, clocks;
+    open: routing, lvs, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Shift and capture now meet setup with 7.45 ns to spare at SS. The checks that the first run had
+not reached, and those whose result changed, are listed below.
+
+==============  ======  ============================================================
+Check           Result  Figure or first failing item
+==============  ======  ============================================================
+slack           fail    setup -182.1 ps func SS (477 endpoints), -37.7 ps func TT; hold
+                        -32.3 ps at FF and -15.1 ps at SS in every mode; the two pending
+                        rows for shift and capture setup match nothing and must go
+clocks          fail    port registers up to 79.6 ps from the mean arrival at SS (limit
+                        44.4 ps, 89 of 5,100 over, 68 of them in the tile load buffer);
+                        clock-pin slew at TT up to 114 ps (limit 60 ps, 14 of 15,331 pins)
+constrained     pass    26 of 26
+sdc             pass    30 of 30
+exceptions      pass    3 of 3
+routing         open    4 router markers (2 spacing to the rails, 2 shorts)
+power           pass    154.5 mW on the workload run
+ir              pass    1.91% (13.4 mV) static drop
+goals           pass    gather 920 cycles, forward latency 8 cycles
+record          n/a     17 figures written to runs/signoff.csv, none compared
+==============  ======  ============================================================
+
+The port registers that sit too late are the 68 of the tile load buffer behind the clock gate of
+entry 1 (up to +65 ps), the skid occupancy flags of the CW receive side and the tile stream's
+control flags. The earliest is the first stage of the core reset synchronizer (-58 ps). Leaf
+balancing only delays leaves that run ahead of the median, so it cannot bring a late gated branch
+back to the mean. The clock-pin slew above 60 ps is on 14 register clock pins, the worst at the CW
+transmit valid register; their leaves were not yet examined.
+
 Not checked
 ===========
 
