@@ -425,6 +425,13 @@ R0, so both put their pins into the channel between them, which holds that bank'
 south for the four 256-bit buses, which run on M4 and M6 in the strips and on M6 over the macros.
 End regions at both short edges hold the port logic. Macros are placed before the cells, with halos.
 
+Each forward unit (forward buffer, transmit registers and their control) sits at its own transmit
+edge, beside the transmit pins in the upper half of the ring pin band: CCW at the west end, CW at the
+east end. Left to the placer, the CCW forward buffer was placed between banks 1 and 3, 200 um from
+its transmit registers, and every transmit bit then missed setup through the buffer's read select
+(run 004_frozen_outline). The flow therefore moves each unit into a box 48 um x 54 um at its edge
+after a first global placement, holds it there, and places the rest of the block again around it.
+
 At any vertical cut about 1,024 bus wires and 150 control wires cross, so the floorplan is judged
 first by the global-route congestion map at the centre of the block.
 

@@ -25,8 +25,13 @@ set dbu   [$block getDbUnitsPerMicron]
 foreach {layer adjustment} {M2 0.15 M3 0.15 M4 0.05 M5 0.15 M6 0.05 M7 0.15} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+
+# M2 has four times the resistance of M6, and run 004 put long crossings of the block on it. The router therefore
+# steers its most critical tenth of the nets onto the layers of least resistance.
 global_route \
   -congestion_iterations       50 \
+  -critical_nets_percentage    10 \
+  -resistance_aware \
   -congestion_report_file      $build/reports/5_1_congestion.rpt \
   -verbose
 
@@ -34,18 +39,29 @@ global_route \
 # Repair on global-route parasitics
 #------------------------------------------------------------------------------
 
+# Setup and hold repair add and move cells, and the incremental route that follows moves wires again, so a second
+# round works on the routes of the first. Run 004 lost 50 ps of setup and left 128 slew violations in that step when
+# it ran once. The hold margin covers the 20 to 30 ps that detailed routing took from hold at FF in run 004.
 set setup_margin 0
-set hold_margin  10
-estimate_parasitics -global_routing
-repair_design
-repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
-for {set pass 0} {$pass < 3} {incr pass} {
-  repair_timing -hold -hold_margin $hold_margin
+set hold_margin  20
+for {set round 1} {$round <= 2} {incr round} {
+  estimate_parasitics -global_routing
+  repair_design
+  repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
+  for {set pass 0} {$pass < 3} {incr pass} {
+    repair_timing -hold -hold_margin $hold_margin
+  }
+
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair$round.rpt
 }
 
+estimate_parasitics -global_routing
+repair_design
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair.rpt
+global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_final.rpt
 
 #------------------------------------------------------------------------------
 # Centre cut

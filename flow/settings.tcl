@@ -26,4 +26,8 @@ set route_iterations   6
 
 # placement and repair
 set place_density      0.60
+# Each forward unit is held to its transmit edge during global placement, between the macro row and the core edge
+# and beside its transmit pins, which take the upper half of the ring pin band. Boxes are in um from the core's
+# lower left corner.
+set forward_regions    {u_ccw_forward {0.0 54.0 48.0 108.0} u_cw_forward {551.7 54.0 599.7 108.0}}
 set dont_use           {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* SDFL* ICG*}
