@@ -4,7 +4,7 @@
 
 source flow/setup.tcl
 source flow/report.tcl
-load_stage 5_2_route
+load_stage 5_3_eco
 
 #------------------------------------------------------------------------------
 # Fill

@@ -26,12 +26,10 @@ foreach {layer adjustment} {M2 0.15 M3 0.15 M4 0.05 M5 0.15 M6 0.05 M7 0.15} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# M2 has four times the resistance of M6, and run 004 put long crossings of the block on it. The router therefore
-# steers its most critical tenth of the nets onto the layers of least resistance.
+# Resistance-aware routing of the critical nets stopped the first repair of run 006 in the incremental route
+# (GRT-0183, heap underflow in 3D maze routing), so the router runs without it.
 global_route \
   -congestion_iterations       50 \
-  -critical_nets_percentage    10 \
-  -resistance_aware \
   -congestion_report_file      $build/reports/5_1_congestion.rpt \
   -verbose
 

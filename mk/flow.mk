@@ -70,7 +70,13 @@ $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/5_1_cts.odb flow/global_route.tcl
 $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_grt.odb flow/route.tcl
 	$(call FLOW_RUN,route)
 
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_2_route.odb flow/finish.tcl
+$(FLOW_BUILD)/5_3_eco_unrouted.odb: $(FLOW_BUILD)/5_2_route.odb flow/eco.tcl
+	$(call FLOW_RUN,eco)
+
+$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_3_eco_unrouted.odb flow/eco_route.tcl
+	$(call FLOW_RUN,eco_route)
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_3_eco.odb flow/finish.tcl
 	$(call FLOW_RUN,finish)
 
 $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v: $(FLOW_BUILD)/6_final.odb
@@ -114,7 +120,7 @@ $(FLOW_BUILD)/reports/layout_routed.png: $(FLOW_BUILD)/6_final.def scripts/layou
 #------------------------------------------------------------------------------
 
 .PHONY: flow-synth flow-floorplan flow-grid flow-global flow-place flow-check flow-early flow-clean
-.PHONY: flow-cts flow-grt flow-route flow-final flow-picture
+.PHONY: flow-cts flow-grt flow-route flow-eco flow-final flow-picture
 
 flow-synth:     $(FLOW_BUILD)/synth/1_2_yosys.v
 flow-floorplan: $(FLOW_BUILD)/2_floorplan.odb
@@ -124,6 +130,7 @@ flow-place:     $(FLOW_BUILD)/4_place.odb
 flow-cts:       $(FLOW_BUILD)/5_1_cts.odb
 flow-grt:       $(FLOW_BUILD)/5_1_grt.odb
 flow-route:     $(FLOW_BUILD)/5_2_route.odb
+flow-eco:       $(FLOW_BUILD)/5_3_eco.odb
 flow-final:     $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds
 flow-picture:   $(FLOW_PICTURES)
 
