@@ -503,21 +503,22 @@ timing figure rests on the SRAM's typical-only Liberty view and is an estimate.
 Figure                             Value                            Run
 =================================  ===============================  =======================
 Cells at synthesis                 45,295 (15,331 flip-flops)       004_frozen_outline
-Cells on the final layout          64,344                           004_frozen_outline
-Core outline                       599.724 um x 133.920 um          004_frozen_outline
-Utilization, final layout          41.9%                            004_frozen_outline
-SLVT share, final layout           4.8%                             004_frozen_outline
-func setup WNS at SS, extracted    -182.1 ps                        004_frozen_outline
-func hold WNS at FF, extracted     -32.3 ps                         004_frozen_outline
-Power, workload run                154.5 mW                         004_frozen_outline
-Static IR drop                     1.91%                            004_frozen_outline
+Cells on the final layout          65,595                           005_routed_eco
+Core outline                       599.724 um x 133.920 um          005_routed_eco
+Utilization, final layout          42.1%                            005_routed_eco
+SLVT share, final layout           5.0%                             005_routed_eco
+func setup WNS at SS, extracted    -152.4 ps                        005_routed_eco
+func hold WNS at FF, extracted     -8.2 ps                          005_routed_eco
+Power, workload run                154.8 mW                         005_routed_eco
+Static IR drop                     1.87%                            005_routed_eco
 Gather, 8 tiles, 8 KB shards       see the README                   testbench workload run
 Gather, 8 RTL tiles, skew 0 to 8   see the README                   tests/ring
 Forward latency, uncontended       8 cycles                         testbench latency check
 =================================  ===============================  =======================
 
-SKID_DEPTH is 6. At the top of its range the design has 45,295 cells at synthesis and 64,344 on the
-final layout, of which the clock tree, the hold buffers and the repair buffers are about 19,000.
+SKID_DEPTH is 6. At the top of its range the design has 45,295 cells at synthesis by the flow's
+count (45,279 by the sign-off command's) and 65,595 on the final layout, of which the clock tree,
+the hold buffers and the repair buffers are about 20,000.
 
 13. Protocol models
 ===================

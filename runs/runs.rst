@@ -18,8 +18,16 @@ Run                   Commit   Stage       WNS     TNS     Hold   Overflow  DRC 
 002_first_clock_tree  a6f6db2  glob. rte.  -108.5  -47k    -30.5  0         --    60,784   10,711
 003_first_full_pass   ae7b10a  det. rte.   -183.2  -178k   -30.5  0         2216  65,484   10,863
 004_frozen_outline    1fe53c6  sign-off    -182.1  -17.8k  -32.3  0         4     64,344   10,781
+005_routed_eco        f77c6e8  sign-off    -152.4  -8.5k   -8.2   --        1     65,595   10,907
+006_forward_edges     f77c6e8  clock tree  +0.8    0       +9.9   --        --    60,952   --
 ====================  =======  ==========  ======  ======  =====  ========  ====  =======  ======
 
 Run 003 stopped in detailed routing. Its timing is as the route stage's gate read it, and its DRC
-count is the router's report after ten iterations. Run 004's timing is the sign-off run's, with
-extracted parasitics, and its DRC count is the router's.
+count is the router's report after ten iterations. The timing of runs 004 and 005 is the sign-off
+run's, with extracted parasitics, and their DRC count is the router's. Run 005 is the ECO stage on
+run 004's routed layout, so its overflow is not that of a global route of its own. Run 006's timing
+is after the tree, with placement parasitics, and the run had not left global routing when its
+record was written.
+
+runs/signoff.csv holds the figures of the latest sign-off run made with --record. It is written by
+the signoff command and not edited by hand.

@@ -11,7 +11,7 @@ the review findings with their tests doc/design_review.rst.
 
 ![Routed A0 layout](doc/images/routed_a0.png)
 
-Routed A0 layout, 599.7 um x 133.9 um core, from run 004_frozen_outline (commit 1fe53c6): the 16
+Routed A0 layout, 599.7 um x 133.9 um core, from run 005_routed_eco (commit f77c6e8): the 16
 SRAMs (grey) as eight face-to-face pairs, standard cells (blue) at the port ends, in the bank
 channels and at the allocator near the centre. Fill, decap and tap cells are left out. The
 picture is generated from the final DEF by scripts/layout_picture.py.
@@ -20,34 +20,36 @@ picture is generated from the final DEF by scripts/layout_picture.py.
 
 The design is not signed off. The RTL and the A0 outline are frozen (specification, sections 8.1
 and 9.1), and the full design has been taken to a routed GDS and through the whole sign-off run in
-every mode (runs/004_frozen_outline, figures in runs/signoff.csv). That run passed 23 checks and
-failed slack and clocks, with routing, lvs and electrical open on the pending list. Every miss
-stands in signoff/pending with its figure. Timing closure, with the ECO stage on the routed
-database (flow/eco.tcl, flow/eco_route.tcl), and the B0 refit are the next work. The table gives
-each target of the requirements against the latest measured figure, with the run or check that
-made it and the commit it ran on.
+every mode, first as routed (runs/004_frozen_outline) and then after the ECO stage on the routed
+layout (runs/005_routed_eco, figures in runs/signoff.csv). The latest run passed 23 checks. Slack,
+clocks, electrical and routing stay open on the pending list, each with its figure in
+signoff/pending, and lvs failed only on a pending row that the run showed to be stale, since
+removed. Run 006 (runs/006_forward_edges) places the forward units at their transmit edges and
+has not yet been routed. Clock-tree balance at the ports, the rest of timing closure and the B0
+refit are the next work. The table gives each target of the requirements against the latest
+measured figure, with the run or check that made it and the commit it ran on.
 
 | Target | Required | Measured | From | Commit | State |
 |---|---|---|---|---|---|
 | Eight-tile gather, 8 KB shards | at most 1,000 cycles | 920 (927 with neighbours 8 cycles late) | bench, workload run | 8810405 | met on RTL |
 | Same, eight RTL tiles, start skew 0 to 8 | at most 1,000 cycles | 934 to 937 at SKID_DEPTH 4 and 6 | tests/ring | 8810405 | met on RTL |
 | Forward latency, uncontended | at most 10 cycles | 8 | bench | 8810405 | met on RTL |
-| Bench, coverage, mutants | signoff bars | 15 of 15 bench items; 100% of lines and branches; 28 of 30 and 16 of 20 mutants caught | signoff run, runs/004 | 0727727 | met |
-| Gate simulation, equivalence, RTL match | signoff | pass on the synthesized and routed netlists | signoff run, runs/004 | 0727727 | met |
-| Size | about 50,000 cells | 45,279 cells at synthesis (signoff's count), 64,344 placed with the clock tree and hold buffers | signoff run, runs/004 | 0727727 | met (see below) |
-| core_clk 1.125 GHz at SS, 5% OCV | setup WNS at least 0 | -182.1 ps, 477 endpoints (forward-buffer select into the CCW transmit register) | signoff run, runs/004 | 0727727 | open |
-| Hold at FF and SS | at least 0 | -32.3 ps at FF, 276 endpoints; -15.1 ps at SS | signoff run, runs/004 | 0727727 | open |
-| Slew | Liberty and SDC limits | 810 pins over 320 ps at SS, worst 870 ps | signoff run, runs/004 | 0727727 | open |
-| Shift and capture modes | setup and hold at least 0 | setup +7.45 ns at SS; hold as in func | signoff run, runs/004 | 0727727 | setup met |
-| Clock tree | port registers within 44.4 ps of the mean, clock-pin slew at most 60 ps at TT | 79.6 ps (89 of 5,100 over); 114 ps (14 pins over) | signoff run, runs/004 | 0727727 | open |
-| Utilization | 42% | 41.9% | make layout-checks, runs/004 | 0727727 | met |
-| SLVT share | at most 32% of cells | 4.8% | make layout-checks, runs/004 | 0727727 | met |
-| West and east pin band | southern 80% | 5% to 76% of the height | make layout-checks, runs/004 | 0727727 | met |
+| Bench, coverage, mutants | signoff bars | 15 of 15 bench items; 100% of lines and branches; 28 of 30 and 16 of 20 mutants caught | signoff run, runs/005 | f77c6e8 | met |
+| Gate simulation, equivalence, RTL match | signoff | pass on the synthesized and routed netlists | signoff run, runs/005 | f77c6e8 | met |
+| Size | about 50,000 cells | 45,279 cells at synthesis (signoff's count), 65,595 placed with the clock tree, hold and repair buffers | signoff run, runs/005 | f77c6e8 | met (see below) |
+| core_clk 1.125 GHz at SS, 5% OCV | setup WNS at least 0 | -152.4 ps, 309 endpoints (port inputs tile_in_valid and ring_cw_rx_valid, bank return into the CCW transmit register) | signoff run, runs/005 | f77c6e8 | open |
+| Hold at FF and SS | at least 0 | -8.2 ps at FF, 13 endpoints; met at SS | signoff run, runs/005 | f77c6e8 | open |
+| Slew | Liberty and SDC limits | 227 pins over 320 ps at SS, worst 446 ps | signoff run, runs/005 | f77c6e8 | open |
+| Shift and capture modes | setup and hold at least 0 | setup +7.45 ns at SS; hold as in func | signoff run, runs/005 | f77c6e8 | setup met |
+| Clock tree | port registers within 44.4 ps of the mean, clock-pin slew at most 60 ps at TT | 80.3 ps (76 of 5,100 over); 114.5 ps (13 pins over) | signoff run, runs/005 | f77c6e8 | open |
+| Utilization | 42% | 42.1% | signoff run, runs/005 | f77c6e8 | met |
+| SLVT share | at most 32% of cells | 5.0% | make layout-checks, runs/005 | f77c6e8 | met |
+| West and east pin band | southern 80% | 5% to 76% of the height | make layout-checks, runs/005 | f77c6e8 | met |
 | Scan | 16 chains, one domain each, full scan | 15,331 flip-flops on 16 chains, every chain shifts a flush and a random pattern | make scan-shift, runs/004 | 1fe53c6 | met |
 | Four-state reset check | no control output unknown after reset | 12 runs pass | make xcheck | 1fe53c6 | met |
-| Power and static IR drop | at most 3% per rail | 154.5 mW; 1.91% (13.4 mV) | signoff run, runs/004 | 0727727 | met |
-| DRC | signoff deck | pass (171 of 854 windows) | signoff run, runs/004 | 0727727 | met |
-| Routing and LVS | no violation, no short | 4 router markers; LVS finds 2 shorts at the south edge of the macro row | signoff run, runs/004 | 0727727 | open |
+| Power and static IR drop | at most 3% per rail | 154.8 mW; 1.87% (13.1 mV) | signoff run, runs/005 | f77c6e8 | met |
+| DRC | signoff deck | pass (171 of 854 windows) | signoff run, runs/005 | f77c6e8 | met |
+| Routing and LVS | no violation, no short | 1 router marker (M3 spacing to VSS); LVS finds no short or open | signoff run, runs/005 | f77c6e8 | routing open |
 | B0 refit | 4% lower outline | not started | | | open |
 
 The locked limits give a planned size of 100,000 cells, against about 50,000 in the requirements.
