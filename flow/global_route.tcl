@@ -39,9 +39,10 @@ global_route \
 
 # Setup and hold repair add and move cells, and the incremental route that follows moves wires again, so a second
 # round works on the routes of the first. Run 004 lost 50 ps of setup and left 128 slew violations in that step when
-# it ran once. The hold margin covers the 20 to 30 ps that detailed routing took from hold at FF in run 004.
+# it ran once. Hold repair routes the changed nets again after every buffer, and at a margin of 20 ps it ran for
+# more than 80 minutes in run 006, so the margin stays at 10 ps and the ECO stage repairs hold on the routed layout.
 set setup_margin 0
-set hold_margin  20
+set hold_margin  10
 for {set round 1} {$round <= 2} {incr round} {
   estimate_parasitics -global_routing
   repair_design
