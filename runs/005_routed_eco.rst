@@ -117,6 +117,11 @@ ir              pass    1.87% (13.1 mV) static drop
 size            pass    65,595 placed cells, 10,907 um2 of cell area, 42.1% utilization
 ==============  ======  ============================================================
 
+The own checks ran on the same layout in the same make run, each with its fault run, which failed
+as it must: the scan shift simulation (15,331 flip-flops on 16 chains, 161 s), the four-state
+reset check (12 runs), check_floorplan (42.1% utilization, pins in their band) and check_cells
+(SLVT 5.0%).
+
 The 227 slew violations are on nets that the stage changed and timed from placement estimates,
 which fall short of the routed wires. A second pass of the stage, from its own routed layout,
 would time them from extraction. The clock figures hardly moved, since the stage leaves the tree

@@ -45,8 +45,8 @@ measured figure, with the run or check that made it and the commit it ran on.
 | Utilization | 42% | 42.1% | signoff run, runs/005 | f77c6e8 | met |
 | SLVT share | at most 32% of cells | 5.0% | make layout-checks, runs/005 | f77c6e8 | met |
 | West and east pin band | southern 80% | 5% to 76% of the height | make layout-checks, runs/005 | f77c6e8 | met |
-| Scan | 16 chains, one domain each, full scan | 15,331 flip-flops on 16 chains, every chain shifts a flush and a random pattern | make scan-shift, runs/004 | 1fe53c6 | met |
-| Four-state reset check | no control output unknown after reset | 12 runs pass | make xcheck | 1fe53c6 | met |
+| Scan | 16 chains, one domain each, full scan | 15,331 flip-flops on 16 chains, every chain shifts a flush and a random pattern | make scan-shift, runs/005 | f77c6e8 | met |
+| Four-state reset check | no control output unknown after reset | 12 runs pass | make xcheck, runs/005 | f77c6e8 | met |
 | Power and static IR drop | at most 3% per rail | 154.8 mW; 1.87% (13.1 mV) | signoff run, runs/005 | f77c6e8 | met |
 | DRC | signoff deck | pass (171 of 854 windows) | signoff run, runs/005 | f77c6e8 | met |
 | Routing and LVS | no violation, no short | 1 router marker (M3 spacing to VSS); LVS finds no short or open | signoff run, runs/005 | f77c6e8 | routing open |
@@ -78,11 +78,20 @@ with one macro turned the wrong way (tests/faults/flip_macro.tcl). A clean clone
 
     make signoff
 
-This rebuilds the design from a clean checkout to GDS (about three hours on 4 to 12 threads, and
-36 GB for detailed routing), runs the whole `signoff` command and then the project's own checks,
+This rebuilds the design from a clean checkout to GDS, runs the whole `signoff` command and then
+the project's own checks,
 each with its fault run: the scan shift simulation, the four-state reset check and the layout
 checks (SLVT share, utilization, pin band). It prints a table and fails unless the command gives
-SIGNOFF PASS and every own check passes. `make signoff-checks` does the same on an existing layout.
+SIGNOFF PASS and every own check passes. `make signoff-checks` does the same on an existing layout,
+and `-D flow=FOLDER` (FLOW_BUILD for make) points both at another build of the flow.
+
+The flow runs synthesis, floorplan and power grid, global placement with the forward units held
+at their edges, placement, the clock tree, global routing with repair, detailed routing, the ECO
+stage (repair on the extracted routed layout, then a new detailed route in a session of its own)
+and finishing. Each stage saves its database in build/flow. Detailed routing runs twice, at about
+an hour and 36 GB each on 12 threads, so the whole flow takes about four and a half hours and
+should not share the machine's memory with a sign-off run (runs/005_routed_eco). The whole
+sign-off run takes another 100 minutes.
 
 ## Other targets
 
