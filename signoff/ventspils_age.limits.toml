@@ -73,3 +73,8 @@ max    = 1000
 [[goal]]
 figure = "bench_max_forward_latency_cycles"
 max    = 10
+
+# Outline fixed at RTL freeze: the A0 die, 601.884 um x 136.080 um, for 42% utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 81905

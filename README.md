@@ -52,8 +52,10 @@ measured figure, with the run or check that made it and the commit it ran on.
 | Routing and LVS | no violation, no short | 1 router marker (M3 spacing to VSS); LVS finds no short or open | signoff run, runs/005 | f77c6e8 | routing open |
 | B0 refit | 4% lower outline | not started | | | open |
 
-The locked limits give a planned size of 100,000 cells, against about 50,000 in the requirements.
-This is listed in signoff/pending, and the project holds itself to the requirements' figure.
+The size check of the sign-off command works from a ceiling of 100,000 cells, twice the
+requirements' estimate of about 50,000, because synthesis settings alone move the count by half.
+The measured size is held against the estimate of about 50,000 in this table and in the
+specification.
 
 ## Tools
 
