@@ -432,6 +432,27 @@ its transmit registers, and every transmit bit then missed setup through the buf
 (run 004_frozen_outline). The flow therefore moves each unit into a box 48 um x 54 um at its edge
 after a first global placement, holds it there, and places the rest of the block again around it.
 
+Every register that samples a ring or tile input, or drives a ring or tile output, is placed within
+90 um of the middle of its pins. A ring input has 470 ps outside the block, which leaves about 350 ps
+inside at SS after uncertainty and OCV for the input buffer, the wire, the setup time and the
+register's clock offset, and a tile input leaves about 500 ps. Left to the placer, the tile load
+window's control (tile_in_ready, load_open, load_push, accepted) and each forward unit's tx_valid
+sat 90 um to 270 um from their pins (run 006_forward_edges). After the first global placement the
+flow therefore moves every such register that lies farther than 65 um beside its pins, holds it
+there, and places the block again, so that the logic between pin and register follows it. The
+256-bit data registers are not moved, and spread up to 85 um from their pins in the second
+placement (run 007_port_registers). No RTL
+change is needed for these, because each of them combines its pin only with state of its own unit
+and with registered signals from elsewhere.
+
+The allocator's four ring registers (cw_rx_fresh, ccw_rx_fresh, cw_rx_credit and ccw_rx_credit)
+are the exception and stay at the allocator, 270 um to 320 um from their pins. Each of them samples
+or drives its pin alone, but its other side is the one-cycle request and grant loop, whose paths
+from and to these registers had only 28 ps to 128 ps of slack after the tree (run 006). Moving one
+to its pin would put about 130 ps of buffered wire into that loop. Their input and output paths
+instead rely on the port registers' clock offset (section 11.1) and on repeaters. The floorplan
+check (scripts/check_floorplan.tcl) holds every other such register to 90 um.
+
 At any vertical cut about 1,024 bus wires and 150 control wires cross, so the floorplan is judged
 first by the global-route congestion map at the centre of the block.
 
@@ -452,6 +473,55 @@ South, centre  ahb_*, hclk, hresetn, core_clk (at the centre), core_rst_n, scan_
 
 West and east ring pins lie between 5% and 76% of the A0 height. This keeps them in the southern 80%
 of both the A0 edge and the B0 edge, which is 4% lower, so no pin moves between the revisions.
+
+9.4 B0 outline
+--------------
+
+In the B0 stepping the compute cluster takes a strip along the whole north edge, at least 4% of the
+A0 die height (5.443 um, just over 20 rows). B0 keeps A0's logic. It is built from A0's final
+layout, whose fill, taps, buffers and clock tree are removed, and is placed, clock-tree synthesized
+and routed again. Only the scan order, buffers, cell sizes and clock-tree cells differ from A0.
+
+The strip is rounded up to whole row pairs, 11 x 0.54 um = 5.940 um (4.37% of the A0 die height),
+so that the core keeps whole row pairs. The width, the margins and the core's lower left corner
+are A0's. The outlines are compared below.
+
+=====================  ===================  ===================
+Figure                 A0                   B0
+=====================  ===================  ===================
+Core (um)              599.724 x 133.920    599.724 x 127.980
+Rows                   496                  474
+Die (um)               601.884 x 136.080    601.884 x 130.140
+North strip (um)       none                 5.940
+Core area (um2)        80,315               76,753
+Planned utilization    42.0%                44.0%
+=====================  ===================  ===================
+
+Utilization is counted as in section 9.1. A0's final layout (run 005_routed_eco) holds 33,783 um2
+of cells, taps and macros, which fill 44.0% of the B0 core. The B0 limit is 48%.
+
+The width is unchanged, so the macro columns, the channels, the end regions and the forward unit
+boxes stay as in A0, and only the strips above and below the macro row lose height. In the global
+route of run 004_frozen_outline, the horizontal layers (M2, M4 and M6) of the south strip carried
+55% of the strips' track use and those of the north strip 45%, because the allocator, the register
+port and the clock crossing sit in the south strip. The 22 rows are shared out in that proportion,
+so both strips would carry about 50% of their horizontal tracks at A0's demand, against 49% (south)
+and 40% (north) in A0.
+
+=============  ==================  ==================
+Strip          A0 (um)             B0 (um)
+=============  ==================  ==================
+South          24.84 (92 rows)     24.03 (89 rows)
+Macro row      84.00               84.00
+North          25.08               19.95
+=============  ==================  ==================
+
+The macro row's centre then lies 2.04 um above the centre of the B0 core. Every west, east and
+south pin keeps its A0 location, layer and size. The north pins move down with the edge by
+5.940 um and keep their x, layer, size and order. The highest ring pin is at 103.23 um, within the
+southern 80% of the B0 edge (104.11 um). The power grid is built by the same rules as A0's, and its
+M8 straps lie at the same heights (5.08 um to 125.08 um), so the feed points of section 10 serve
+both revisions.
 
 10. Power grid
 ==============
@@ -479,6 +549,15 @@ its clock gate. Both SRAMs of a bank are clocked through one buffer from the net
 bank's input clock gate, which covers their 50 ps input hold time without hold buffers. The
 constraints are read again once the tree stands, so that the port budgets count from the mean
 clock arrival at the registers.
+
+Sign-off holds every register on a port path within 5% of the period (44.4 ps) of the mean clock
+arrival of all registers, at SS and at FF. After the tree and the gated-branch balancing, the flow
+therefore measures each port register against that mean and works leaf by leaf, in rounds. A leaf
+whose port registers arrive more than 20 ps late is fed from the net above its own, which saves
+the parent buffer's delay, unless that would leave it more than 20 ps early. A leaf whose port
+registers arrive more than 20 ps early gets delay buffers ahead of them. A register clock pin
+with more than 55 ps of slew at SS gets a leaf of its own beside it. The rounds stop once the port
+registers are within 30 ps of the mean or a round brings them no closer.
 
 Clock nets are routed on M5 to M7. The SRAMs block M1 to M4, and in the first full pass the
 clock trunk, which was allowed on M4, detoured round the macro row: under global-route parasitics

@@ -318,6 +318,19 @@ balance_leaves
 balance_leaves
 
 #------------------------------------------------------------------------------
+# Port registers and slow clock pins
+#------------------------------------------------------------------------------
+
+source flow/clock_balance.tcl
+# Rounds stop once the port registers are within 30 ps of the mean, or once a round leaves them no closer.
+set best 1e9
+for {set round 1} {$round <= 6} {incr round} {
+  lassign [balance_port_registers $block $round] worst changes
+  if {$worst <= 30.0 || $changes == 0 || $worst >= $best} break
+  set best $worst
+}
+
+#------------------------------------------------------------------------------
 # Port budgets on the built tree
 #------------------------------------------------------------------------------
 

@@ -1,10 +1,17 @@
 #------------------------------------------------------------------------------
-# eco.tcl  Repair on the routed layout
+# eco.tcl  Repair on the extracted routed layout
 #------------------------------------------------------------------------------
 
 source flow/setup.tcl
 source flow/report.tcl
-load_stage 5_2_route
+
+# Round 1 repairs the routed layout. Round 2 repairs it again once the nets that round 1 changed have been routed
+# and can be extracted, since round 1 timed them from placement estimates.
+set round  $::env(ECO_ROUND)
+set source [dict get {1 5_2_route 2 5_3_eco} $round]
+set target [dict get {1 5_3_eco 2 5_4_eco} $round]
+
+load_stage $source
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
@@ -15,31 +22,35 @@ set block [ord::get_db_block]
 # Snapshot of the routed netlist
 #------------------------------------------------------------------------------
 
-# Each net is keyed by its pins, with the master and place of each cell, so that a net whose driver was resized or
-# whose cell moved counts as changed too.
+# Threshold flavours of a cell share one layout, so a threshold swap leaves the pins where they were.
+proc footprint {inst} {
+  regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} name
+  return "$name [$inst getLocation] [$inst getOrient]"
+}
+
+# Each net is keyed by its pins and the footprint of each pin's cell, so a net whose driver was resized or whose
+# cell moved counts as changed.
 proc net_signature {net} {
   set pins {}
   foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]"
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] [footprint [$iterm getInst]]"
   }
   foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
   return [lsort $pins]
 }
 
-proc net_signatures {block} {
-  set signatures {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    dict set signatures [$net getName] [net_signature $net]
-  }
-  return $signatures
+set before {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set before [$net getName] [net_signature $net]
 }
 
-set before [net_signatures $block]
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [footprint $inst] [$inst getPlacementStatus]]
+}
 
-# Every net that the repair leaves alone gets its old guides back after the global route below, so that detailed
-# routing redraws it much as before.
+# Unchanged nets get their old guides back after the global route below.
 set guides {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
@@ -52,50 +63,79 @@ foreach net [$block getNets] {
 }
 
 #------------------------------------------------------------------------------
-# Repair
+# Extracted timing
 #------------------------------------------------------------------------------
 
-# The repair times the extracted wires, and a net that it changes is estimated from placement. The global route is
-# then built afresh for the guides of the changed nets. The incremental global route stopped on the routed layout
-# whenever the repair changed a net (GRT-0703), whether its routes were read back from the guides or built first.
+# A net that the repair changes is estimated from placement, so the placement estimate is set up under the SPEF.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $build/5_3_eco_before.spef
+set spef $build/${target}_before.spef
 write_spef $spef
 estimate_parasitics -placement
 foreach corner {slow fast} { read_spef -corner $corner $spef }
-report_stage 5_3_eco_before
+report_stage ${target}_before
 
-set hold_margin 5
+#------------------------------------------------------------------------------
+# Repair
+#------------------------------------------------------------------------------
+
+# The flow's extraction read run 005 35 ps better at SS than sign-off's (-117.1 against -152.4 ps), so setup is
+# repaired with that margin.
+set setup_margin 35
+set hold_margin  5
 repair_design
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 for {set pass 0} {$pass < 3} {incr pass} {
   repair_timing -hold -hold_margin $hold_margin
 }
 repair_design
-detailed_placement
-report_stage 5_3_eco_repaired
 
-foreach {layer adjustment} {M2 0.15 M3 0.15 M4 0.05 M5 0.15 M6 0.05 M7 0.15} {
-  set_global_routing_layer_adjustment $layer $adjustment
+# Cells that the repair left alone are locked while the new and resized ones are legalized, so that the nets of
+# their neighbours keep their guides (run 005 moved 7,410 nets in legalization, run 007's trial 457).
+set locked 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} continue
+  lassign [dict get $cells_before $name] was status
+  if {$was ne [footprint $inst] || $status eq "LOCKED"} continue
+  $inst setPlacementStatus LOCKED
+  incr locked
 }
-global_route -congestion_iterations 50 -critical_nets_percentage 10 -resistance_aware
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} continue
+  set status [lindex [dict get $cells_before $name] 1]
+  if {$status ne "LOCKED"} { $inst setPlacementStatus $status }
+}
+check_placement -verbose
+puts "ECO      $locked cells held in place during legalization"
+
+estimate_parasitics -placement
+foreach corner {slow fast} { read_spef -corner $corner $spef }
+report_stage ${target}_repaired
 
 #------------------------------------------------------------------------------
 # Guides and wires
 #------------------------------------------------------------------------------
 
-# Nets that the repair left alone get their old guides back, and every signal wire is removed. Detailed routing of
-# the repaired netlist from these guides redraws the unchanged nets much as before. With the old wires kept, track
-# assignment ran past 34 GB on the first try.
-set after     [net_signatures $block]
+# The incremental global route stops on a routed database once a net has changed (GRT-0703), so the guides of the
+# changed nets come from a fresh global route, and every other net keeps its old guides. Every signal wire is then
+# removed: with the wires of unchanged nets kept, the router's first iteration counted 1.5 million markers at 40%
+# and ran out of memory at 37.6 GB (run 007).
+foreach {layer adjustment} {M2 0.15 M3 0.15 M4 0.05 M5 0.15 M6 0.05 M7 0.15} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 50
+
 set changed   0
 set unchanged 0
-dict for {name signature} $after {
-  set net [$block findNet $name]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  if {![dict exists $before $name] || [dict get $before $name] ne $signature} {
+  if {![dict exists $before $name] || [dict get $before $name] ne [net_signature $net]} {
     incr changed
     continue
   }
@@ -108,6 +148,6 @@ dict for {name signature} $after {
   }
   incr unchanged
 }
-puts "ECO      [dict size $after] nets: $changed changed with new guides, $unchanged with their old guides"
+puts "ECO      round $round: $changed nets changed with new guides, $unchanged with their old guides"
 
-write_db $build/5_3_eco_unrouted.odb
+write_db $build/${target}_unrouted.odb

@@ -55,6 +55,73 @@ dict for {unit box} $forward_regions {
   puts "Region   $unit: $count cells into $box"
 }
 
+#------------------------------------------------------------------------------
+# Port registers beside their pins
+#------------------------------------------------------------------------------
+
+# A ring input has about 350 ps inside the block after its 470 ps outside and a tile input about 500 ps, and the
+# placer put the allocator's valid and credit registers and the tile load window's control at the centre, up to
+# 320 um from their pins (run 006). Every register that samples a ring or tile input, or drives a ring or tile
+# output, is therefore moved beside its pins; the logic in between follows it in the next placement. Registers
+# that the placer already put within pin_reach of their pins stay where they are, and so do the exempt ones.
+proc is_register {inst} { regexp {^(SDFH|DFF)} [[$inst getMaster] getName] }
+
+set pin_sites {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^(ring_|tile_)} [$bterm getName]]} continue
+  set input [expr {[$bterm getIoType] eq "INPUT"}]
+  set box   [$bterm getBBox]
+  set pin   [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set nets  [list [$bterm getNet]]
+  set visited {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL" || [dict exists $visited [$net getName]]} continue
+    dict set visited [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} continue
+      if {[is_register $inst]} {
+        if {[regsub {\$.*} [$inst getName] {}] ni $pin_reach_exempt} { dict lappend pin_sites [$inst getName] $pin }
+        continue
+      }
+      foreach other [$inst getITerms] {
+        if {$input ? [$other isOutputSignal] : [$other isInputSignal]} { lappend nets [$other getNet] }
+      }
+    }
+  }
+}
+
+# Moved registers stack inward from the edge on a 1.5 um grid, four to a row, centred on their pins.
+set moved {}
+set stacks {}
+dict for {name pins} $pin_sites {
+  set inst [$block findInst $name]
+  set x [expr {[tcl::mathop::+ {*}[lmap pin $pins { lindex $pin 0 }]] / double([llength $pins])}]
+  set y [expr {[tcl::mathop::+ {*}[lmap pin $pins { lindex $pin 1 }]] / double([llength $pins])}]
+  lassign [$inst getLocation] cell_x cell_y
+  if {hypot($cell_x - $x, $cell_y - $y) <= $pin_reach * $dbu} continue
+
+  set key [format "%.0f,%.0f" $x $y]
+  dict incr stacks $key
+  set slot   [expr {[dict get $stacks $key] - 1}]
+  set across [expr {(($slot % 4) - 1.5) * 1.5 * $dbu}]
+  set inward [expr {(2.0 + ($slot / 4) * 1.5) * $dbu}]
+  set x [expr {max([$core xMin], min($x, [$core xMax] - 2 * $dbu))}]
+  set y [expr {max([$core yMin], min($y, [$core yMax] - 2 * $dbu))}]
+  if {$x <= [$core xMin]}     { set x [expr {$x + $inward}]; set y [expr {$y + $across}]
+  } elseif {$x >= [$core xMax] - 2 * $dbu} { set x [expr {$x - $inward}]; set y [expr {$y + $across}]
+  } elseif {$y <= [$core yMin]} { set y [expr {$y + $inward}]; set x [expr {$x + $across}]
+  } else                      { set y [expr {$y - $inward}]; set x [expr {$x + $across}] }
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus FIRM
+  if {[lsearch -exact $held $inst] < 0} { lappend held $inst }
+  lappend moved $name
+}
+puts "Pins     [llength $moved] port registers moved beside their pins: [lsort $moved]"
+
 global_placement -timing_driven -density $place_density
 foreach inst $held { $inst setPlacementStatus PLACED }
 

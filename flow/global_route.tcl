@@ -37,30 +37,28 @@ global_route \
 # Repair on global-route parasitics
 #------------------------------------------------------------------------------
 
-# Setup and hold repair add and move cells, and the incremental route that follows moves wires again, so a second
-# round works on the routes of the first. Run 004 lost 50 ps of setup and left 128 slew violations in that step when
-# it ran once. Hold repair routes the changed nets again after every buffer, and at a margin of 20 ps it ran for
-# more than 80 minutes in run 006, so the margin stays at 10 ps and the ECO stage repairs hold on the routed layout.
-set setup_margin 0
-set hold_margin  10
+# Nets that leave a bank channel run round the SRAMs, which block M1 to M4, so the routed estimate is far longer
+# than the placement one (run 006: setup -0.8 ps after the tree, -549 ps on the global route). With the router's
+# parasitics, the repair routes every changed net again at once, and hold repair alone ran past 70 minutes in run
+# 006. The repair therefore times the routed estimate from a SPEF, in which a net that it changes falls back to
+# the placement estimate, and the block is routed again once per round. Hold is left to the ECO stage.
+# The bank return buses run up to 530 um to the transmit registers in one cycle. Left to the slew limit, the repair
+# drove 150 um of them from one BUFx3 (199 ps, run 006), so every long net gets a repeater at least every 100 um.
+set repeater_distance 100
 for {set round 1} {$round <= 2} {incr round} {
-  estimate_parasitics -global_routing
-  repair_design
-  repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
-  for {set pass 0} {$pass < 3} {incr pass} {
-    repair_timing -hold -hold_margin $hold_margin
-  }
+  estimate_parasitics -global_routing -spef_file $build/5_1_grt.spef
+  report_stage 5_1_grt_round$round
+  estimate_parasitics -placement
+  foreach corner {slow fast} { read_spef -corner $corner $build/5_1_grt_$corner.spef }
 
-  global_route -start_incremental
+  repair_design -max_wire_length $repeater_distance
+  repair_timing -setup -repair_tns 100 -setup_margin 0
   detailed_placement
-  global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair$round.rpt
-}
 
-estimate_parasitics -global_routing
-repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_final.rpt
+  # An incremental route open across the repair crashed when a buffer was removed (signal 11 in
+  # GlobalRouter::removeNet), so the block is routed afresh, which takes about six minutes.
+  global_route -congestion_iterations 50 -congestion_report_file $build/reports/5_1_congestion_repair$round.rpt
+}
 
 #------------------------------------------------------------------------------
 # Centre cut

@@ -40,8 +40,9 @@ repair_antennas -iterations 5
 # Detailed route
 #------------------------------------------------------------------------------
 
-# In the first full pass the violations fell by one to four per cent an iteration after the fourth, at five to ten
-# minutes each, so the router stops after route_iterations and leaves the rest to its report for placement fixes.
+# From the fourth iteration on only a few hundred markers are left, and an iteration takes a minute or less. Run 005
+# ended its sixth with one M3 spacing marker beside the via stack of an M5 supply strap, so the router is given
+# twelve; it stops earlier once no marker is left.
 detailed_route \
   -output_drc             $build/reports/5_2_route_drc.rpt \
   -droute_end_iter        $route_iterations \

@@ -22,7 +22,7 @@ set hclk_chain         15
 # to M7, and cross the row on M6.
 set signal_layers      M2-M7
 set clock_layers       M5-M7
-set route_iterations   6
+set route_iterations   12
 
 # placement and repair
 set place_density      0.60
@@ -30,4 +30,11 @@ set place_density      0.60
 # and beside its transmit pins, which take the upper half of the ring pin band. Boxes are in um from the core's
 # lower left corner.
 set forward_regions    {u_ccw_forward {0.0 54.0 48.0 108.0} u_cw_forward {551.7 54.0 599.7 108.0}}
+# A register that samples a ring or tile input, or drives such an output, is moved beside its pins when the first
+# placement leaves it farther than pin_reach, and lies within pin_limit of them once placed. The 256-bit data
+# registers spread up to 85 um from their pins in the second placement (run 007). The allocator's ring valid and credit registers stay at the allocator, since the wire would then fall in the
+# one-cycle request and grant loop, whose paths from and to them had 28 to 128 ps of slack in run 006.
+set pin_reach          65.0
+set pin_limit          90.0
+set pin_reach_exempt   {u_allocator.cw_rx_fresh u_allocator.ccw_rx_fresh u_allocator.cw_rx_credit u_allocator.ccw_rx_credit}
 set dont_use           {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* SDFL* ICG*}

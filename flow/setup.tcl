@@ -9,6 +9,11 @@ set_thread_count $threads
 
 source flow/settings.tcl
 
+# A revision's own settings file, named by FLOW_SETTINGS, overrides some of the shared ones.
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $::env(FLOW_SETTINGS)
+}
+
 # Library paths as ORFS resolved them for synthesis
 source $build/objects/vars.tcl
 

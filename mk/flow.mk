@@ -61,7 +61,7 @@ $(FLOW_BUILD)/4_place.odb: $(FLOW_BUILD)/4_1_global.odb flow/place.tcl
 # Clock tree, routing and finishing
 #------------------------------------------------------------------------------
 
-$(FLOW_BUILD)/5_1_cts.odb: $(FLOW_BUILD)/4_place.odb flow/cts.tcl flow/report.tcl $(FLOW_SDC)
+$(FLOW_BUILD)/5_1_cts.odb: $(FLOW_BUILD)/4_place.odb flow/cts.tcl flow/clock_balance.tcl flow/report.tcl $(FLOW_SDC)
 	$(call FLOW_RUN,cts)
 
 $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/5_1_cts.odb flow/global_route.tcl
@@ -71,10 +71,10 @@ $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_grt.odb flow/route.tcl
 	$(call FLOW_RUN,route)
 
 $(FLOW_BUILD)/5_3_eco_unrouted.odb: $(FLOW_BUILD)/5_2_route.odb flow/eco.tcl
-	$(call FLOW_RUN,eco)
+	export ECO_ROUND=1 && $(call FLOW_RUN,eco)
 
 $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_3_eco_unrouted.odb flow/eco_route.tcl
-	$(call FLOW_RUN,eco_route)
+	export ECO_ROUND=1 && $(call FLOW_RUN,eco_route)
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_3_eco.odb flow/finish.tcl
 	$(call FLOW_RUN,finish)

@@ -170,6 +170,51 @@ foreach bterm [$block getBTerms] {
 }
 
 #------------------------------------------------------------------------------
+# Port registers
+#------------------------------------------------------------------------------
+
+# Every register that samples a ring or tile input, or drives a ring or tile output, lies within pin_limit of the
+# middle of its pins, except the allocator's ring registers that the settings exempt.
+set pin_sites {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^(ring_|tile_)} [$bterm getName]]} continue
+  set input [expr {[$bterm getIoType] eq "INPUT"}]
+  set box   [$bterm getBBox]
+  set pin   [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  set nets  [list [$bterm getNet]]
+  set visited {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL" || [dict exists $visited [$net getName]]} continue
+    dict set visited [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$inst getMaster] isBlock] || [string match ICG* $master]} continue
+      if {[regexp {^(SDFH|DFF)} $master]} {
+        if {[regsub {\$.*} [$inst getName] {}] ni $pin_reach_exempt} { dict lappend pin_sites [$inst getName] $pin }
+        continue
+      }
+      foreach other [$inst getITerms] {
+        if {$input ? [$other isOutputSignal] : [$other isInputSignal]} { lappend nets [$other getNet] }
+      }
+    }
+  }
+}
+if {[dict size $pin_sites] == 0} { fail "no register found on a ring or tile port path" }
+set farthest 0.0
+dict for {name pins} $pin_sites {
+  set x [expr {[tcl::mathop::+ {*}[lmap pin $pins { lindex $pin 0 }]] / double([llength $pins])}]
+  set y [expr {[tcl::mathop::+ {*}[lmap pin $pins { lindex $pin 1 }]] / double([llength $pins])}]
+  set box [[$block findInst $name] getBBox]
+  set distance [expr {hypot([um [expr {([$box xMin] + [$box xMax]) / 2}]] - $x, [um [expr {([$box yMin] + [$box yMax]) / 2}]] - $y)}]
+  set farthest [expr {max($farthest, $distance)}]
+  if {$distance > $pin_limit} { fail [format "%s is %.1f um from its pins, more than %.0f um" $name $distance $pin_limit] }
+}
+puts [format "Port registers: %d, the farthest %.1f um from its pins" [dict size $pin_sites] $farthest]
+
+#------------------------------------------------------------------------------
 # Scan chains
 #------------------------------------------------------------------------------
 

@@ -1,0 +1,192 @@
+#------------------------------------------------------------------------------
+# clock_balance.tcl  Port register arrival and clock pin slew
+#------------------------------------------------------------------------------
+
+# Port budgets count from the mean clock arrival of all registers, and sign-off holds every register on a port path
+# within 5% of the period of that mean. The tree builder balances leaves only on average, and a clock gate's branch
+# or a leaf at the end of a long wire runs up to 80 ps late. These procs move single registers between leaves.
+
+set clock_window    20.0
+set clock_slew_max  55.0
+set clock_leaf_cell BUFx4_ASAP7_75t_L
+
+# Registers on a path from or to a data port, found through the logic between
+proc port_registers {block} {
+  set found {}
+  foreach bterm [$block getBTerms] {
+    if {[regexp {^(core_clk|hclk|core_rst_n|hresetn|scan_enable|test_mode)$} [$bterm getName]]} continue
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    set nets  [list [$bterm getNet]]
+    set seen  {}
+    while {[llength $nets]} {
+      set nets [lassign $nets net]
+      if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+        set inst   [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[[$inst getMaster] isBlock] || [string match ICG* $master]} continue
+        if {[regexp {^(SDFH|DFF)} $master]} {
+          dict set found [$inst getName] 1
+          continue
+        }
+        foreach other [$inst getITerms] {
+          if {$input ? [$other isOutputSignal] : [$other isInputSignal]} { lappend nets [$other getNet] }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc clock_pin_arrival {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set paths [$vertex path_iterator rise max]
+  set latest 0.0
+  while {[$paths has_next]} { set latest [expr {max($latest, [[$paths next] arrival])}] }
+  $paths finish
+  return [sta::time_sta_ui $latest]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return $iterm } }
+  return NULL
+}
+
+# The clock input of a tree cell: A of a buffer, CLK of a clock gate
+proc clock_input {inst} {
+  if {[string match ICG* [[$inst getMaster] getName]]} { return [$inst findITerm CLK] }
+  return [$inst findITerm A]
+}
+
+# A new leaf buffer beside the given register clock pins, fed from the net above their present leaf
+proc split_leaf {block net pins name} {
+  set master [[ord::get_db] findMaster $::clock_leaf_cell]
+  set xs {}
+  set ys {}
+  foreach iterm $pins {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+    [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+  $inst setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $output
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  return $inst
+}
+
+# One round: a leaf with late port registers moves up a level, slow clock pins get a new leaf, and early port
+# registers get delay buffers ahead of them.
+proc balance_port_registers {block round} {
+  estimate_parasitics -placement
+  report_worst_slack -max > /dev/null
+
+  set ports    [port_registers $block]
+  set ::clock_sta_pin {}
+  set ::clock_arrival {}
+  set arrivals {}
+  set all      {}
+  foreach pin [all_registers -clock_pins -clock core_clk] {
+    set iterm  [sta::sta_to_db_pin $pin]
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+    set arrival [clock_pin_arrival $pin]
+    dict set arrivals $iterm $arrival
+    dict set ::clock_arrival $iterm $arrival
+    dict set ::clock_sta_pin $iterm $pin
+    lappend all $arrival
+  }
+  set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+
+  set late  {}
+  set early {}
+  set slow  {}
+  set worst 0.0
+  dict for {iterm arrival} $arrivals {
+    set source [driver_of [$iterm getNet]]
+    if {$source eq "NULL"} continue
+    set driver [$source getInst]
+    set slew   [get_property [dict get $::clock_sta_pin $iterm] slew_max_rise]
+    if {$slew > $::clock_slew_max} { dict lappend slow $driver $iterm }
+    if {![dict exists $ports [[$iterm getInst] getName]]} continue
+    set offset [expr {$arrival - $mean}]
+    set worst  [expr {max($worst, abs($offset))}]
+    if {$offset > $::clock_window} {
+      dict lappend late $driver $iterm
+    } elseif {$offset < -$::clock_window} {
+      dict lappend early $driver [list $iterm $offset]
+    }
+  }
+  if {[info exists ::env(CLOCK_DEBUG)]} {
+    dict for {driver entries} $early { puts "early [$driver getName] [llength $entries] [lindex $entries 0 1]" }
+    dict for {driver pins} $late { puts "late [$driver getName] [llength $pins]" }
+  }
+  puts [format "Clock    round %d: mean arrival %.1f ps, port registers up to %.1f ps from it, %d late leaves, %d early, %d slow" \
+    $round $mean $worst [dict size $late] [dict size $early] [dict size $slow]]
+
+  set moved  0
+  set raised 0
+  set index  0
+
+  # A leaf with late port registers is fed from the net above its own, which saves the parent buffer's delay. The
+  # raise is skipped where it would leave the leaf's port registers early on average.
+  dict for {driver pins} $late {
+    set input [clock_input $driver]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
+    set parent [driver_of [$input getNet]]
+    if {$parent eq "NULL" || ![regexp {^BUF} [[[$parent getInst] getMaster] getName]]} continue
+    set skipped [expr {[clock_pin_arrival [sta::find_pin [[$parent getInst] getName]/Y]] -
+                       [clock_pin_arrival [sta::find_pin [[$parent getInst] getName]/A]]}]
+    set offsets [lmap iterm $pins { expr {[dict get $::clock_arrival $iterm] - $mean} }]
+    set offset  [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+    if {$offset - $skipped < -$::clock_window} continue
+    $input disconnect
+    $input connect [[clock_input [$parent getInst]] getNet]
+    incr raised
+  }
+
+  # Slow clock pins get a leaf of their own beside them, fed from the net above their present leaf.
+  dict for {driver pins} $slow {
+    if {[dict exists $late $driver]} continue
+    set input [clock_input $driver]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
+    split_leaf $block [$input getNet] $pins clock_leaf_${round}_[incr index]
+    incr moved [llength $pins]
+  }
+
+  # new nets must have parasitics before insert_buffer takes them (EST-0104)
+  estimate_parasitics -placement
+  set delayed 0
+  dict for {driver entries} $early {
+    set pins    [lmap entry $entries { lindex $entry 0 }]
+    set offsets [lmap entry $entries { lindex $entry 1 }]
+    set count   [expr {round(-[tcl::mathop::+ {*}$offsets] / [llength $offsets] / $::clock_delay_step)}]
+    if {$count <= 0} continue
+    set net [[lindex $pins 0] getNet]
+    lassign [[[lindex $pins 0] getInst] getLocation] x y
+    for {set step 0} {$step < $count} {incr step} {
+      insert_buffer \
+        -net         [get_nets [$net getName]] \
+        -load_pins   [lmap iterm $pins { dict get $::clock_sta_pin $iterm }] \
+        -buffer_cell $::clock_leaf_cell \
+        -buffer_name port_delay \
+        -net_name    port_delay_net \
+        -location    [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
+      set net [[lindex $pins 0] getNet]
+    }
+    incr delayed $count
+  }
+  puts "Clock    round $round: $moved pins on new leaves, $raised leaves raised, $delayed delay buffers"
+  detailed_placement
+  return [list $worst [expr {$moved + $raised + $delayed}]]
+}
