@@ -18,6 +18,8 @@ all: test
 -include mk/scan.mk
 -include mk/xcheck.mk
 -include mk/signoff.mk
+-include mk/views.mk
+-include mk/b0.mk
 
 #------------------------------------------------------------------------------
 # Function

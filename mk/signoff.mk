@@ -10,10 +10,10 @@ SIGNOFF       ?= signoff
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUT    = build/signoff/full
 SIGNOFF_LOGS   = build/signoff/logs
-SIGNOFF_STEPS  = layout-checks scan-shift xcheck layout-faults scan-shift-fault xcheck-fault
+SIGNOFF_STEPS  = layout-checks scan-shift xcheck layout-faults scan-shift-fault xcheck-fault views views-check views-faults
 SIGNOFF_MAKE   = $(MAKE) --no-print-directory
 
-.PHONY: layout-checks layout-faults layout-fault-slvt layout-fault-pins layout-fault-utilization
+.PHONY: layout-checks layout-faults layout-fault-slvt layout-fault-pins layout-fault-utilization layout-fault-port-register
 .PHONY: signoff signoff-checks
 
 #------------------------------------------------------------------------------
@@ -60,7 +60,10 @@ layout-fault-pins:
 layout-fault-utilization:
 	$(call layout_fault,utilization,check_floorplan,utilization .* is more than 3 points from)
 
-layout-faults: layout-fault-slvt layout-fault-pins layout-fault-utilization
+layout-fault-port-register:
+	$(call layout_fault,port_register,check_floorplan,u_tile_stream.tile_in_ready.* from its pins)
+
+layout-faults: layout-fault-slvt layout-fault-pins layout-fault-utilization layout-fault-port-register
 
 #------------------------------------------------------------------------------
 # Sign-off

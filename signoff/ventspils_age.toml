@@ -157,3 +157,12 @@ reason = "held stable while the request or acknowledge is high and sampled only 
 workload = "test=workload,skew=0"
 from_ns  = "activity_start_ns"
 to_ns    = "activity_end_ns"
+
+#------------------------------------------------------------------------------
+# Hand-off views
+#------------------------------------------------------------------------------
+
+# The committed pin map must equal the one that make views writes from the final database.
+[[rebuilt]]
+committed = "doc/views/ventspils_age_a0_pins.csv"
+built     = "build/views_a0/ventspils_age_pins.csv"
