@@ -30,7 +30,9 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -off
 add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 8.400 -pitch 20.0 -offset 4.000
 
 # The generated V6 and V7 arrays stand closer than the 45 nm cut spacing of the rule deck, so the cut pitch is set.
-add_pdn_connect -grid core -layers {M1 M2}
+# Left dense, the M1 to M2 rail vias came to 5.5 million cuts, all of them in the detailed router's region query
+# (run 007). One cut every 1.08 um keeps each cell within 0.54 um of one.
+add_pdn_connect -grid core -layers {M1 M2} -cut_pitch 1.08
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078

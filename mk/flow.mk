@@ -37,10 +37,11 @@ $(FLOW_BUILD)/objects/vars.tcl: $(FLOW_BUILD)/synth/1_2_yosys.v
 # Physical stages (OpenROAD)
 #------------------------------------------------------------------------------
 
+# Arguments: stage script, and the log's name where a script runs more than once.
 FLOW_RUN = mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports && \
            FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) FLOW_MODE=$(FLOW_MODE) \
-           /usr/bin/time -f '%e s %M kB' -o $(FLOW_BUILD)/logs/$(1).time \
-           openroad -no_init -no_splash -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/logs/$(1).log \
+           /usr/bin/time -f '%e s %M kB' -o $(FLOW_BUILD)/logs/$(or $(2),$(1)).time \
+           openroad -no_init -no_splash -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/logs/$(or $(2),$(1)).log \
            -exit flow/$(1).tcl
 
 $(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/synth/1_2_yosys.v flow/settings.tcl flow/setup.tcl flow/floorplan.tcl \
@@ -64,8 +65,11 @@ $(FLOW_BUILD)/4_place.odb: $(FLOW_BUILD)/4_1_global.odb flow/place.tcl
 $(FLOW_BUILD)/5_1_cts.odb: $(FLOW_BUILD)/4_place.odb flow/cts.tcl flow/clock_balance.tcl flow/report.tcl $(FLOW_SDC)
 	$(call FLOW_RUN,cts)
 
-$(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/5_1_cts.odb flow/global_route.tcl
-	$(call FLOW_RUN,global_route)
+$(FLOW_BUILD)/5_1_grt1.odb: $(FLOW_BUILD)/5_1_cts.odb flow/global_route.tcl
+	export GRT_ROUND=1 && $(call FLOW_RUN,global_route,global_route1)
+
+$(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/5_1_grt1.odb flow/global_route.tcl
+	export GRT_ROUND=2 && $(call FLOW_RUN,global_route,global_route2)
 
 $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_grt.odb flow/route.tcl
 	$(call FLOW_RUN,route)
