@@ -98,14 +98,26 @@ M2    Minor      The pins can carry a flit or a credit in the  Stated in the int
 M3    Minor      A command written just after DONE got an      BUSY holds until the acknowledge is low and the   registers run (START in the first cycle
                  ERROR while the acknowledge was still         core is idle again                                after DONE)
                  returning
-M4    Open       Four mutants that change the round-robin      None yet. The interface leaves the order between  mutants check (28 of 30 and 16 of 20 caught)
-                 priority inside an arbiter are not caught,    ports free, so no port-level check sees the
-                 nor one that inverts the half-end condition   arbiter mutants; a test needs a stated priority
-                 of stream 1's precomputed next origin         and a forced bank conflict. The next-origin
-                                                               mutant is not yet analysed
-M5    Open       Writes with bits above a register's field (a  None yet. The extra bits are ignored, which the   not tested
-                 TILE_INDEX of 8, a BASE of 1,024) are not     interface does not state
-                 tested
+M4    Minor      Five arbiter mutants survived the bench (the  The interface states the bank order (section      grant replay in every run; backpressure run
+                 order of one port pair in one bank, the       3.4): the first requester in the bank's rotation  (12 forced gathers, 96 bank, winner and
+                 update enable forced on, one flag's reset     is granted and then goes last. The testbench      loser cases); mutants check (30 of 30 and 18
+                 lost), and one that inverts the region        replays the order on every gather that it         of 20 caught)
+                 condition of the CW read stream's next        follows from a core reset and checks the cycle
+                 origin during a drain                         of each credit pulse and forward flit, and
+                                                               forces each port to win against each other port
+                                                               in every bank. Two mutants are still not caught,
+                                                               because no port shows them. The next-origin
+                                                               mutant changes only the origin bits of the drain
+                                                               tags, which the forward port never sends. The
+                                                               lost reset of bank 3's flag between CW write and
+                                                               CCW read would matter only if a CCW read met a
+                                                               CW write there before any grant since reset, but
+                                                               a CCW read only reads rows that were written
+                                                               through that bank after the reset
+M5    Minor      Writes with bits above a register's field (a  The interface states that a write keeps the       registers run (RING_SIZE, TILE_INDEX,
+                 TILE_INDEX of 8, a BASE of 1,024) are not     field's bits, drops those above it and judges     SHARD_FLITS, BASE and COMMAND written with
+                 tested                                        the range on the field alone (section 5.1)        bits above the field, then read back, or
+                                                                                                                 refused where the field is out of range)
 M6    Minor      Three status registers in ahb_registers were  Declarations moved ahead of the first use, with   make xcheck (Icarus compiles the RTL)
                  used before their declaration, which Icarus   no change of logic
                  refuses

@@ -164,6 +164,58 @@ With no contention and a credit held, a flit that is valid on a receive pin in c
 the forward pin of the same direction in cycle 8. This latency is exactly 8 cycles, never 9, because
 it sets the phase of the bank accesses between neighbours (specification, section 5).
 
+3.4 Bank arbitration
+--------------------
+
+A gather moves its flits through eight banks, each of which takes one access per cycle. Four streams
+request the banks: CW write (the flits of the CW receive port), CW read (those of the CW forward
+port), CCW write and CCW read. Where streams meet in a bank, the bank's order below decides which
+flit moves in that cycle. The other streams request the same bank again in the next cycle, and
+each stream keeps its own flit order.
+
+Each stream has (N-1) x H positions, counted from 0 in the order of section 3.3. The flit at
+position k lies in bank (BASE + o x H + i + 4d) mod 8, where o is its origin, i its index and d is 0
+for the CW and 1 for the CCW streams. With cycle s the cycle in which the core accepts START, the
+streams request their next position in the cycles listed below.
+
+==========  ========================================================================================
+Stream      Requests from cycle s+1, in every cycle in which
+==========  ========================================================================================
+Write       a received flit waits. A flit valid on the receive pins in cycle a waits from cycle a+1
+            until its write is granted, and flits are written in the order of arrival.
+Read        its position k is below H + w, where w counts the writes of the same direction granted
+            in earlier cycles, and fewer than FORWARD_DEPTH of its reads are outstanding. A read is
+            outstanding from its grant until its flit is valid on the forward pins, and a flit on
+            the pins in the current cycle no longer counts.
+==========  ========================================================================================
+
+Each bank keeps its own rotation of the four streams. Of the streams that request the bank in a
+cycle, the one first in the rotation is granted, and from the next cycle the rotation starts with
+the stream after the granted one, which becomes last. A bank that no stream requests keeps its
+rotation. The rotations after each grant are listed below.
+
+==========  ==================================================
+Granted     Rotation from the next cycle
+==========  ==================================================
+CW write    CW read, CCW write, CCW read, CW write
+CW read     CCW write, CCW read, CW write, CW read
+CCW write   CCW read, CW write, CW read, CCW write
+CCW read    CW write, CW read, CCW write, CCW read
+==========  ==================================================
+
+A core reset sets every rotation to CW write, CW read, CCW write, CCW read. No command resets them,
+so a LOAD leaves each bank that it wrote with CW read first, and a DRAIN each bank that it read with
+CCW write first. Note that the reset order can be seen at the ports only where the two write streams
+meet in a bank that the LOAD did not write, because a read only reads a row that was written through
+the same bank since the reset.
+
+A write granted in cycle g gives its credit pulse in cycle g+1. A read granted in cycle g hands its
+flit to the forward port in cycle g+5. The forward port sends its oldest flit in each cycle in which
+it holds one and a credit, and that flit is valid on the forward pins in the next cycle. A credit
+pulse in cycle n is counted from cycle n+1. The first CW read is granted in cycle s+1, because the
+LOAD left its bank with CW read first, so the first CW forward flit is valid in cycle s+7 when the
+port holds a credit.
+
 4. Tile stream
 ==============
 
@@ -210,8 +262,8 @@ The gather time target (1,000 cycles for eight tiles and 8 KB shards) holds for 
 5.1 Register map
 ----------------
 
-The registers are 32 bits wide and word aligned. Only word accesses are allowed. Fields not listed
-read 0 and ignore writes.
+The registers are 32 bits wide and word aligned. Only word accesses are allowed. Bits outside the
+fields listed read 0.
 
 =======  ============  ======  ===========  ===========================================================
 Offset   Name          Access  Reset        Fields
@@ -225,6 +277,12 @@ Offset   Name          Access  Reset        Fields
 0x18     STATUS        RO      0            [0] BUSY, [1] DONE, [4:2] CODE, [5] CORE_READY, [7:6] LAST_COMMAND
 0x1C     PARAMS        RO      --           [3:0] SKID_DEPTH, [7:4] FORWARD_DEPTH
 =======  ============  ======  ===========  ===========================================================
+
+A write keeps only the bits of the register's field and drops every bit above it, and the range
+checks of section 5.3 read the field alone. A TILE_INDEX of 8 is therefore written as 0, a BASE of
+1,024 as 0 and a SHARD_FLITS of 0x208 as 8, each with an OKAY response, while a RING_SIZE of 0x10 is
+refused because its field holds 0. COMMAND takes its code from bits [1:0], so a write of 0x6 is a
+START and one of 0x4 is refused as code 0.
 
 The STATUS fields have these meanings.
 
@@ -333,8 +391,9 @@ Where requests meet on one resource, the outcome is as listed below.
 ==================================================  ===============================================================
 Case                                                Outcome
 ==================================================  ===============================================================
-Two ports on one bank in one cycle                  One is granted (round robin), the other a later cycle. The
-                                                    order between ports is free, the order within each port is kept.
+Two ports on one bank in one cycle                  The port first in the bank's rotation is granted (section 3.4),
+                                                    and the other requests again in the next cycle. The order
+                                                    within each port is kept.
 Forward read of a flit and its write                The read is granted in a later cycle than the write and returns
                                                     the written data.
 START while a command is in progress                ERROR response, no effect.

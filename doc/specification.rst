@@ -154,6 +154,14 @@ next request's bank in the next cycle. The loop from the stream registers throug
 back is one cycle. Each stream keeps its next bank in flip-flops, so the loop holds only the request
 decode, the arbiter and the counter update.
 
+Each arbiter keeps a rotation of its four requesters as six pairwise precedence flags, so a grant is
+two gates from its request. Of the ports that request the bank, the one first in the rotation is
+granted, and the rotation then starts with the port after it, so the granted port becomes last. An
+arbiter with no request keeps its rotation. Core reset sets every rotation to the requester order
+above, and no command resets it. The interface document (section 3.4) states this order as seen at
+the ports, with the cycle in which each stream requests, and the testbench checks the credit pulses
+and forward flits of its gathers against it.
+
 The receive valid flip-flops, skid occupancy counters and credit flip-flops are in the allocator.
 The ring valid input and credit output therefore travel about 300 um between pin and allocator.
 Their internal budget is 888.8 - 470 - 27 = 392 ps.

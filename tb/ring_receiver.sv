@@ -29,6 +29,9 @@ module ring_receiver (
     integer      start_cycle   = 0;
     integer      extra_delay   = 0;
     integer      reset_skew    = 0;
+    reg          hold          = 1'b0;
+    integer      release_at [0:15];
+    integer      releases      = 0;
     reg          random_mode   = 1'b0;
     reg  [31:0]  random_state  = 32'h5eed_0bad;
 
@@ -79,6 +82,7 @@ module ring_receiver (
         count       = flit_count;
         index       = 0;
         start_cycle = first_cycle;
+        releases    = 0;
     endtask
 
     //--------------------------------------------------------------------------
@@ -137,11 +141,20 @@ module ring_receiver (
             pulses_before = pulses_last;
             pulses_last   = pulses_last + credit;
 
-            // credit pulse for the next cycle
+            // credit pulse for the next cycle, or while held only in the
+            // cycles that the bench names
             next_credit = 1'b0;
             if (out_age >= 15 && out_age < 15 + depth)
                 next_credit = 1'b1;
-            else if (head != tail && due[head % QUEUE] <= cycle + 1) begin
+            else if (hold) begin
+                if (releases > 0 && release_at[0] == cycle + 1 && head != tail) begin
+                    next_credit = 1'b1;
+                    head        = head + 1;
+                    for (int i = 0; i < 15; i = i + 1)
+                        release_at[i] = release_at[i + 1];
+                    releases    = releases - 1;
+                end
+            end else if (head != tail && due[head % QUEUE] <= cycle + 1) begin
                 next_credit = 1'b1;
                 head = head + 1;
             end

@@ -20,6 +20,7 @@ module ring_sender (
     integer      errors        = 0;
     reg  [287:0] flits [0:CAPACITY-1];
     integer      sent_cycle [0:CAPACITY-1];
+    integer      not_before [0:CAPACITY-1];
     integer      credit_cycle [0:CAPACITY-1];
     integer      credit_log    = 0;
 
@@ -87,10 +88,13 @@ module ring_sender (
     endtask
 
     task automatic arm(input integer flit_count, input integer first_cycle);
+        integer i;
         count       = flit_count;
         index       = 0;
         start_cycle = first_cycle;
         idle_left   = 0;
+        for (i = 0; i < CAPACITY; i = i + 1)
+            not_before[i] = 0;
     endtask
 
     //--------------------------------------------------------------------------
@@ -113,7 +117,8 @@ module ring_sender (
         if (in_reset) begin
             credits = 0;
         end else begin
-            if (index < count && credits > 0 && idle_left == 0 && $signed(cycle) + 1 >= start_cycle)
+            if (index < count && credits > 0 && idle_left == 0 && $signed(cycle) + 1 >= start_cycle &&
+                $signed(cycle) + 1 >= not_before[index])
                 send = (next_random() % 100) < percent;
             if (idle_left > 0)
                 idle_left = idle_left - 1;

@@ -57,6 +57,24 @@ task automatic expect_status(input [31:0] expected, input [31:0] mask, input str
     host.read_expect(STATUS_ADDRESS, expected, mask, what);
 endtask
 
+// A write whose value has bits above the field reads back as the field
+task automatic write_field(input [7:0] address, input [31:0] value, input [31:0] field, input string what);
+    host.write(address, value, 1'b0, $sformatf("%s written as %h", what, value));
+    host.read_expect(address, field, 32'hffff_ffff, $sformatf("%s after %h", what, value));
+endtask
+
+task automatic sequence_word(input [31:0] value, input [1:0] code, input string what);
+    pending    = 0;
+    expect_run = 1'b0;
+    host.write(COMMAND_ADDRESS, value, 1'b0, what);
+    @(posedge hclk);
+    if (done)
+        fail($sformatf("%s: done still high after the command was accepted", what));
+    wait_done(2000, what);
+    check_completion(CODE_SEQUENCE, code, what);
+    wait_ready(what);
+endtask
+
 task automatic sequence_command(input [1:0] code, input string what);
     pending    = 0;
     expect_run = 1'b0;
@@ -236,6 +254,21 @@ task automatic test_registers();
     for (i = 0; i < 7; i = i + 1)
         host.write(SHARD_ADDRESS, shard_bad[i], 1'b1, $sformatf("SHARD_FLITS %0d", shard_bad[i]));
     host.read_expect(SHARD_ADDRESS, 32'd256, 32'hffff_ffff, "SHARD_FLITS after bad values");
+
+    // bits above a field are dropped, and the range check reads the field alone
+    write_field(RING_ADDRESS, 32'hffff_fff3, 32'd3, "RING_SIZE");
+    host.write(RING_ADDRESS, 32'h0000_0010, 1'b1, "RING_SIZE 0x10, field 0");
+    host.write(RING_ADDRESS, 32'h8000_0019, 1'b1, "RING_SIZE 0x80000019, field 9");
+    host.read_expect(RING_ADDRESS, 32'd3, 32'hffff_ffff, "RING_SIZE after fields out of range");
+    write_field(TILE_ADDRESS, 32'd8, 32'd0, "TILE_INDEX");
+    write_field(TILE_ADDRESS, 32'h8000_000d, 32'd5, "TILE_INDEX");
+    write_field(SHARD_ADDRESS, 32'h0000_0208, 32'd8, "SHARD_FLITS");
+    write_field(SHARD_ADDRESS, 32'hffff_fd00, 32'd256, "SHARD_FLITS");
+    host.write(SHARD_ADDRESS, 32'h0000_0200, 1'b1, "SHARD_FLITS 0x200, field 0");
+    host.write(SHARD_ADDRESS, 32'h0000_0403, 1'b1, "SHARD_FLITS 0x403, field odd");
+    host.read_expect(SHARD_ADDRESS, 32'd256, 32'hffff_ffff, "SHARD_FLITS after fields out of range");
+    write_field(BASE_ADDRESS, 32'd1024, 32'd0, "BASE");
+    write_field(BASE_ADDRESS, 32'hffff_fc2a, 32'h02a, "BASE");
     for (i = 2; i <= 8; i = i + 1)
         write_config(RING_ADDRESS, i, "RING_SIZE");
     write_config(SHARD_ADDRESS, 2, "SHARD_FLITS");
@@ -275,11 +308,15 @@ task automatic test_registers();
 
     // command codes and order
     command(2'd0, 1'b1, "COMMAND code 0");
+    host.write(COMMAND_ADDRESS, 32'hffff_fffc, 1'b1, "COMMAND 0xfffffffc, code 0");
     sequence_command(START, "START before LOAD");
     sequence_command(DRAIN, "DRAIN before LOAD");
+    sequence_word(32'h8000_0006, START, "START written as 0x80000006");
+    sequence_word(32'hffff_ffff, DRAIN, "DRAIN written as 0xffffffff");
     write_config(RING_ADDRESS, 4, "RING_SIZE");
     write_config(TILE_ADDRESS, 5, "TILE_INDEX");
     command(LOAD, 1'b1, "LOAD with tile 5 on a ring of 4");
+    host.write(COMMAND_ADDRESS, 32'h0000_00f1, 1'b1, "LOAD written as 0xf1 with tile 5 on a ring of 4");
     write_config(TILE_ADDRESS, 4, "TILE_INDEX");
     command(LOAD, 1'b1, "LOAD with tile 4 on a ring of 4");
     write_config(TILE_ADDRESS, 3, "TILE_INDEX");
@@ -417,6 +454,139 @@ task automatic test_backpressure();
     core_reset_abort(6, 1'b0);
     wait_ready("reset for a deep receiver");
     full_gather("wrap", skew);
+    bank_conflicts();
+endtask
+
+// A port wins a bank against another port that was granted there last. In
+// each forced gather one port runs a flit a cycle while the other ports are
+// held, and a second port is let in once in each bank, in the cycle in which
+// the running port reaches that bank. Each win costs the running port a
+// cycle, so the next meeting is one bank on after 10 cycles or after 2. The
+// first eight meetings find their bank last granted 8 cycles before, the
+// next eight 9 cycles before, with the lost cycle in between.
+function automatic string port_name(input integer port);
+    case (port)
+        0:       return "CW write";
+        1:       return "CW read";
+        2:       return "CCW write";
+        default: return "CCW read";
+    endcase
+endfunction
+
+task automatic forced_conflicts(input integer running, input integer entering);
+    string  what;
+    integer first;
+    integer running_start;
+    integer request;
+    integer skipped;
+    integer position;
+    integer m;
+
+    what = $sformatf("%s against %s", port_name(entering), port_name(running));
+    use_case("ring2");
+    configure();
+    do_load({what, " LOAD"});
+    upstream_cw.arm(case_stream, 32'h7fff_ffff);
+    upstream_ccw.arm(case_stream, 32'h7fff_ffff);
+    downstream_cw.arm(case_stream, cycle);
+    downstream_ccw.arm(case_stream, cycle);
+    downstream_cw.hold  = running != 1;
+    downstream_ccw.hold = running != 3;
+    start_gather(-1, {what, " START"});
+
+    // Both reads are granted from the cycle after START, and the first CW
+    // flit is on the pins 6 cycles after its grant. A held read stops once
+    // its announced credits and reservations are used.
+    wait (downstream_cw.index > 0);
+    first = downstream_cw.receive_cycle[0] - 7;
+    if (running % 2 == 0) begin
+        running_start = first + 21;
+        if (running == 0)
+            upstream_cw.start_cycle  = running_start - 1;
+        else
+            upstream_ccw.start_cycle = running_start - 1;
+    end else
+        running_start = first + 1;
+    while (cycle < first + 20)
+        @(posedge core_clk);
+    skipped = entering == 1 ? downstream_cw.index : downstream_ccw.index;
+
+    // requests of the entering port, flit by flit or credit by credit
+    request = running_start + 12;
+    if (request < first + 28)
+        request = first + 28;
+    for (m = 0; m < 16; m = m + 1) begin
+        position = entering % 2 == 0 ? m : skipped + FORWARD_DEPTH + m;
+        while (stream_bank(entering, position) != stream_bank(running, request - running_start - m))
+            request = request + 1;
+        case (entering)
+            0:       upstream_cw.not_before[m]    = request - 1;
+            1:       downstream_cw.release_at[m]  = request - 2;
+            2:       upstream_ccw.not_before[m]   = request - 1;
+            default: downstream_ccw.release_at[m] = request - 2;
+        endcase
+        request = request + (m < 7 ? 10 : 2);
+    end
+    case (entering)
+        0:       upstream_cw.start_cycle  = 0;
+        1:       downstream_cw.releases   = 16;
+        2:       upstream_ccw.start_cycle = 0;
+        default: downstream_ccw.releases  = 16;
+    endcase
+
+    // then everything runs free to the end of the gather
+    while (cycle < request)
+        @(posedge core_clk);
+    downstream_cw.hold       = 1'b0;
+    downstream_ccw.hold      = 1'b0;
+    upstream_cw.start_cycle  = 0;
+    upstream_ccw.start_cycle = 0;
+    finish_gather(CODE_OK, {what, " START"});
+    do_drain({what, " DRAIN"});
+endtask
+
+// Every port is made to win against every other port in every bank, and
+// each gather is replayed against the bank grant order.
+task automatic bank_conflicts();
+    integer running;
+    integer entering;
+    integer b;
+    integer seen;
+    string  missing;
+
+    source.percent             = 100;
+    sink.percent               = 100;
+    upstream_cw.percent        = 100;
+    upstream_ccw.percent       = 100;
+    downstream_cw.depth        = 6;
+    downstream_ccw.depth       = 6;
+    downstream_cw.extra_delay  = 0;
+    downstream_ccw.extra_delay = 0;
+    clear_conflicts();
+    core_reset_abort(6, 1'b0);
+    wait_ready("reset before forced bank conflicts");
+    for (entering = 0; entering < 4; entering = entering + 1)
+        for (running = 0; running < 4; running = running + 1)
+            if (running != entering)
+                forced_conflicts(running, entering);
+
+    seen    = 0;
+    missing = "";
+    for (b = 0; b < 8; b = b + 1)
+        for (entering = 0; entering < 4; entering = entering + 1)
+            for (running = 0; running < 4; running = running + 1)
+                if (running != entering) begin
+                    if (conflict_seen[b][entering][running])
+                        seen = seen + 1;
+                    else if (missing.len() < 160)
+                        missing = {missing, $sformatf(" bank %0d %s over %s,", b, port_name(entering),
+                                                      port_name(running))};
+                end
+    if (seen != 96)
+        fail($sformatf("forced bank conflicts: %0d of 96 wins reached, missing%s", seen, missing));
+    else
+        note($sformatf("forced bank conflicts: %0d, every port has won against every other in every bank",
+                       conflict_count));
 endtask
 
 //------------------------------------------------------------------------------

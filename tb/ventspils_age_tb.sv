@@ -32,6 +32,7 @@ module ventspils_age_tb;
 
     localparam integer GATHER_LIMIT  = 1000;
     localparam integer ANNOUNCE_END  = 40;
+    localparam integer FORWARD_DEPTH = 8;
 
     //--------------------------------------------------------------------------
     // Clocks
@@ -421,6 +422,364 @@ module ventspils_age_tb;
     end
 
     //--------------------------------------------------------------------------
+    // Bank grant timing
+    //--------------------------------------------------------------------------
+
+    // Every pin of both ring links is logged from just before a START write to
+    // its done, and the allocator's rules are then replayed on the log: the
+    // requests of the four streams, the rotation of each bank's arbiter, and
+    // the credit pulse and forward flit that each grant puts on the pins.
+    localparam integer WINDOW = 8192;
+
+    bit          rx_valid_log  [0:1][0:WINDOW-1];
+    bit          rx_credit_log [0:1][0:WINDOW-1];
+    bit          tx_valid_log  [0:1][0:WINDOW-1];
+    bit          tx_credit_log [0:1][0:WINDOW-1];
+    bit          rx_credit_model [0:1][0:WINDOW];
+    bit          tx_valid_model  [0:1][0:WINDOW];
+    integer      return_cycle    [0:1][0:WINDOW-1];
+
+    reg          window_open      = 1'b0;
+    reg          window_request   = 1'b0;
+    reg          window_full      = 1'b0;
+    integer      window_length    = 0;
+    integer      waiting_at_open  [0:1];
+    integer      credits_at_open  [0:1];
+
+    // Link counts since the core left reset
+    integer      link_age         = 0;
+    integer      received_count   [0:1];
+    integer      rx_credit_count  [0:1];
+    integer      tx_credit_count  [0:1];
+    integer      forwarded_count  [0:1];
+
+    // Port first in turn at each bank, 0 CW write to 3 CCW read
+    integer      bank_head        [0:7];
+    bit          bank_known       = 1'b0;
+    bit          bank_known_start = 1'b0;
+    integer      conflict_count   = 0;
+    bit          conflict_seen    [0:7][0:3][0:3];
+    bit          conflict_replay  [0:7][0:3][0:3];
+
+    initial begin
+        integer b;
+        for (b = 0; b < 8; b = b + 1)
+            bank_head[b] = 0;
+        clear_link_counts();
+        clear_conflicts();
+    end
+
+    task automatic clear_link_counts();
+        integer d;
+        for (d = 0; d < 2; d = d + 1) begin
+            received_count[d]  = 0;
+            rx_credit_count[d] = 0;
+            tx_credit_count[d] = 0;
+            forwarded_count[d] = 0;
+        end
+    endtask
+
+    task automatic clear_conflicts();
+        integer b;
+        integer i;
+        integer j;
+        conflict_count = 0;
+        for (b = 0; b < 8; b = b + 1)
+            for (i = 0; i < 4; i = i + 1)
+                for (j = 0; j < 4; j = j + 1)
+                    conflict_seen[b][i][j] = 1'b0;
+    endtask
+
+    // The core leaves reset behind a two-flop synchronizer, so pins are
+    // counted from the third edge at which core_rst_n is sampled high.
+    always @(posedge core_clk) begin
+        bit     rx_valid [0:1];
+        bit     rx_credit [0:1];
+        bit     tx_valid [0:1];
+        bit     tx_credit [0:1];
+        integer d;
+        integer b;
+        rx_valid[0]  = ring_cw_rx_valid;
+        rx_valid[1]  = ring_ccw_rx_valid;
+        rx_credit[0] = ring_cw_rx_credit;
+        rx_credit[1] = ring_ccw_rx_credit;
+        tx_valid[0]  = ring_cw_tx_valid;
+        tx_valid[1]  = ring_ccw_tx_valid;
+        tx_credit[0] = ring_cw_tx_credit;
+        tx_credit[1] = ring_ccw_tx_credit;
+
+        if (!core_rst_n) begin
+            link_age    = 0;
+            window_open = 1'b0;
+            bank_known  = 1'b1;
+            for (b = 0; b < 8; b = b + 1)
+                bank_head[b] = 0;
+            clear_link_counts();
+        end else if (link_age < 3)
+            link_age = link_age + 1;
+
+        if (window_request) begin
+            window_request = 1'b0;
+            window_open    = 1'b1;
+            window_full    = 1'b0;
+            window_length  = 0;
+            for (d = 0; d < 2; d = d + 1) begin
+                waiting_at_open[d] = received_count[d] - (rx_credit_count[d] - skid_depth);
+                credits_at_open[d] = tx_credit_count[d] - forwarded_count[d];
+            end
+        end
+
+        if (window_open) begin
+            if (window_length == WINDOW) begin
+                window_open = 1'b0;
+                window_full = 1'b1;
+            end else begin
+                for (d = 0; d < 2; d = d + 1) begin
+                    rx_valid_log[d][window_length]  = rx_valid[d];
+                    rx_credit_log[d][window_length] = rx_credit[d];
+                    tx_valid_log[d][window_length]  = tx_valid[d];
+                    tx_credit_log[d][window_length] = tx_credit[d];
+                end
+                window_length = window_length + 1;
+            end
+        end
+
+        if (core_rst_n && link_age >= 3)
+            for (d = 0; d < 2; d = d + 1) begin
+                received_count[d]  = received_count[d] + rx_valid[d];
+                rx_credit_count[d] = rx_credit_count[d] + rx_credit[d];
+                tx_credit_count[d] = tx_credit_count[d] + tx_credit[d];
+                forwarded_count[d] = forwarded_count[d] + tx_valid[d];
+            end
+    end
+
+    // Bank of a stream position (specification, section 3)
+    function automatic integer stream_bank(input integer port, input integer position);
+        integer hop;
+        integer origin;
+        hop = position / case_half;
+        case (port)
+            0:       origin = case_tile - 1 - hop;
+            1:       origin = case_tile - hop;
+            2:       origin = case_tile + 1 + hop;
+            default: origin = case_tile + hop;
+        endcase
+        origin = (origin + 2 * case_ring) % case_ring;
+        return (case_base + origin * case_half + position % case_half + (port >= 2 ? 4 : 0)) % 8;
+    endfunction
+
+    // A LOAD leaves every bank it wrote with CW read first in turn, a DRAIN
+    // every bank it read with CCW write first.
+    task automatic note_load_banks();
+        integer flit;
+        if (bank_known)
+            for (flit = 0; flit < case_shard; flit = flit + 1)
+                bank_head[(case_base + case_tile * case_half + flit % case_half + 4 * (flit / case_half)) % 8] = 1;
+    endtask
+
+    task automatic note_drain_banks();
+        integer flit;
+        integer origin;
+        if (bank_known)
+            for (flit = 0; flit < case_ring * case_shard; flit = flit + 1) begin
+                origin = flit / case_shard;
+                bank_head[(case_base + origin * case_half + flit % case_half
+                           + 4 * ((flit % case_shard) / case_half)) % 8] = 2;
+            end
+    endtask
+
+    // Replays the gather with the core's START in log cycle `first`. Returns
+    // the number of cycles at which a modelled pin differs from the log.
+    task automatic replay_gather(input integer first, input bit report, output integer differences,
+                                 output integer heads [0:7], output integer conflicts);
+        integer c;
+        integer d;
+        integer b;
+        integer p;
+        integer k;
+        integer winner;
+        integer writes [0:1];
+        integer reads [0:1];
+        integer arrived [0:1];
+        integer credits [0:1];
+        integer sent [0:1];
+        integer transmitted [0:1];
+        bit     transmit [0:1];
+        bit     requesting [0:3];
+        integer position [0:3];
+        integer bank_of [0:3];
+        integer requests;
+        integer total;
+
+        total = case_stream;
+        for (b = 0; b < 8; b = b + 1) begin
+            heads[b] = bank_head[b];
+            for (p = 0; p < 4; p = p + 1)
+                for (k = 0; k < 4; k = k + 1)
+                    conflict_replay[b][p][k] = 1'b0;
+        end
+        for (d = 0; d < 2; d = d + 1) begin
+            writes[d]      = 0;
+            reads[d]       = 0;
+            arrived[d]     = waiting_at_open[d];
+            credits[d]     = credits_at_open[d];
+            sent[d]        = 0;
+            transmitted[d] = 0;
+            transmit[d]    = 1'b0;
+            for (c = 0; c <= window_length; c = c + 1) begin
+                rx_credit_model[d][c] = 1'b0;
+                tx_valid_model[d][c]  = 1'b0;
+            end
+        end
+        differences = 0;
+        conflicts   = 0;
+
+        for (c = 0; c < window_length; c = c + 1) begin
+
+            // forward flit of the last cycle's send, counted as freed now
+            for (d = 0; d < 2; d = d + 1) begin
+                tx_valid_model[d][c] = transmit[d];
+                if (c > 0 && rx_valid_log[d][c - 1])
+                    arrived[d] = arrived[d] + 1;
+            end
+
+            // requests
+            for (p = 0; p < 4; p = p + 1)
+                requesting[p] = 1'b0;
+            if (c > first)
+                for (d = 0; d < 2; d = d + 1) begin
+                    if (writes[d] < total && arrived[d] > writes[d]) begin
+                        requesting[2 * d] = 1'b1;
+                        position[2 * d]   = writes[d];
+                    end
+                    if (reads[d] < total && reads[d] < case_half + writes[d] &&
+                        reads[d] - sent[d] - tx_valid_model[d][c] < FORWARD_DEPTH) begin
+                        requesting[2 * d + 1] = 1'b1;
+                        position[2 * d + 1]   = reads[d];
+                    end
+                end
+            for (p = 0; p < 4; p = p + 1)
+                bank_of[p] = requesting[p] ? stream_bank(p, position[p]) : -1;
+
+            // one grant per bank, in turn from the bank's head
+            for (b = 0; b < 8; b = b + 1) begin
+                requests = 0;
+                winner   = -1;
+                for (k = 0; k < 4; k = k + 1) begin
+                    p = (heads[b] + k) % 4;
+                    if (bank_of[p] == b) begin
+                        requests = requests + 1;
+                        if (winner < 0)
+                            winner = p;
+                    end
+                end
+                if (winner < 0)
+                    continue;
+                if (requests > 1) begin
+                    conflicts = conflicts + 1;
+                    for (p = 0; p < 4; p = p + 1)
+                        if (p != winner && bank_of[p] == b)
+                            conflict_replay[b][winner][p] = 1'b1;
+                end
+                heads[b] = (winner + 1) % 4;
+                d = winner / 2;
+                if (winner % 2 == 0) begin
+                    rx_credit_model[d][c + 1] = 1'b1;
+                    writes[d] = writes[d] + 1;
+                end else begin
+                    return_cycle[d][reads[d]] = c + 5;
+                    reads[d] = reads[d] + 1;
+                end
+            end
+
+            // forward port: head flit back from its bank and a credit held
+            for (d = 0; d < 2; d = d + 1) begin
+                sent[d]     = sent[d] + tx_valid_model[d][c];
+                transmit[d] = transmitted[d] < reads[d] && return_cycle[d][transmitted[d]] <= c && credits[d] > 0;
+                credits[d]  = credits[d] + tx_credit_log[d][c] - transmit[d];
+                if (transmit[d])
+                    transmitted[d] = transmitted[d] + 1;
+            end
+        end
+
+        for (c = 0; c < window_length; c = c + 1)
+            for (d = 0; d < 2; d = d + 1)
+                if (rx_credit_model[d][c] != rx_credit_log[d][c] || tx_valid_model[d][c] != tx_valid_log[d][c]) begin
+                    differences = differences + 1;
+                    if (report && differences <= 6)
+                        fail($sformatf("%s link, cycle %0d after START: credit pulse %b and forward flit %b, expected %b and %b",
+                                       direction_name(d), c - first, rx_credit_log[d][c], tx_valid_log[d][c],
+                                       rx_credit_model[d][c], tx_valid_model[d][c]));
+                end
+        for (d = 0; d < 2; d = d + 1)
+            if (writes[d] != total || transmitted[d] != total) begin
+                differences = differences + 1;
+                if (report)
+                    fail($sformatf("%s streams modelled only to %0d writes and %0d forward flits of %0d",
+                                   direction_name(d), writes[d], transmitted[d], total));
+            end
+    endtask
+
+    task automatic open_window();
+        bank_known_start = bank_known;
+        bank_known       = 1'b0;
+        window_request   = 1'b1;
+    endtask
+
+    // The first CW forward flit is on the pins 7 cycles after the START cycle,
+    // or later if the port waits for a credit, so a few earlier cycles are
+    // tried as the START cycle.
+    task automatic check_grant_timing(input string what);
+        integer forward_first;
+        integer first;
+        integer differences;
+        integer heads [0:7];
+        integer conflicts;
+        integer b;
+        integer i;
+        integer j;
+
+        window_open = 1'b0;
+        if (window_full) begin
+            fail($sformatf("%s: gather longer than the %0d logged cycles", what, WINDOW));
+            return;
+        end
+        if (!bank_known_start) begin
+            note($sformatf("%s: grant timing not replayed, bank turns unknown", what));
+            return;
+        end
+        forward_first = -1;
+        for (b = 0; b < window_length && forward_first < 0; b = b + 1)
+            if (tx_valid_log[0][b])
+                forward_first = b;
+        if (forward_first < 7) begin
+            fail($sformatf("%s: no CW forward flit to place the START cycle", what));
+            return;
+        end
+
+        for (first = forward_first - 7; first >= 0 && first >= forward_first - 10; first = first - 1) begin
+            replay_gather(first, 1'b0, differences, heads, conflicts);
+            if (differences == 0)
+                break;
+        end
+        if (differences != 0) begin
+            replay_gather(forward_first - 7, 1'b1, differences, heads, conflicts);
+            fail($sformatf("%s: %0d pin cycles differ from the bank grant order", what, differences));
+            return;
+        end
+        for (b = 0; b < 8; b = b + 1) begin
+            bank_head[b] = heads[b];
+            for (i = 0; i < 4; i = i + 1)
+                for (j = 0; j < 4; j = j + 1)
+                    conflict_seen[b][i][j] = conflict_seen[b][i][j] | conflict_replay[b][i][j];
+        end
+        bank_known     = 1'b1;
+        conflict_count = conflict_count + conflicts;
+        note($sformatf("%s: every credit and forward flit in its modelled cycle, %0d bank conflicts", what,
+                       conflicts));
+    endtask
+
+    //--------------------------------------------------------------------------
     // Completion checks at done
     //--------------------------------------------------------------------------
 
@@ -446,8 +805,11 @@ module ventspils_age_tb;
         done_rises = done_rises + 1;
         if (checks_on) begin
             case (pending)
-                LOAD:  if (source.index != source.count)
-                           fail($sformatf("LOAD done after %0d of %0d shard flits", source.index, source.count));
+                LOAD:  begin
+                           if (source.index != source.count)
+                               fail($sformatf("LOAD done after %0d of %0d shard flits", source.index, source.count));
+                           note_load_banks();
+                       end
                 START: begin
                            if (expect_run)
                                check_gather_complete("done");
@@ -455,9 +817,12 @@ module ventspils_age_tb;
                                fail("credits returned by a START that ran no gather");
                            run_window = 1'b0;
                        end
-                DRAIN: if (sink.index != sink.count || !sink.last_seen)
-                           fail($sformatf("DRAIN done after %0d of %0d flits (last seen %b)",
-                                          sink.index, sink.count, sink.last_seen));
+                DRAIN: begin
+                           if (sink.index != sink.count || !sink.last_seen)
+                               fail($sformatf("DRAIN done after %0d of %0d flits (last seen %b)",
+                                              sink.index, sink.count, sink.last_seen));
+                           note_drain_banks();
+                       end
                 default: ;
             endcase
         end
@@ -592,6 +957,7 @@ module ventspils_age_tb;
             downstream_cw.arm(case_stream, 32'h7fff_ffff);
             downstream_ccw.arm(case_stream, 32'h7fff_ffff);
         end
+        open_window();
         command(START, 1'b0, what);
         start_cycle = cycle;
         start_time  = $realtime;
@@ -605,6 +971,7 @@ module ventspils_age_tb;
 
     task automatic finish_gather(input [2:0] code, input string what);
         wait_done(8000, what);
+        check_grant_timing(what);
         last_gather = done_cycle - start_cycle;
         note($sformatf("%s: gather of %s took %0d core cycles", what, case_name, last_gather));
         check_completion(code, START, what);
