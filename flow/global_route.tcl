@@ -4,13 +4,7 @@
 
 source flow/setup.tcl
 source flow/report.tcl
-
-# Each round routes the block afresh in a session of its own. A second global_route in one session printed nothing
-# and left routes that missed the moved pins (1,001 EST-0026 warnings in run 007).
-set round  $::env(GRT_ROUND)
-set source [dict get {1 5_1_cts 2 5_1_grt1} $round]
-set target [dict get {1 5_1_grt1 2 5_1_grt} $round]
-load_stage $source
+load_stage 5_1_cts
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 estimate_parasitics -placement
@@ -36,29 +30,26 @@ foreach {layer adjustment} {M2 0.15 M3 0.15 M4 0.05 M5 0.15 M6 0.05 M7 0.15} {
 # (GRT-0183, heap underflow in 3D maze routing), so the router runs without it.
 global_route \
   -congestion_iterations       50 \
-  -congestion_report_file      $build/reports/${target}_congestion.rpt \
+  -congestion_report_file      $build/reports/5_1_congestion.rpt \
   -verbose
 
 #------------------------------------------------------------------------------
 # Repair on global-route parasitics
 #------------------------------------------------------------------------------
 
-# Nets that leave a bank channel run round the SRAMs, which block M1 to M4, so the routed estimate is far longer
-# than the placement one (run 006: setup +0.8 ps after the tree, -549 ps on the global route). With the router's
-# parasitics, the repair routes every changed net again at once, and hold repair alone ran past 70 minutes in run
-# 006. The repair therefore times the routed estimate from a SPEF, in which a net that it changes falls back to
-# the placement estimate. Hold is left to the ECO stage.
-estimate_parasitics -global_routing -spef_file $build/$target.spef
-report_stage ${target}_before
-estimate_parasitics -placement
-foreach corner {slow fast} { read_spef -corner $corner $build/${target}_$corner.spef }
-
-# The bank return buses run up to 530 um to the transmit registers in one cycle. Left to the slew limit, the repair
-# drove 150 um of them from one BUFx3 (199 ps, run 006), so every long net gets a repeater at least every 100 um.
-set repeater_distance 100
-repair_design -max_wire_length $repeater_distance
+# Setup repair on the router's own parasitics routes every changed net again at once, which is slow but keeps the
+# estimate true. Two faster ways read far worse once routed (run 007): a repair on a SPEF of the route, in which
+# changed nets fall back to the placement estimate, left -547.9 ps on a fresh route, and a second global_route in
+# the same session left routes that missed the moved pins. Hold repair here ran past 70 minutes in run 006, so hold
+# is left to the ECO stage.
+estimate_parasitics -global_routing
+report_stage 5_1_grt_before
+repair_design
 repair_timing -setup -repair_tns 100 -setup_margin 0
+
+global_route -start_incremental
 detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair.rpt
 
 #------------------------------------------------------------------------------
 # Centre cut
@@ -90,7 +81,8 @@ foreach layer [[ord::get_db_tech] getLayers] {
     $capacity [expr {$capacity > 0 ? 100.0 * $usage / $capacity : 0}] [expr {100 * $peak}]]
 }
 
-estimate_parasitics -placement
-report_stage $target
-write_db $build/$target.odb
+estimate_parasitics -global_routing
+report_stage 5_1_grt
+report_wire_length -global_route -summary
+write_db $build/5_1_grt.odb
 

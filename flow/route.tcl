@@ -7,18 +7,10 @@ source flow/report.tcl
 load_stage 5_1_grt
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# The repair moved cells after the last global route, so the guides are made afresh here.
-foreach {layer adjustment} {M2 0.15 M3 0.15 M4 0.05 M5 0.15 M6 0.05 M7 0.15} {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -congestion_iterations 50 -congestion_report_file $build/reports/5_2_congestion.rpt
-
 estimate_parasitics -global_routing
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 estimate_parasitics -global_routing
-report_stage 5_2_global
-report_wire_length -global_route -summary
 
 # Detailed routing starts only from a layout whose timing is nearly met: a few paths that need a placement or RTL
 # change may stay, as long as the total stays within a nanosecond.

@@ -65,11 +65,8 @@ $(FLOW_BUILD)/4_place.odb: $(FLOW_BUILD)/4_1_global.odb flow/place.tcl
 $(FLOW_BUILD)/5_1_cts.odb: $(FLOW_BUILD)/4_place.odb flow/cts.tcl flow/clock_balance.tcl flow/report.tcl $(FLOW_SDC)
 	$(call FLOW_RUN,cts)
 
-$(FLOW_BUILD)/5_1_grt1.odb: $(FLOW_BUILD)/5_1_cts.odb flow/global_route.tcl
-	export GRT_ROUND=1 && $(call FLOW_RUN,global_route,global_route1)
-
-$(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/5_1_grt1.odb flow/global_route.tcl
-	export GRT_ROUND=2 && $(call FLOW_RUN,global_route,global_route2)
+$(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/5_1_cts.odb flow/global_route.tcl
+	$(call FLOW_RUN,global_route)
 
 $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_grt.odb flow/route.tcl
 	$(call FLOW_RUN,route)
