@@ -512,9 +512,9 @@ The width is unchanged, so the macro columns, the channels, the end regions and 
 boxes stay as in A0, and only the strips above and below the macro row lose height. In the global
 route of run 004_frozen_outline, the horizontal layers (M2, M4 and M6) of the south strip carried
 55% of the strips' track use and those of the north strip 45%, because the allocator, the register
-port and the clock crossing sit in the south strip. The 22 rows are shared out in that proportion,
-so both strips would carry about 50% of their horizontal tracks at A0's demand, against 49% (south)
-and 40% (north) in A0.
+port and the clock crossing sit in the south strip. The 43.98 um of strip height left in B0 is
+shared in that proportion, so both strips would carry about 50% of their horizontal tracks at A0's
+demand, against 49% (south) and 40% (north) in A0.
 
 =============  ==================  ==================
 Strip          A0 (um)             B0 (um)
@@ -526,10 +526,11 @@ North          25.08               19.95
 
 The macro row's centre then lies 2.04 um above the centre of the B0 core. Every west, east and
 south pin keeps its A0 location, layer and size. The north pins move down with the edge by
-5.940 um and keep their x, layer, size and order. The highest ring pin is at 103.23 um, within the
+5.940 um and keep their x, layer, size and order. The highest ring pin reaches 103.22 um, within the
 southern 80% of the B0 edge (104.11 um). The power grid is built by the same rules as A0's, and its
 M8 straps lie at the same heights (5.08 um to 125.08 um), so the feed points of section 10 serve
-both revisions.
+both revisions. The pin comparison (scripts/compare_pins.py) holds B0's pins to these rules
+against A0's final layout.
 
 10. Power grid
 ==============

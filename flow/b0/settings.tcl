@@ -1,0 +1,22 @@
+#------------------------------------------------------------------------------
+# settings.tcl  B0 outline and floorplan settings
+#------------------------------------------------------------------------------
+
+# floorplan
+# B0 hands a strip of 11 row pairs (5.94 um, 4.4% of the A0 die height) along the whole north edge to the compute
+# cluster. The width, the end regions and the channels between the macros stay as in A0.
+set core_height        127.980
+set strip_min_share    0.04
+
+# The strip height left in B0 is shared between the south and north strips in proportion to their horizontal
+# routing demand in the A0 global route (55% and 45%), which puts the row 89 rows above the core's south edge
+# (A0: 92).
+set south_strip_rows   89
+
+# floorplan check
+# Planned utilization: A0's final cell, tap and macro area over the B0 core. The 48% limit of the revision is a
+# sign-off goal.
+set target_utilization 0.44
+
+# The ring pins keep their A0 places, which lie in the southern 80% of the lower edge.
+set ring_band          {0.05 0.80}
