@@ -48,9 +48,12 @@ R8    Serious    The trial outline formula left out taps and   Core = (cell area
 R9    Minor      Stock straps drop 3.8% at a 50 um feed pitch  Straps on M7 and M8, feed points at most 40 um    signoff ir in run 004 (1.91% static drop)
                                                                apart
 R10   Minor      The ring valid and credit paths have 392 ps,  LVT drivers, M6 and M7, flip-flops on the         placed timing of the port paths (run 001);
-                 not 470                                       allocator's west and east sides                   signed-off timing of run 004, where
-                                                                                                                 ring_cw_rx_valid to cw_rx_fresh still misses
-                                                                                                                 setup (open)
+                 not 470                                       allocator's west and east sides; port registers   signed-off timing of runs 004 and 005, where
+                                                               beside their pins, except the allocator's four    the port inputs missed setup by up to 152 ps;
+                                                               ring registers, whose other side is the           run 007, whose worst paths are the bank
+                                                               one-cycle grant loop (specification 9.2); port    return, behind a late clock branch (open)
+                                                               registers balanced to the mean clock arrival
+                                                               (11.1)
 R11   Minor      Cell count compared before buffering          Size compared as placed cells without taps and    runs/ table (run 001)
                                                                fill
 ====  =========  ============================================  ================================================  ============================================

@@ -11,23 +11,27 @@ Each row below is one run of the flow that decided something. Times are in picos
 slow corner (SS) in func mode, and the area is the standard-cell area without taps. A dash means
 that the stage was not reached. The record of each run is the file named in the first column.
 
-====================  =======  ==========  ======  ======  =====  ========  ====  =======  ======
-Run                   Commit   Stage       WNS     TNS     Hold   Overflow  DRC   Cells    Area
-====================  =======  ==========  ======  ======  =====  ========  ====  =======  ======
-001_trial_placement   3e3f526  placement   +7.7    0       --     --        --    50,628   9,177
-002_first_clock_tree  a6f6db2  glob. rte.  -108.5  -47k    -30.5  0         --    60,784   10,711
-003_first_full_pass   ae7b10a  det. rte.   -183.2  -178k   -30.5  0         2216  65,484   10,863
-004_frozen_outline    1fe53c6  sign-off    -182.1  -17.8k  -32.3  0         4     64,344   10,781
-005_routed_eco        f77c6e8  sign-off    -152.4  -8.5k   -8.2   --        1     65,595   10,907
-006_forward_edges     f77c6e8  clock tree  +0.8    0       +9.9   --        --    60,952   --
-====================  =======  ==========  ======  ======  =====  ========  ====  =======  ======
+====================  =======  ==========  ======  ======  ======  ========  ====  =======  ======
+Run                   Commit   Stage       WNS     TNS     Hold    Overflow  DRC   Cells    Area
+====================  =======  ==========  ======  ======  ======  ========  ====  =======  ======
+001_trial_placement   3e3f526  placement   +7.7    0       --      --        --    50,628   9,177
+002_first_clock_tree  a6f6db2  glob. rte.  -108.5  -47k    -30.5   0         --    60,784   10,711
+003_first_full_pass   ae7b10a  det. rte.   -183.2  -178k   -30.5   0         2216  65,484   10,863
+004_frozen_outline    1fe53c6  sign-off    -182.1  -17.8k  -32.3   0         4     64,344   10,781
+005_routed_eco        f77c6e8  sign-off    -152.4  -8.5k   -8.2    --        1     65,595   10,907
+006_forward_edges     f77c6e8  clock tree  +0.8    0       +9.9    --        --    60,952   --
+007_port_registers    146774e  sign-off    -595.3  -736k   -205.9  0         0     64,850   11,183
+008_sparse_rail_vias  9bcd8f1  glob. rte.  -171.2  -43k    -115.1  0         --    --       --
+====================  =======  ==========  ======  ======  ======  ========  ====  =======  ======
 
 Run 003 stopped in detailed routing. Its timing is as the route stage's gate read it, and its DRC
 count is the router's report after ten iterations. The timing of runs 004 and 005 is the sign-off
 run's, with extracted parasitics, and their DRC count is the router's. Run 005 is the ECO stage on
 run 004's routed layout, so its overflow is not that of a global route of its own. Run 006's timing
 is after the tree, with placement parasitics, and the run had not left global routing when its
-record was written.
+record was written. Run 007 was signed off as routed, without the ECO stage, and its hold is the
+worst of all modes and corners. Run 008's timing is the global-route estimate after repair, with
+hold at FF, and its detailed route had not ended when its record was written.
 
 runs/signoff.csv holds the figures of the latest sign-off run made with --record. It is written by
 the signoff command and not edited by hand.

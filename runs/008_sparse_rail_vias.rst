@@ -1,0 +1,51 @@
+..
+   ---------------------------------------------------------------------------
+   008_sparse_rail_vias.rst  Sparse rail vias and the run 004 repair
+   ---------------------------------------------------------------------------
+
+=======================
+008 Sparse rail vias
+=======================
+
+Run 007's detailed route held 5,499,470 V1 shapes in its region query, nearly all of them cuts of
+the M1 to M2 followpin connection, and peaked at 36.3 GB. This run repeats run 007 (same netlist,
+floorplan, placement scripts and clock tree) with two changes: the grid places one M1 to M2 cut
+every 1.08 um (commit 9c4251d), and the global-route stage repairs setup on the router's own
+parasitics in one session, as run 004 did, without hold repair (commit 9bcd8f1).
+
+Power grid
+==========
+
+===========================  ================  ================
+Figure                       Run 007           Run 008
+===========================  ================  ================
+V1 cuts of the rails         5,269,891         179,836
+Grid stage                   141 s (run 006)   38 s
+V1 shapes in the router      5,499,470         409,533
+===========================  ================  ================
+
+Placement and the clock tree came out as in run 007, since their inputs did not change (setup
+-7.5 ps at SS and hold +4.1 ps at FF after the tree, placement parasitics).
+
+Global route
+============
+
+The repair on the router's parasitics took the global-route estimate from -400.3 ps to -171.2 ps
+at SS (TNS -229.8 ns to -43.2 ns) in 52.8 minutes and 2.8 GB, against -547.9 ps after run 007's
+SPEF-based repair. Hold, left to the ECO stage, read -115.1 ps at FF. The centre cut used 58% of
+the M2 tracks, 29% of M4 and 63% of M6, with no overflow. The route gate (-150 ps, -1 ns) would
+have stopped here, and the route was started past it (FLOW_ROUTE_GATE=off) to measure the
+router's memory on the new grid.
+
+Detailed route
+==============
+
+The first iteration counted 24,385 markers (run 007: 25,952). With the machine shared with a
+sign-off run and a CI rehearsal, the router held 14.5 GB at 40% of its first iteration, where run
+007 held 26.4 GB, and 20.8 GB in its second, where run 007 held 33.8 GB.
+
+Not checked
+===========
+
+The rest of detailed routing, the ECO stage, extraction and sign-off of this run were not reached
+when this record was written.

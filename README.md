@@ -6,8 +6,9 @@ counterclockwise round the ring, stores and forwards every half it receives, and
 gathered 64 KB tensor. The block is built in ASAP7 for a 1.125 GHz core clock with 16 SRAM macros
 (fakeram_256x128), a 32-bit AHB-Lite register port on a 400 MHz fabric clock, and full scan.
 
-The specification is doc/specification.rst, the port and register behaviour doc/interface.rst, and
-the review findings with their tests doc/design_review.rst.
+The specification is doc/specification.rst, the port and register behaviour doc/interface.rst,
+the review findings with their tests doc/design_review.rst, and what chip integration needs from
+the block doc/integration.rst. The hand-off views are described in doc/views/README.rst.
 
 ![Routed A0 layout](doc/images/routed_a0.png)
 
@@ -19,22 +20,25 @@ picture is generated from the final DEF by scripts/layout_picture.py.
 ## Status
 
 The design is not signed off. The RTL and the A0 outline are frozen (specification, sections 8.1
-and 9.1), and the full design has been taken to a routed GDS and through the whole sign-off run in
-every mode, first as routed (runs/004_frozen_outline) and then after the ECO stage on the routed
-layout (runs/005_routed_eco, figures in runs/signoff.csv). The latest run passed 23 checks. Slack,
-clocks, electrical and routing stay open on the pending list, each with its figure in
-signoff/pending, and lvs failed only on a pending row that the run showed to be stale, since
-removed. Run 006 (runs/006_forward_edges) places the forward units at their transmit edges and
-has not yet been routed. Clock-tree balance at the ports, the rest of timing closure and the B0
-refit are the next work. The table gives each target of the requirements against the latest
-measured figure, with the run or check that made it and the commit it ran on.
+and 9.1). The best routed A0 layout is still run 005 (runs/005_routed_eco): the whole sign-off run
+passed 23 checks there, and slack, clocks, electrical and routing stay open, each with its figure
+in signoff/pending. Run 007 (runs/007_port_registers) moved the port registers beside their pins
+and balanced them in the clock tree, and was routed without a marker. Its whole sign-off run
+(runs/signoff.csv) passed 25 checks, but the bank output clock branches came out up to 280 ps
+late once routed, and setup read -595.3 ps at SS, hold -205.9 ps and the port-register spread
+144.5 ps, all led by the bank output registers; the ECO stage was not run on it. The
+global-route repair that it used has been withdrawn, and run 008 (same netlist, sparse M1 to M2
+rail vias) is under way with the repair of run 004. The B0 refit has a flow and a sign-off
+configuration and has reached global route (runs/, specification section 9.4), but no B0 layout
+is routed yet. The table gives each target of the requirements against the best measured figure,
+with the run or check that made it and the commit it ran on.
 
 | Target | Required | Measured | From | Commit | State |
 |---|---|---|---|---|---|
 | Eight-tile gather, 8 KB shards | at most 1,000 cycles | 920 (927 with neighbours 8 cycles late) | bench, workload run | 8810405 | met on RTL |
 | Same, eight RTL tiles, start skew 0 to 8 | at most 1,000 cycles | 934 to 937 at SKID_DEPTH 4 and 6 | tests/ring | 8810405 | met on RTL |
 | Forward latency, uncontended | at most 10 cycles | 8 | bench | 8810405 | met on RTL |
-| Bench, coverage, mutants | signoff bars | 15 of 15 bench items; 100% of lines and branches; 28 of 30 and 16 of 20 mutants caught | signoff run, runs/005 | f77c6e8 | met |
+| Bench, coverage, mutants | signoff bars | 15 of 15 bench items; 100% of lines and branches; 30 of 30 and 18 of 20 mutants caught (the two left cannot be seen at any port, design review row M4) | signoff run --only ...mutants | a9434af | met |
 | Gate simulation, equivalence, RTL match | signoff | pass on the synthesized and routed netlists | signoff run, runs/005 | f77c6e8 | met |
 | Size | about 50,000 cells | 45,279 cells at synthesis (signoff's count), 65,595 placed with the clock tree, hold and repair buffers | signoff run, runs/005 | f77c6e8 | met (see below) |
 | core_clk 1.125 GHz at SS, 5% OCV | setup WNS at least 0 | -152.4 ps, 309 endpoints (port inputs tile_in_valid and ring_cw_rx_valid, bank return into the CCW transmit register) | signoff run, runs/005 | f77c6e8 | open |
@@ -49,8 +53,10 @@ measured figure, with the run or check that made it and the commit it ran on.
 | Four-state reset check | no control output unknown after reset | 12 runs pass | make xcheck, runs/005 | f77c6e8 | met |
 | Power and static IR drop | at most 3% per rail | 154.8 mW; 1.87% (13.1 mV) | signoff run, runs/005 | f77c6e8 | met |
 | DRC | signoff deck | pass (171 of 854 windows) | signoff run, runs/005 | f77c6e8 | met |
-| Routing and LVS | no violation, no short | 1 router marker (M3 spacing to VSS); LVS finds no short or open | signoff run, runs/005 | f77c6e8 | routing open |
-| B0 refit | 4% lower outline | not started | | | open |
+| Routing and LVS | no violation, no short | no router marker (clean after 5 of 12 iterations); LVS finds no short or open | signoff run, runs/007 | 146774e | met |
+| Port registers at their pins | within 90 um (specification 9.2) | 5,079 registers, the farthest 85.1 um | make layout-checks, runs/007 | 146774e | met |
+| B0 refit | strip of at least 4% of the A0 height, utilization at most 48% | 5.94 um strip (4.37%), core 599.724 x 127.980 um, 41.7% placed; global route without overflow, setup -254.4 ps there; not routed | B0 trial flow, specification 9.4 | 26725d2 | open |
+| B0 pins | west, east and south unchanged, north order and x kept | pass on the placed B0 against run 005's final layout; fault run reports a pin moved by one track | make compare-pins | 26725d2 | met on placement |
 
 The size check of the sign-off command works from a ceiling of 100,000 cells, twice the
 requirements' estimate of about 50,000, because synthesis settings alone move the count by half.
@@ -80,20 +86,39 @@ with one macro turned the wrong way (tests/faults/flip_macro.tcl). A clean clone
 
     make signoff
 
-This rebuilds the design from a clean checkout to GDS, runs the whole `signoff` command and then
-the project's own checks,
-each with its fault run: the scan shift simulation, the four-state reset check and the layout
-checks (SLVT share, utilization, pin band). It prints a table and fails unless the command gives
-SIGNOFF PASS and every own check passes. `make signoff-checks` does the same on an existing layout,
-and `-D flow=FOLDER` (FLOW_BUILD for make) points both at another build of the flow.
+This rebuilds both revisions from a clean checkout to GDS (A0 in build/flow, then B0 from A0's
+final layout in build/b0), runs the whole `signoff` command on each configuration and then the
+project's own checks, each with its fault run: the scan shift simulation, the four-state reset
+check, the layout checks (SLVT share, utilization, pin band, port registers beside their pins),
+the pin comparison of B0 against A0, and the hand-off views with their check. It prints a table
+and fails unless the command gives SIGNOFF PASS and every own check passes. `make
+signoff-checks` does the same for A0 on an existing layout, and FLOW_BUILD=FOLDER points it at
+another build of the flow. `make views` (and `views-b0`) builds the GDS, LEF abstract, Liberty
+models at SS, TT and FF, netlists, SPEF at each corner, SDC by mode and pin map.
 
-The flow runs synthesis, floorplan and power grid, global placement with the forward units held
-at their edges, placement, the clock tree, global routing with repair, detailed routing, the ECO
-stage (repair on the extracted routed layout, then a new detailed route in a session of its own)
-and finishing. Each stage saves its database in build/flow. Detailed routing runs twice, at about
-an hour and 36 GB each on 12 threads, so the whole flow takes about four and a half hours and
-should not share the machine's memory with a sign-off run (runs/005_routed_eco). The whole
-sign-off run takes another 100 minutes.
+The A0 flow runs synthesis, floorplan and power grid, global placement with the forward units and
+port registers held at their edges, placement, the clock tree with port-register balancing,
+global routing with setup repair, detailed routing, the ECO stage (hold, slew and setup repair on
+the extracted routed layout, then a new detailed route in a session of its own) and finishing.
+Each stage saves its database in build/flow. The measured stage times of run 007 on this machine
+are below; the ECO stage was not run there, and its times are from the trial on run 005.
+
+| Stage | Time | Peak memory | Run |
+|---|---|---|---|
+| Synthesis | 1.7 min | 0.6 GB | 004 |
+| Floorplan, power grid | 0.3 min, 0.6 min | 0.8 GB, 1.0 GB | 006, 008 |
+| Global placement (twice) | 16.0 min | 1.4 GB | 007 |
+| Placement | 2.2 min | 1.4 GB | 007 |
+| Clock tree and repair | 23.8 min | 2.0 GB | 007 |
+| Global route and setup repair | 52.8 min | 2.8 GB | 008 |
+| Detailed route, 12 threads | 57.5 min | 37.2 GB | 007 |
+| ECO repair; ECO detailed route | 6.0 min; 60 min | 5.1 GB; 35.6 GB | trial, 005 |
+| Finishing, GDS | 3.4 min, 0.5 min | 5.2 GB, 1.7 GB | 007 |
+| Whole sign-off run, 6 threads | 103 min | about 10 GB (run 005) | 007 |
+
+The detailed routes of run 007 held 5.5 million rail via cuts in the router's region query. The
+grid now places far fewer (run 008), which roughly halved the router's memory in its first
+iteration; a full make signoff of both revisions from a clean checkout has not yet been timed.
 
 ## Other targets
 
