@@ -178,6 +178,7 @@ b0-signoff-checks: SIGNOFF_STEPS = b0-layout-checks b0-scan-shift b0-xcheck comp
 b0-signoff-checks:
 	$(signoff_run)
 
-# make signoff builds B0 with A0 and runs B0's sign-off as one of its steps.
+# make signoff builds B0 with A0 and runs B0's sign-off as one of its steps. make signoff-checks stays with A0's
+# layout, so that it runs where no B0 layout has been built.
 signoff: b0-final
-SIGNOFF_STEPS += b0-signoff-checks
+signoff: SIGNOFF_STEPS += b0-signoff-checks

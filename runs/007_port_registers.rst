@@ -188,6 +188,12 @@ Power, IR drop                          154.8 mW, 1.87%     159.8 mW, 1.89%
 Cells, utilization                      65,595, 42.1%       64,850, 42.4%
 ======================================  ==================  ==================
 
+The project's own checks in the same make run all passed on run 007's layout, each with its fault
+run: layout checks (utilization 42.4%, SLVT 6.7%, port registers within 85.1 um of their pins),
+scan shift through all 16 chains, the four-state reset check, and the hand-off views with their
+check. The B0 step of that make run failed, because no B0 layout had been built; make
+signoff-checks now leaves that step to make signoff.
+
 The bank output registers, whose gated clock branches arrive late, lead every failing class: setup into the
 transmit registers, hold on the scan path between banks, and the port-register spread. Hold and
 slew were not repaired on the extracted layout, because the ECO stage was not run.

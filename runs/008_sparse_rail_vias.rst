@@ -40,12 +40,13 @@ router's memory on the new grid.
 Detailed route
 ==============
 
-The first iteration counted 24,385 markers (run 007: 25,952). With the machine shared with a
-sign-off run and a CI rehearsal, the router held 14.5 GB at 40% of its first iteration, where run
-007 held 26.4 GB, and 20.8 GB in its second, where run 007 held 33.8 GB.
+Detailed routing ended with no violation (first iteration 24,385 markers, run 007: 25,952). It
+took 81.6 minutes on 8 threads, on a machine shared with a sign-off run and a CI rehearsal, and
+peaked at 23.1 GB against run 007's 37.2 GB on 12 threads. At 40% of the first iteration the
+router held 14.5 GB where run 007 held 26.4 GB, and 20.8 GB in its second iteration where run 007
+held 33.8 GB.
 
 Not checked
 ===========
 
-The rest of detailed routing, the ECO stage, extraction and sign-off of this run were not reached
-when this record was written.
+The ECO stage, extraction and sign-off of this run were not reached when this record was written.

@@ -111,14 +111,15 @@ are below; the ECO stage was not run there, and its times are from the trial on 
 | Placement | 2.2 min | 1.4 GB | 007 |
 | Clock tree and repair | 23.8 min | 2.0 GB | 007 |
 | Global route and setup repair | 52.8 min | 2.8 GB | 008 |
-| Detailed route, 12 threads | 57.5 min | 37.2 GB | 007 |
+| Detailed route | 57.5 min on 12 threads; 81.6 min on 8, shared | 37.2 GB; 23.1 GB with the sparse rail vias | 007; 008 |
 | ECO repair; ECO detailed route | 6.0 min; 60 min | 5.1 GB; 35.6 GB | trial, 005 |
 | Finishing, GDS | 3.4 min, 0.5 min | 5.2 GB, 1.7 GB | 007 |
 | Whole sign-off run, 6 threads | 103 min | about 10 GB (run 005) | 007 |
 
-The detailed routes of run 007 held 5.5 million rail via cuts in the router's region query. The
-grid now places far fewer (run 008), which roughly halved the router's memory in its first
-iteration; a full make signoff of both revisions from a clean checkout has not yet been timed.
+The detailed route of run 007 held 5.5 million rail via cuts in the router's region query. The
+grid now places 0.18 million (run 008), and the router's peak fell from 37.2 GB to 23.1 GB, so a
+detailed route can share the machine with a sign-off run. A full make signoff of both revisions
+from a clean checkout has not yet been timed.
 
 ## Other targets
 
