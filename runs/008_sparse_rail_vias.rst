@@ -46,7 +46,27 @@ peaked at 23.1 GB against run 007's 37.2 GB on 12 threads. At 40% of the first i
 router held 14.5 GB where run 007 held 26.4 GB, and 20.8 GB in its second iteration where run 007
 held 33.8 GB.
 
+ECO stage
+=========
+
+The ECO stage (commit 9bcd8f1, 8 threads, 10.3 minutes, 4.9 GB) extracted the routed layout. The
+flow's own extracted timing is below, against run 007's as routed.
+
+============================  ==============  ==============  ==============
+Figure                        Run 007 routed  Run 008 routed  Run 008 repaired
+============================  ==============  ==============  ==============
+Setup WNS, SS                 -595.3 ps       -144.3 ps       -132.1 ps
+Setup TNS, SS                 -736.2 ns       -50.1 ns        -13.1 ns
+Hold WNS, FF                  -187.3 ps       -138.2 ps       -55.8 ps
+Cells                         64,850          61,830          63,956
+============================  ==============  ==============  ==============
+
+The repair inserted 99 repeaters and 1,589 hold buffers. The repaired figures time the changed
+nets from placement estimates. With unchanged cells locked, 4,404 nets changed and 60,616 kept
+their guides. The new detailed route of the stage was running when this record was written.
+
 Not checked
 ===========
 
-The ECO stage, extraction and sign-off of this run were not reached when this record was written.
+The ECO stage's detailed route, finishing and sign-off of this run were not reached when this
+record was written.

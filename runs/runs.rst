@@ -21,7 +21,7 @@ Run                   Commit   Stage       WNS     TNS     Hold    Overflow  DRC
 005_routed_eco        f77c6e8  sign-off    -152.4  -8.5k   -8.2    --        1     65,595   10,907
 006_forward_edges     f77c6e8  clock tree  +0.8    0       +9.9    --        --    60,952   --
 007_port_registers    146774e  sign-off    -595.3  -736k   -205.9  0         0     64,850   11,183
-008_sparse_rail_vias  9bcd8f1  det. rte.   -171.2  -43k    -115.1  0         0     --       --
+008_sparse_rail_vias  9bcd8f1  det. rte.   -144.3  -50k    -138.2  0         0     61,830   --
 ====================  =======  ==========  ======  ======  ======  ========  ====  =======  ======
 
 Run 003 stopped in detailed routing. Its timing is as the route stage's gate read it, and its DRC
@@ -30,8 +30,8 @@ run's, with extracted parasitics, and their DRC count is the router's. Run 005 i
 run 004's routed layout, so its overflow is not that of a global route of its own. Run 006's timing
 is after the tree, with placement parasitics, and the run had not left global routing when its
 record was written. Run 007 was signed off as routed, without the ECO stage, and its hold is the
-worst of all modes and corners. Run 008's timing is the global-route estimate after repair, with
-hold at FF, and its DRC count is the router's.
+worst of all modes and corners. Run 008's timing is the flow's own extraction of the routed layout
+before its ECO stage, with hold at FF, and its DRC count is the router's.
 
 runs/signoff.csv holds the figures of the latest sign-off run made with --record. It is written by
 the signoff command and not edited by hand.

@@ -27,8 +27,10 @@ and balanced them in the clock tree, and was routed without a marker. Its whole 
 (runs/signoff.csv) passed 25 checks, but the bank output clock branches came out up to 280 ps
 late once routed, and setup read -595.3 ps at SS, hold -205.9 ps and the port-register spread
 144.5 ps, all led by the bank output registers; the ECO stage was not run on it. The
-global-route repair that it used has been withdrawn, and run 008 (same netlist, sparse M1 to M2
-rail vias) is under way with the repair of run 004. The B0 refit has a flow and a sign-off
+global-route repair that it used has been withdrawn. Run 008 (same netlist and tree, sparse M1 to
+M2 rail vias, the global-route repair of run 004) routed clean at 23.1 GB and read -144.3 ps at SS
+in the flow's own extraction, -132.1 ps after its ECO repair (runs/008_sparse_rail_vias); it has
+not been through sign-off. The B0 refit has a flow and a sign-off
 configuration and has reached global route (runs/, specification section 9.4), but no B0 layout
 is routed yet. The table gives each target of the requirements against the best measured figure,
 with the run or check that made it and the commit it ran on.
