@@ -63,7 +63,10 @@ Cells                         64,850          61,830          63,956
 
 The repair inserted 99 repeaters and 1,589 hold buffers. The repaired figures time the changed
 nets from placement estimates. With unchanged cells locked, 4,404 nets changed and 60,616 kept
-their guides. The new detailed route of the stage was running when this record was written.
+their guides. The stage's new detailed route (8 threads) counted 30,002, 5,044 and 3,562 markers
+after its first three iterations, more than run 007's first route at the same point (25,952,
+3,580 and 2,572), with a peak so far of 20.3 GB. It was in its fourth iteration, at 2,428 markers
+halfway through, when this record was written, about 80 minutes after it started.
 
 Not checked
 ===========
