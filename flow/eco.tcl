@@ -126,7 +126,9 @@ report_stage ${target}_repaired
 foreach {layer adjustment} {M2 0.15 M3 0.15 M4 0.05 M5 0.15 M6 0.05 M7 0.15} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_iterations 50
+# The same router settings as the global-route stage, so that changed nets get guides of the same kind.
+foreach net [$block getNets] { if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL } }
+global_route -congestion_iterations 50 -critical_nets_percentage $critical_nets -resistance_aware
 
 set changed   0
 set unchanged 0

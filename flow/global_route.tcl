@@ -26,10 +26,26 @@ foreach {layer adjustment} {M2 0.15 M3 0.15 M4 0.05 M5 0.15 M6 0.05 M7 0.15} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Resistance-aware routing of the critical nets stopped the first repair of run 006 in the incremental route
-# (GRT-0183, heap underflow in 3D maze routing), so the router runs without it.
+# Without priority, the router detours clock nets round the macro row, where the bus wires fill M6, and leaves
+# run on M2 and M3 through the signal traffic: in run 008 the registers' clock arrivals moved from 526 to 549 ps
+# (10th to 90th percentile, placement estimate) to 587 to 699 ps on the global route, and setup from -7.5 to
+# -400.3 ps. Resistance-aware routing of the critical nets, which always include the clock nets, keeps them on the
+# low-resistance upper layers and off the detours: on the same tree 499 to 533 ps, and setup -58.8 ps (run 009).
+# It stopped run 006's repair with GRT-0183 (heap underflow in 3D maze routing), which arises on nets with a
+# non-default rule; the tree builder's rules (double spacing on the trunk) are therefore removed first.
+set ndr_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "Routing  non-default rules removed from $ndr_nets clock nets"
+
 global_route \
   -congestion_iterations       50 \
+  -critical_nets_percentage    $critical_nets \
+  -resistance_aware \
   -congestion_report_file      $build/reports/5_1_congestion.rpt \
   -verbose
 

@@ -23,6 +23,8 @@ set hclk_chain         15
 set signal_layers      M2-M7
 set clock_layers       M5-M7
 set route_iterations   12
+# Share of nets, by slack, that the global router routes first and on low-resistance layers (with the clock nets).
+set critical_nets      10
 
 # placement and repair
 set place_density      0.60

@@ -174,11 +174,24 @@ b0-signoff-checks: SIGNOFF_FLAGS += -D b0=$(B0_BUILD)
 b0-signoff-checks: SIGNOFF_OUT   = $(B0_BUILD)_signoff/full
 b0-signoff-checks: SIGNOFF_LOGS  = $(B0_BUILD)_signoff/logs
 b0-signoff-checks: SIGNOFF_STEPS = b0-layout-checks b0-scan-shift b0-xcheck compare-pins compare-pins-fault \
-                                   b0-scan-shift-fault
+                                   b0-scan-shift-fault views-b0 views-check-b0
 b0-signoff-checks:
 	$(signoff_run)
 
-# make signoff builds B0 with A0 and runs B0's sign-off as one of its steps. make signoff-checks stays with A0's
-# layout, so that it runs where no B0 layout has been built.
-signoff: b0-final
-signoff: SIGNOFF_STEPS += b0-signoff-checks
+# make signoff runs two jobs: A0's sign-off run, and beside it the B0 flow from A0's final layout followed by B0's
+# sign-off run, so that the B0 flow is not queued behind A0's sign-off. Each run prints its own table; the last
+# lines repeat both verdicts. make signoff-checks stays with A0's layout, so that it runs where no B0 layout has
+# been built.
+.PHONY: signoff-b0
+signoff-b0: b0-final
+	@$(SIGNOFF_MAKE) b0-signoff-checks
+
+signoff:
+	@set -o pipefail; status=0; \
+	$(MAKE) --no-print-directory -j 2 -k --output-sync=target signoff-a0 signoff-b0 || status=1; \
+	echo "------------------------------------------------------------------------------"; \
+	for log in $(SIGNOFF_LOGS)/signoff.log $(B0_BUILD)_signoff/logs/signoff.log; do \
+	  printf '%-48s %s\n' "$$log" "$$(grep -E '^SIGNOFF [A-Z]+' $$log 2>/dev/null | tail -n 1 || echo 'no verdict')"; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "make signoff: A0 or B0 is not signed off"; exit 1; fi; \
+	echo "make signoff: SIGNOFF PASS on A0 and B0, and every own check passed"

@@ -14,7 +14,7 @@ SIGNOFF_STEPS  = layout-checks scan-shift xcheck layout-faults scan-shift-fault 
 SIGNOFF_MAKE   = $(MAKE) --no-print-directory
 
 .PHONY: layout-checks layout-faults layout-fault-slvt layout-fault-pins layout-fault-utilization layout-fault-port-register
-.PHONY: signoff signoff-checks
+.PHONY: signoff signoff-a0 signoff-checks
 
 #------------------------------------------------------------------------------
 # Layout checks
@@ -106,7 +106,8 @@ fi; \
 echo "make signoff: SIGNOFF PASS and every own check passed"
 endef
 
-signoff: flow-final
+# A0's sign-off run. make signoff (mk/b0.mk) runs it beside the B0 flow.
+signoff-a0: flow-final
 	$(signoff_run)
 
 signoff-checks:

@@ -1,0 +1,113 @@
+..
+   ---------------------------------------------------------------------------
+   009_clock_routing.rst  Clock nets routed without detours
+   ---------------------------------------------------------------------------
+
+======================
+009 Clock routing
+======================
+
+Run 008 routed clean, but its registers' clock arrivals spread from 259 to 745 ps at SS once
+extracted, and setup read -144.3 ps and hold -138.2 ps at FF before the ECO stage. The tree had
+been balanced to within 23 ps (10th to 90th percentile) on placement estimates. This run looks for
+where the estimate and the routed tree part, tries three remedies on run 008's placement and
+tree, and keeps the one that works: resistance-aware global routing with the clock nets among
+the critical nets. It starts from run 008's clock-tree database (flow of commit 9c4251d, which
+built it) and runs the global-route stage and everything after it with that change.
+
+Diagnosis
+=========
+
+The scripts are in scripts/experiments (route_clock_latency.tcl, tree_at_global_route.tcl). The
+percentiles are of the latest clock arrival at each of the 15,301 core_clk register clock pins at
+SS, in ps.
+
+One launch path of run 008, the CCW receive register into a bank's SRAM data register, shows the
+gap stage by stage. On placement estimates the capture clock reached bank[3]'s registers at 553
+ps; extracted, at 745 ps. The trunk buffer clkbuf_1_1_0_core_clk took 45 ps on the estimate and
+72 ps extracted, with its net's wire capacitance doubled (12.0 to 24.1 fF).
+
+The routed wires say why. The trunk net from (361.3, 81.1) to (424.5, 81.1) um crosses two SRAMs
+of the macro row. Its global-route guide climbs on M5 to y = 112.3 um, north of the row, runs
+along M6 there and comes back down: 124 um of wire for 63 um. Over the macro row only M6 runs
+horizontally, and the bus wires use 5 to 9 of its 9 tracks in each routing cell there (run 008's
+global route), so the router pushes the clock nets out of the row. Leaf nets are routed on the
+signal layers; the leaf clknet_leaf_31 of bank[6]'s input clock, whose registers sit on both
+sides of one SRAM, runs 127 um of M2 and M3 for a 33 um box, also round the row's north end.
+
+===============================================  =====  =====  ======  =====  =====
+Tree, parasitics                                 Min    10th   Median  90th   Max
+===============================================  =====  =====  ======  =====  =====
+Run 008 tree, placement estimate                 459    526    532     549    630
+Run 008 tree, global route (run 008 settings)    514    587    641     699    760
+Run 008 tree, extracted after detailed route     259    --     --      --     745
+===============================================  =====  =====  ======  =====  =====
+
+The last row is from run 008's flow extraction (the tree's minimum and maximum latency); the
+others are from the experiment scripts.
+
+Remedies tried
+==============
+
+Each was judged at global route, on run 008's placement or tree.
+
+===================================================================  =====  =====  ======  =====  =====
+Variant                                                              Min    10th   Median  90th   Max
+===================================================================  =====  =====  ======  =====  =====
+Critical nets 10% (FastRoute), run 008 tree                          514    587    641     699    760
+CUGR router, run 008 tree                                            610    636    687     749    938
+Tree builder alone (no balancing steps), global route                478    537    565     634    688
+Same, clusters of at most 14 um                                      510    559    592     666    792
+Clock gates cloned (24 registers, 20 um), global route               555    624    652     739    813
+Clock gates cloned (24 registers, 14 x 28 um), clusters of 14 um     543    620    653     706    768
+Critical nets 10%, resistance-aware, run 008 tree                    439    499    515     533    606
+===================================================================  =====  =====  ======  =====  =====
+
+- The option -critical_nets_percentage alone changed nothing: the route was identical to the
+  default one (1,568,838 um of wire).
+- CUGR routed 1,856,238 um and made the tree later and wider.
+- Cloning each clock gate into one gate per placed cluster of its registers (the issue's
+  proposal, scripts/experiments/clone_clock_gates.tcl) made 1,040 to 1,089 gates. The tree
+  builder still put three buffers below each clone, and on the global route the cloned trees came
+  out 90 ps later and no narrower than the tree builder's own. Narrower clusters made it worse,
+  since more upper nets then cross the macro row. The flow does not clone.
+- With resistance-aware routing of the critical nets, which always include the clock nets, the
+  router keeps them on the upper layers and off the detours: on the global route the tree arrives
+  as the placement estimate said, 34 ps from the 10th to the 90th percentile. Setup went from
+  -400.3 to -58.8 ps before any repair, and the route used 1,457,038 um of wire instead of
+  1,568,838.
+
+Resistance-aware routing had stopped run 006's repair with GRT-0183 (heap underflow in 3D maze
+routing). Run 008's tree carries the tree builder's non-default rules (double spacing) on 125
+clock nets, and that error is known to come from such nets, so the global-route stage now removes
+them before routing. The ECO stage's global route uses the same options.
+
+Global route
+============
+
+The global-route stage (commit of this record, 6 threads) on run 008's tree:
+
+=============================  ================  ================
+Figure                         Run 008           Run 009
+=============================  ================  ================
+Setup WNS at SS, before repair  -400.3 ps         -48.8 ps
+Setup TNS at SS, before repair  -229.8 ns         -4.4 ns
+Hold WNS before repair          -115.1 ps (FF)    -0.4 ps (SS), +5.7 ps (FF)
+Setup WNS at SS, after repair   -171.2 ps         +0.3 ps
+Setup TNS at SS, after repair   -43.2 ns          0
+Wire                            1,568,838 um      1,464,744 um
+M6 and M7 use                   37.8%, 1.6%       47.9%, 5.3%
+Centre cut M2, M4, M6           58%, 29%, 63%     52%, 29%, 74%
+Overflow                        0                 0
+Stage time, peak memory         52.8 min, 2.8 GB  18.5 min, 2.9 GB
+=============================  ================  ================
+
+The repair resized 164 cells, swapped thresholds on 97 and inserted one buffer for setup, and
+repaired 221 slew violations with 275 buffers. No GRT-0183 was raised. The busiest routing cell
+of the centre cut is full on M2, M4 and M6, as in run 008.
+
+Not checked
+===========
+
+Detailed routing, the ECO stage, finishing and sign-off of this run had not been reached when this
+record was written.
