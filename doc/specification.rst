@@ -573,6 +573,15 @@ clock trunk, which was allowed on M4, detoured round the macro row: under global
 the clock reached the east end up to 200 ps later than the placement estimate had shown (run
 003_first_full_pass). Horizontal clock wires therefore cross the row on M6.
 
+Over the macro row M6 is also the only horizontal layer of the bus wires, which take 5 to 9 of the 9
+tracks of each routing cell there. Routed like any other net, clock nets were pushed out of the row
+round its north end, and leaf nets ran on M2 and M3 round the SRAMs: a tree balanced to 23 ps (10th
+to 90th percentile of the register arrivals) on placement estimates spread over 112 ps on the global
+route (run 009_clock_routing). The global router therefore routes the critical nets, which always
+include the clock nets, first and resistance-aware, on the low-resistance upper layers; the same
+tree then spreads over 34 ps. The tree builder's non-default rules are removed from the clock nets
+before the global route, because such nets stopped the resistance-aware router in run 006.
+
 11.2 Scan
 ---------
 

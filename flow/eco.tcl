@@ -130,14 +130,19 @@ foreach {layer adjustment} {M2 0.15 M3 0.15 M4 0.05 M5 0.15 M6 0.05 M7 0.15} {
 foreach net [$block getNets] { if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL } }
 global_route -congestion_iterations 50 -critical_nets_percentage $critical_nets -resistance_aware
 
+# ECO_KEEP_WIRES=1 keeps the wires of unchanged nets, so that the router only routes the changed ones. It does not
+# work with this router: in run 009 its first iteration counted 1.3 million markers at 30%, nearly all of them end
+# markers of 18 nm on M2 and M3 at the kept wires, and it was stopped when memory ran short. It stays off.
+set keep_wires [expr {[info exists ::env(ECO_KEEP_WIRES)] && $::env(ECO_KEEP_WIRES)}]
 set changed   0
 set unchanged 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
   set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  if {![dict exists $before $name] || [dict get $before $name] ne [net_signature $net]} {
+  set same [expr {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]}]
+  if {$wire ne "NULL" && !($keep_wires && $same)} { odb::dbWire_destroy $wire }
+  if {!$same} {
     incr changed
     continue
   }

@@ -77,6 +77,14 @@ Critical nets 10%, resistance-aware, run 008 tree                    439    499 
   -400.3 to -58.8 ps before any repair, and the route used 1,457,038 um of wire instead of
   1,568,838.
 
+One more change to the tree was tried on estimates alone, since with this routing the estimate
+holds: a step that fed every leaf arriving more than 20 ps after the median from the net above
+its own, for all registers rather than only port registers (the bank return and read-pending
+registers of several banks shared three leaves at 612 to 628 ps against a median of 532 ps). It
+raised 137 leaves in its first round and 133 in its second, as the added load made their
+neighbours late; after the tree, hold read -358.2 ps at SS (run 008's tree: -82.2 ps) and the port
+registers up to 67.1 ps from the mean (54.6 ps). It was dropped.
+
 Resistance-aware routing had stopped run 006's repair with GRT-0183 (heap underflow in 3D maze
 routing). Run 008's tree carries the tree builder's non-default rules (double spacing) on 125
 clock nets, and that error is known to come from such nets, so the global-route stage now removes
@@ -85,7 +93,7 @@ them before routing. The ECO stage's global route uses the same options.
 Global route
 ============
 
-The global-route stage (commit of this record, 6 threads) on run 008's tree:
+The global-route stage (commit 01a5ddf, 6 threads) on run 008's tree:
 
 =============================  ================  ================
 Figure                         Run 008           Run 009
@@ -106,8 +114,58 @@ The repair resized 164 cells, swapped thresholds on 97 and inserted one buffer f
 repaired 221 slew violations with 275 buffers. No GRT-0183 was raised. The busiest routing cell
 of the centre cut is full on M2, M4 and M6, as in run 008.
 
+Detailed route
+==============
+
+The route stage (7 threads) ended with no violation after its eighth iteration (24,965, 3,474,
+2,187, 53, 5, 3, 3 and 0 markers), in 68.1 minutes and at a peak of 22.1 GB, with 1,335,996 um of
+wire.
+
+ECO stage
+=========
+
+The flow's extraction of the routed layout, against run 008's:
+
+============================  ==============  ==============  ==============
+Figure                        Run 008 routed  Run 009 routed  Run 009 repaired
+============================  ==============  ==============  ==============
+Setup WNS, SS                 -144.3 ps       -78.4 ps        -34.6 ps
+Setup TNS, SS                 -50.1 ns        -8.3 ns         -0.3 ns
+Hold WNS, SS                  -139.1 ps       -36.8 ps        +3.6 ps
+Hold WNS, FF                  -138.2 ps       -16.9 ps        +1.6 ps
+Cells                         61,830          60,983          61,087
+Changed nets                  4,404           --              753
+============================  ==============  ==============  ==============
+
+The repaired figures time the changed nets from placement estimates. The repair (8 threads, 7.1
+minutes, 4.9 GB) swapped the threshold of 927 cells, upsized 126, inserted 65 buffers for slew, 2
+for setup and 2 for hold; run 008's ECO had inserted 1,589 hold buffers. It could not repair every
+endpoint within its 35 ps margin (RSZ-0062).
+
+The worst routed paths are one-cycle buses across the block, driven by weak cells on long wires:
+
+- bank[1]'s output register into the tile output register (-78.4 ps): the output register's QN
+  drives 24.7 fF unbuffered (211 ps slew, 174 ps), and an OR4x1 of the return selection drives
+  24.4 fF (117 ps);
+- the CCW receive write bus into bank[0]'s SRAM data register (-34.6 ps after repair), about
+  500 um long, through BUFx2 and BUFx3 repeaters that take 110 to 140 ps a stage;
+- bank[4]'s return_ccw select register into the CCW transmit register.
+
+Keeping the wires of unchanged nets
+===================================
+
+Only 753 nets changed in the ECO stage, yet its detailed route routes every net again, which
+takes about as long as the first route. The stage was run a second time (build folder of its own,
+4 threads, ECO_KEEP_WIRES=1) with the wires of the 61,398 unchanged nets kept and their guides
+restored. Track assignment and the first 10% of the router's first iteration passed with no
+marker, but at 20% it counted 1,032,499 markers and at 30% 1,322,582, nearly all of them 18 nm
+end markers on M2 and M3 at kept wires (with "marker bloat 4x width but could not find two grids"
+warnings), as in run 007's trial. It was stopped when the machine's memory ran short. The router
+does not take its own routed wires back in cleanly here, so the ECO stage keeps removing every
+signal wire.
+
 Not checked
 ===========
 
-Detailed routing, the ECO stage, finishing and sign-off of this run had not been reached when this
+The ECO stage's detailed route, finishing and sign-off of this run had not been reached when this
 record was written.

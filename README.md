@@ -92,8 +92,10 @@ This rebuilds both revisions from a clean checkout to GDS (A0 in build/flow, the
 final layout in build/b0), runs the whole `signoff` command on each configuration and then the
 project's own checks, each with its fault run: the scan shift simulation, the four-state reset
 check, the layout checks (SLVT share, utilization, pin band, port registers beside their pins),
-the pin comparison of B0 against A0, and the hand-off views with their check. It prints a table
-and fails unless the command gives SIGNOFF PASS and every own check passes. `make
+the pin comparison of B0 against A0, and the hand-off views of each revision with their check.
+Once A0's final layout stands it runs two jobs: A0's sign-off run and, beside it, the B0 flow
+followed by B0's sign-off run. Each run prints a table, the last lines repeat both verdicts, and
+it fails unless the command gives SIGNOFF PASS on both and every own check passes. `make
 signoff-checks` does the same for A0 on an existing layout, and FLOW_BUILD=FOLDER points it at
 another build of the flow. `make views` (and `views-b0`) builds the GDS, LEF abstract, Liberty
 models at SS, TT and FF, netlists, SPEF at each corner, SDC by mode and pin map.
