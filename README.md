@@ -20,20 +20,21 @@ picture is generated from the final DEF by scripts/layout_picture.py.
 ## Status
 
 The design is not signed off. The RTL and the A0 outline are frozen (specification, sections 8.1
-and 9.1). The best routed A0 layout is still run 005 (runs/005_routed_eco): the whole sign-off run
-passed 23 checks there, and slack, clocks, electrical and routing stay open, each with its figure
-in signoff/pending. Run 007 (runs/007_port_registers) moved the port registers beside their pins
-and balanced them in the clock tree, and was routed without a marker. Its whole sign-off run
-(runs/signoff.csv) passed 25 checks, but the bank output clock branches came out up to 280 ps
-late once routed, and setup read -595.3 ps at SS, hold -205.9 ps and the port-register spread
-144.5 ps, all led by the bank output registers; the ECO stage was not run on it. The
-global-route repair that it used has been withdrawn. Run 008 (same netlist and tree, sparse M1 to
-M2 rail vias, the global-route repair of run 004) routed clean at 23.1 GB and read -144.3 ps at SS
-in the flow's own extraction, -132.1 ps after its ECO repair (runs/008_sparse_rail_vias); it has
-not been through sign-off. The B0 refit has a flow and a sign-off
-configuration and has reached global route (runs/, specification section 9.4), but no B0 layout
-is routed yet. The table gives each target of the requirements against the best measured figure,
-with the run or check that made it and the commit it ran on.
+and 9.1). The best A0 layout with a whole sign-off run is still run 005 (runs/005_routed_eco):
+23 checks passed there, and slack, clocks, electrical and routing stay open, each with its figure
+in signoff/pending. Runs 007 and 008 found the clock tree coming out up to 280 ps wider once
+routed than on the placement estimates it was balanced on (runs/007_port_registers,
+runs/008_sparse_rail_vias). Run 009 (runs/009_clock_routing) traced that to the global router
+detouring clock nets round the macro row, where the bus wires fill M6, and now routes the
+critical nets, the clock nets among them, resistance-aware: on run 008's tree the global route
+went from -400.3 ps to -48.8 ps of setup before repair and ended at +0.3 ps, and the routed
+layout reads -78.4 ps setup at SS and -36.8 ps hold in the flow's extraction (run 008: -144.3
+and -139.1 ps), -34.6 ps after an ECO repair of 753 nets. Its ECO detailed route, finishing and
+sign-off were under way at the last update of this page. The B0 refit has a flow and a sign-off
+configuration; a B0 trial from run 008's final netlist reached global route at -3.8 ps with the
+new routing and was being routed (runs/, specification section 9.4). No B0 layout is signed off.
+The table gives each target of the requirements against the best measured figure, with the run
+or check that made it and the commit it ran on.
 
 | Target | Required | Measured | From | Commit | State |
 |---|---|---|---|---|---|
@@ -81,8 +82,8 @@ reference model, runs the ring cycle model, runs `signoff run signoff/ventspils_
 lock,design,bench,coverage,mutants`, runs the four-state reset check and its fault run, simulates
 eight connected RTL tiles, runs the flow through global placement, `signoff run --early` on the
 placed database, and the floorplan and scan check, which must also fail on a copy of the layout
-with one macro turned the wrong way (tests/faults/flip_macro.tcl). A clean clone ran it in 32
-minutes on 8 threads (commit 5a820a2, on a machine shared with a detailed route).
+with one macro turned the wrong way (tests/faults/flip_macro.tcl). A clean clone ran it in 37
+minutes on 8 threads (commit ee5a941, on a machine shared with two detailed routes).
 
 ## Sign-off
 
@@ -104,8 +105,9 @@ The A0 flow runs synthesis, floorplan and power grid, global placement with the 
 port registers held at their edges, placement, the clock tree with port-register balancing,
 global routing with setup repair, detailed routing, the ECO stage (hold, slew and setup repair on
 the extracted routed layout, then a new detailed route in a session of its own) and finishing.
-Each stage saves its database in build/flow. The measured stage times of run 007 on this machine
-are below; the ECO stage was not run there, and its times are from the trial on run 005.
+Each stage saves its database in build/flow. The measured stage times on this machine are below,
+each from the run named in its row. The B0 flow's stages take about as long at 4 threads (run 009's
+B0 trial: global placement 22.9 min, clock tree 10.3 min, global route 22.7 min).
 
 | Stage | Time | Peak memory | Run |
 |---|---|---|---|
@@ -114,16 +116,20 @@ are below; the ECO stage was not run there, and its times are from the trial on 
 | Global placement (twice) | 16.0 min | 1.4 GB | 007 |
 | Placement | 2.2 min | 1.4 GB | 007 |
 | Clock tree and repair | 23.8 min | 2.0 GB | 007 |
-| Global route and setup repair | 52.8 min | 2.8 GB | 008 |
-| Detailed route | 57.5 min on 12 threads; 81.6 min on 8, shared | 37.2 GB; 23.1 GB with the sparse rail vias | 007; 008 |
-| ECO repair; ECO detailed route | 6.0 min; 60 min | 5.1 GB; 35.6 GB | trial, 005 |
+| Global route and setup repair | 18.5 min on 6 threads (52.8 min before resistance-aware routing, run 008) | 2.9 GB | 009 |
+| Detailed route | 68.1 min on 7 threads, shared | 22.1 GB | 009 |
+| ECO repair; ECO detailed route | 7.1 min; 126 min on 8 threads, shared (run 008, 12 iterations) | 4.9 GB; 21.8 GB | 009; 008 |
 | Finishing, GDS | 3.4 min, 0.5 min | 5.2 GB, 1.7 GB | 007 |
 | Whole sign-off run, 6 threads | 103 min | about 10 GB (run 005) | 007 |
 
 The detailed route of run 007 held 5.5 million rail via cuts in the router's region query. The
 grid now places 0.18 million (run 008), and the router's peak fell from 37.2 GB to 23.1 GB, so a
 detailed route can share the machine with a sign-off run. A full make signoff of both revisions
-from a clean checkout has not yet been timed.
+from a clean checkout has not yet been timed. Summed from the stage times above, the A0 flow takes
+about 3.5 hours, and the B0 flow and B0's sign-off another 5 hours after it (A0's sign-off runs
+beside the B0 flow), so about 8.5 hours in all, over the 6 hours aimed at; the ECO stage's second
+full detailed route is the largest share that an incremental route would save, and this router
+does not yet route incrementally here (run 009).
 
 ## Other targets
 
