@@ -513,18 +513,22 @@ boxes stay as in A0, and only the strips above and below the macro row lose heig
 route of run 004_frozen_outline, the horizontal layers (M2, M4 and M6) of the south strip carried
 55% of the strips' track use and those of the north strip 45%, because the allocator, the register
 port and the clock crossing sit in the south strip. The 43.98 um of strip height left in B0 is
-shared in that proportion, so both strips would carry about 50% of their horizontal tracks at A0's
-demand, against 49% (south) and 40% (north) in A0.
+shared in that proportion, which asks for the row 89 rows above the core's south edge. The SRAM
+pins are M4 bars at fixed offsets from the macro's origin, and at 89 rows they lie 6 nm off the
+place against the M4 tracks that A0's row gives them: the first B0 trial's detailed route found no
+path to SRAM address pins there (DRT-0255, run 009_clock_routing). The row therefore takes the
+nearest row count whose height differs from A0's by whole M4 track pitches (0.048 um), which is
+92 rows, A0's own. The north strip takes the whole 5.94 um.
 
 =============  ==================  ==================
 Strip          A0 (um)             B0 (um)
 =============  ==================  ==================
-South          24.84 (92 rows)     24.03 (89 rows)
+South          24.84 (92 rows)     24.84 (92 rows)
 Macro row      84.00               84.00
-North          25.08               19.95
+North          25.08               19.14
 =============  ==================  ==================
 
-The macro row's centre then lies 2.04 um above the centre of the B0 core. Every west, east and
+The macro row's centre then lies 2.85 um above the centre of the B0 core. Every west, east and
 south pin keeps its A0 location, layer and size. The north pins move down with the edge by
 5.940 um and keep their x, layer, size and order. The highest ring pin reaches 103.22 um, within the
 southern 80% of the B0 edge (104.11 um). The power grid is built by the same rules as A0's, and its

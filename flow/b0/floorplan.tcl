@@ -112,8 +112,30 @@ source $::env(MAKE_TRACKS)
 # Macro row
 #------------------------------------------------------------------------------
 
-# Each macro keeps its A0 column and orientation, and the row moves to its B0 height.
-set macro_y [expr {$margin + $south_strip_rows * $row_height}]
+# Each macro keeps its A0 column and orientation, and the row moves to its B0 height. The SRAM pins are M4 bars at
+# fixed offsets from the macro's origin, which A0's row (92 rows up, 25.92 um) places where the router reaches every
+# pin. The 89 rows of the first B0 trial put the pins 6 nm off A0's place against the M4 tracks, and its detailed
+# route found no path to SRAM address pins (DRT-0255). The row therefore takes the row count nearest
+# south_strip_rows whose height differs from A0's by whole M4 track pitches.
+set a0_macro_y ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { set a0_macro_y [[$inst getBBox] yMin]; break }
+}
+set m4_tracks [lsort -integer [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]]
+set m4_pitch  [expr {[lindex $m4_tracks 1] - [lindex $m4_tracks 0]}]
+set margin_dbu [expr {round($margin * $dbu)}]
+set row_dbu    [$site getHeight]
+set row_count  ""
+for {set step 0} {$step <= 16 && $row_count eq ""} {incr step} {
+  foreach candidate [list [expr {$south_strip_rows - $step}] [expr {$south_strip_rows + $step}]] {
+    if {($margin_dbu + $candidate * $row_dbu - $a0_macro_y) % $m4_pitch == 0} { set row_count $candidate; break }
+  }
+}
+if {$row_count eq ""} { error "no row count near $south_strip_rows keeps the macro row on A0's M4 track offset" }
+set macro_y [expr {$margin + $row_count * $row_height}]
+puts [format "Macros   row %d rows above the core edge (set: %d), %d M4 pitches of %.3f um below A0's" \
+  $row_count $south_strip_rows [expr {($a0_macro_y - $margin_dbu - $row_count * $row_dbu) / $m4_pitch}] \
+  [expr {double($m4_pitch) / $dbu}]]
 set macros  {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue

@@ -9,8 +9,9 @@ set core_height        127.980
 set strip_min_share    0.04
 
 # The strip height left in B0 is shared between the south and north strips in proportion to their horizontal
-# routing demand in the A0 global route (55% and 45%), which puts the row 89 rows above the core's south edge
-# (A0: 92).
+# routing demand in the A0 global route (55% and 45%), which asks for the row 89 rows above the core's south edge
+# (A0: 92). The floorplan then moves it to the nearest row count that keeps the SRAM pins where A0 has them
+# against the M4 tracks, which is 92 rows (specification 9.4).
 set south_strip_rows   89
 
 # floorplan check
