@@ -164,8 +164,31 @@ warnings), as in run 007's trial. It was stopped when the machine's memory ran s
 does not take its own routed wires back in cleanly here, so the ECO stage keeps removing every
 signal wire.
 
+The ECO stage's own detailed route (8 threads, all signal wires removed) ended with no violation
+after its ninth iteration (26,648, 3,767, 2,225, 126, 62, 47, 34, 34 and 0 markers) and no antenna
+violation, in 91.0 minutes at a peak of 21.5 GB, on a machine shared with the trial above and the
+B0 trial below. Finishing took 4.5 minutes.
+
+B0 trial
+========
+
+The B0 flow (4 threads) was run from run 008's final netlist with the new global route. Its
+global route read -42.6 ps before repair and -3.8 ps after (the earlier B0 trial: -254.4 ps after
+repair), with hold +0.7 ps at SS and +0.4 ps at FF, in 22.7 minutes. Its detailed route reported
+
+::
+
+    [ERROR DRT-0255] Maze Route cannot find path of net bank\[3\].u_bank.sram_data\[244\] in worker of routeBox ( 275310 95760 ) ( 279300 99750 ).
+    Failed to find a path between pin bank\[3\].u_bank.u_sram_high.u_macro/addr_in[1] and source aps:
+
+55 times, all at SRAM pins, and was killed by the kernel at 26.9 GB during its first iteration,
+with the A0 ECO route running beside it. B0's floorplan had put the macro row 89 rows above the
+core edge, 0.81 um below A0's row: the SRAM pins are M4 bars at fixed offsets from the macro, and
+0.81 um is 16.875 M4 pitches, so every pin sat 6 nm off the place that A0's row gives it against
+the tracks. The B0 floorplan now keeps the row on A0's offset (commit 642e8e5, specification 9.4),
+which is A0's own row of 92 rows, and the B0 flow was started again from this run's final netlist.
+
 Not checked
 ===========
 
-The ECO stage's detailed route, finishing and sign-off of this run had not been reached when this
-record was written.
+Sign-off of this run was under way when this record was written.
