@@ -31,8 +31,14 @@ foreach {layer adjustment} {M2 0.15 M3 0.15 M4 0.05 M5 0.15 M6 0.05 M7 0.15} {
 # (10th to 90th percentile, placement estimate) to 587 to 699 ps on the global route, and setup from -7.5 to
 # -400.3 ps. Resistance-aware routing of the critical nets, which always include the clock nets, keeps them on the
 # low-resistance upper layers and off the detours: on the same tree 499 to 533 ps, and setup -58.8 ps (run 009).
-# It stopped run 006's repair with GRT-0183 (heap underflow in 3D maze routing), which arises on nets with a
-# non-default rule; the tree builder's rules (double spacing on the trunk) are therefore removed first.
+# It stopped run 006's repair with GRT-0183 (heap underflow in 3D maze routing), an error reported on nets with a
+# non-default rule, so the tree builder's rules (double spacing on the trunk) are removed first. The B0 trial of
+# run 009 met it again on a new buffer's net without such a rule, in the repair after the route.
+# Slew, capacitance and long wires are repaired on placement estimates before the route, so that their buffers are
+# routed with everything else: repaired after it, in the router's incremental mode, a new buffer's net stopped the
+# B0 flow with GRT-0183 (run 009).
+repair_design
+
 set ndr_nets 0
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
@@ -60,7 +66,6 @@ global_route \
 # is left to the ECO stage.
 estimate_parasitics -global_routing
 report_stage 5_1_grt_before
-repair_design
 repair_timing -setup -repair_tns 100 -setup_margin 0
 
 global_route -start_incremental
