@@ -188,7 +188,36 @@ core edge, 0.81 um below A0's row: the SRAM pins are M4 bars at fixed offsets fr
 the tracks. The B0 floorplan now keeps the row on A0's offset (commit 642e8e5, specification 9.4),
 which is A0's own row of 92 rows, and the B0 flow was started again from this run's final netlist.
 
-Not checked
-===========
+Sign-off
+========
 
-Sign-off of this run was under way when this record was written.
+The whole sign-off run (make signoff-checks with --record, 10 threads, commit 1728b82 for the
+configuration; runs/signoff.csv) took 121 minutes and ended SIGNOFF FAIL with 26 checks passed.
+Besides setup and slew, it failed only on pending rows that nothing fails under any more (hold,
+port-register spread and clock-pin slew), which are now removed.
+
+=====================================  =====================  =====================
+Figure                                 Run 007 (as routed)    Run 009
+=====================================  =====================  =====================
+Setup WNS at SS, func                  -595.3 ps              -33.6 ps (42 endpoints, 0.49 ns)
+Setup WNS at TT; FF                    -281.6; -98.6 ps       +121.5; +169.5 ps
+Hold WNS, all modes                    -205.9 ps              +0.7 ps (FF), +7.2 ps (SS)
+Port registers from the mean, SS       144.5 ps               40.9 ps (limit 44.4), none over
+Same at TT; FF                         --                     27.2; 21.0 ps
+Clock-pin slew at TT                   127.8 ps (12 pins)     37.5 ps (limit 60), none over
+Slew over 320 ps at SS                 838 pins, worst 747    126 pins, worst 427 ps
+Static drop VDD; VSS                   1.89%                  2.09%; 1.45% (limit 3%)
+Power, workload run at TT              159.8 mW               151.9 mW
+Routing, LVS, DRC                      pass                   pass (0 shorts, 0 opens)
+=====================================  =====================  =====================
+
+The 42 setup misses at SS are on three one-cycle paths across the block, which the ECO repair
+also left: the CCW receive write bus into bank 0's SRAM data registers (-33.6 ps), bank 1's return
+selection into the tile output register (-26.8 ps) and bank 1's output registers into the tile
+stream's held register (-23.0 ps). The flow's own extraction after the ECO repair read -34.6 ps
+on the first of them, so the flow and the sign-off now agree within a few ps. The slew misses are
+led by the test-enable net of the clock gates (bank 7's input gate SE, 427 ps) and by repeaters of
+the same buses (place27975/A, 413 ps). Both stay in signoff/pending with these figures.
+
+The project's own checks (make signoff-checks) ran after the command on this layout; their
+outcome is in the README.

@@ -22,7 +22,7 @@ Run                   Commit   Stage       WNS     TNS     Hold    Overflow  DRC
 006_forward_edges     f77c6e8  clock tree  +0.8    0       +9.9    --        --    60,952   --
 007_port_registers    146774e  sign-off    -595.3  -736k   -205.9  0         0     64,850   11,183
 008_sparse_rail_vias  9bcd8f1  det. rte.   -144.3  -50k    -138.2  0         0     61,830   --
-009_clock_routing     01a5ddf  det. rte.   -78.4   -8.3k   -36.8   0         0     60,983   10,387
+009_clock_routing     1728b82  sign-off    -33.6   -0.5k   +0.7    0         0     61,087   10,407
 ====================  =======  ==========  ======  ======  ======  ========  ====  =======  ======
 
 Run 003 stopped in detailed routing. Its timing is as the route stage's gate read it, and its DRC
@@ -32,9 +32,10 @@ run 004's routed layout, so its overflow is not that of a global route of its ow
 is after the tree, with placement parasitics, and the run had not left global routing when its
 record was written. Run 007 was signed off as routed, without the ECO stage, and its hold is the
 worst of all modes and corners. Run 008's timing is the flow's own extraction of the routed layout
-before its ECO stage, with hold at FF, and its DRC count is the router's. Run 009's timing is the
-flow's own extraction of its routed layout before the ECO stage, with hold the worst of SS and FF;
-it takes run 008's tree, and its global route onwards ran on commit 01a5ddf.
+before its ECO stage, with hold at FF, and its DRC count is the router's. Run 009 takes run 008's
+tree; its global route onwards ran on commit 01a5ddf and its sign-off on commit 1728b82, whose
+figures are in the row (hold the worst of all modes and corners). Before its ECO stage the flow's
+extraction read -78.4 ps, -8.3 ns and -36.8 ps.
 
 runs/signoff.csv holds the figures of the latest sign-off run made with --record. It is written by
 the signoff command and not edited by hand.

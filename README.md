@@ -20,21 +20,20 @@ picture is generated from the final DEF by scripts/layout_picture.py.
 ## Status
 
 The design is not signed off. The RTL and the A0 outline are frozen (specification, sections 8.1
-and 9.1). The best A0 layout with a whole sign-off run is still run 005 (runs/005_routed_eco):
-23 checks passed there, and slack, clocks, electrical and routing stay open, each with its figure
-in signoff/pending. Runs 007 and 008 found the clock tree coming out up to 280 ps wider once
-routed than on the placement estimates it was balanced on (runs/007_port_registers,
-runs/008_sparse_rail_vias). Run 009 (runs/009_clock_routing) traced that to the global router
-detouring clock nets round the macro row, where the bus wires fill M6, and now routes the
-critical nets, the clock nets among them, resistance-aware: on run 008's tree the global route
-went from -400.3 ps to -48.8 ps of setup before repair and ended at +0.3 ps, and the routed
-layout reads -78.4 ps setup at SS and -36.8 ps hold in the flow's extraction (run 008: -144.3
-and -139.1 ps), -34.6 ps after an ECO repair of 753 nets. Its ECO detailed route, finishing and
-sign-off were under way at the last update of this page. The B0 refit has a flow and a sign-off
-configuration; a B0 trial from run 008's final netlist reached global route at -3.8 ps with the
-new routing and was being routed (runs/, specification section 9.4). No B0 layout is signed off.
-The table gives each target of the requirements against the best measured figure, with the run
-or check that made it and the commit it ran on.
+and 9.1). The best A0 layout is run 009 (runs/009_clock_routing, commit 1728b82 for its
+sign-off): its whole sign-off run passed 26 checks, hold in every mode and corner, the
+port-register spread (40.9 ps against 44.4 ps) and the clock-pin slew (37.5 ps against 60 ps).
+Two targets stay open in signoff/pending: setup at SS, -33.6 ps on 42 endpoints of three
+one-cycle paths across the block (met at TT and FF), and 126 pins over the slew limit at SS. Runs
+007 and 008 had found the routed clock tree up to 280 ps wider than the placement estimates that
+it was balanced on; run 009 traced that to the global router detouring clock nets round the macro
+row, where the bus wires fill M6, and routes the critical nets, the clock nets among them,
+resistance-aware. The B0 refit has a flow and a sign-off configuration. Its first trial showed the
+SRAM row off A0's M4 track offset (no path to SRAM pins), which the B0 floorplan now keeps; the
+B0 flow from run 009's final netlist reached global route at +1.1 ps and was in detailed routing,
+with no pin-access error, at the last update of this page. No B0 layout is routed or signed off
+yet (runs/, specification section 9.4). The table gives each target of the requirements against
+the best measured figure, with the run or check that made it and the commit it ran on.
 
 | Target | Required | Measured | From | Commit | State |
 |---|---|---|---|---|---|
@@ -42,23 +41,23 @@ or check that made it and the commit it ran on.
 | Same, eight RTL tiles, start skew 0 to 8 | at most 1,000 cycles | 934 to 937 at SKID_DEPTH 4 and 6 | tests/ring | 8810405 | met on RTL |
 | Forward latency, uncontended | at most 10 cycles | 8 | bench | 8810405 | met on RTL |
 | Bench, coverage, mutants | signoff bars | 15 of 15 bench items; 100% of lines and branches; 30 of 30 and 18 of 20 mutants caught (the two left cannot be seen at any port, design review row M4) | signoff run --only ...mutants | a9434af | met |
-| Gate simulation, equivalence, RTL match | signoff | pass on the synthesized and routed netlists | signoff run, runs/005 | f77c6e8 | met |
-| Size | about 50,000 cells | 45,279 cells at synthesis (signoff's count), 65,595 placed with the clock tree, hold and repair buffers | signoff run, runs/005 | f77c6e8 | met (see below) |
-| core_clk 1.125 GHz at SS, 5% OCV | setup WNS at least 0 | -152.4 ps, 309 endpoints (port inputs tile_in_valid and ring_cw_rx_valid, bank return into the CCW transmit register) | signoff run, runs/005 | f77c6e8 | open |
-| Hold at FF and SS | at least 0 | -8.2 ps at FF, 13 endpoints; met at SS | signoff run, runs/005 | f77c6e8 | open |
-| Slew | Liberty and SDC limits | 227 pins over 320 ps at SS, worst 446 ps | signoff run, runs/005 | f77c6e8 | open |
-| Shift and capture modes | setup and hold at least 0 | setup +7.45 ns at SS; hold as in func | signoff run, runs/005 | f77c6e8 | setup met |
-| Clock tree | port registers within 44.4 ps of the mean, clock-pin slew at most 60 ps at TT | 80.3 ps (76 of 5,100 over); 114.5 ps (13 pins over) | signoff run, runs/005 | f77c6e8 | open |
-| Utilization | 42% | 42.1% | signoff run, runs/005 | f77c6e8 | met |
-| SLVT share | at most 32% of cells | 5.0% | make layout-checks, runs/005 | f77c6e8 | met |
+| Gate simulation, equivalence, RTL match | signoff | pass on the synthesized and routed netlists | signoff run, runs/009 | 1728b82 | met |
+| Size | about 50,000 cells | 45,279 cells at synthesis (signoff's count), 61,087 on the final layout with the clock tree, hold and repair buffers | signoff run, runs/009 | 1728b82 | met (see below) |
+| core_clk 1.125 GHz at SS, 5% OCV | setup WNS at least 0 | -33.6 ps, 42 of 32,925 endpoints (CCW receive write bus into bank 0, bank 1 return and output into the tile stream); +121.5 ps at TT, +169.5 ps at FF | signoff run, runs/009 | 1728b82 | open |
+| Hold at FF and SS | at least 0 | +0.7 ps at FF, +7.2 ps at SS, every mode | signoff run, runs/009 | 1728b82 | met |
+| Slew | Liberty and SDC limits | 126 pins over 320 ps at SS, worst 427 ps (clock gates' test enable in bank 7) | signoff run, runs/009 | 1728b82 | open |
+| Shift and capture modes | setup and hold at least 0 | setup +7.60 ns at SS; hold as in func | signoff run, runs/009 | 1728b82 | met |
+| Clock tree | port registers within 44.4 ps of the mean, clock-pin slew at most 60 ps at TT | 40.9 ps at SS, 21.0 ps at FF, none of 5,096 over; 37.5 ps, none over | signoff run, runs/009 | 1728b82 | met |
+| Utilization | 42% | 41.4% | make layout-checks, runs/009 | 1728b82 | met |
+| SLVT share | at most 32% of cells | 5.2% | make layout-checks, runs/009 | 1728b82 | met |
 | West and east pin band | southern 80% | 5% to 76% of the height | make layout-checks, runs/005 | f77c6e8 | met |
 | Scan | 16 chains, one domain each, full scan | 15,331 flip-flops on 16 chains, every chain shifts a flush and a random pattern | make scan-shift, runs/005 | f77c6e8 | met |
 | Four-state reset check | no control output unknown after reset | 12 runs pass | make xcheck, runs/005 | f77c6e8 | met |
-| Power and static IR drop | at most 3% per rail | 154.8 mW; 1.87% (13.1 mV) | signoff run, runs/005 | f77c6e8 | met |
-| DRC | signoff deck | pass (171 of 854 windows) | signoff run, runs/005 | f77c6e8 | met |
-| Routing and LVS | no violation, no short | no router marker (clean after 5 of 12 iterations); LVS finds no short or open | signoff run, runs/007 | 146774e | met |
-| Port registers at their pins | within 90 um (specification 9.2) | 5,079 registers, the farthest 85.1 um | make layout-checks, runs/007 | 146774e | met |
-| B0 refit | strip of at least 4% of the A0 height, utilization at most 48% | 5.94 um strip (4.37%), core 599.724 x 127.980 um, 41.7% placed; global route without overflow, setup -254.4 ps there; not routed | B0 trial flow, specification 9.4 | 26725d2 | open |
+| Power and static IR drop | at most 3% per rail | 151.9 mW; 2.09% VDD (14.6 mV), 1.45% VSS | signoff run, runs/009 | 1728b82 | met |
+| DRC | signoff deck | pass | signoff run, runs/009 | 1728b82 | met |
+| Routing and LVS | no violation, no short | no router marker (ECO route clean after 9 of 12 iterations); LVS finds no short or open | signoff run, runs/009 | 1728b82 | met |
+| Port registers at their pins | within 90 um (specification 9.2) | 5,079 registers, the farthest 85.1 um | make layout-checks, runs/009 | 1728b82 | met |
+| B0 refit | strip of at least 4% of the A0 height, utilization at most 48% | 5.94 um strip (4.37%), core 599.724 x 127.980 um, macro row at A0's height (specification 9.4); cells, taps and macros fill 40.4% of the core before the flow buffers again; global route +1.1 ps at SS after repair, hold -0.1 ps at FF; detailed route not finished | B0 flow from run 009's final netlist | 1728b82 | open |
 | B0 pins | west, east and south unchanged, north order and x kept | pass on the placed B0 against run 005's final layout; fault run reports a pin moved by one track | make compare-pins | 26725d2 | met on placement |
 
 The size check of the sign-off command works from a ceiling of 100,000 cells, twice the
