@@ -604,22 +604,22 @@ timing figure rests on the SRAM's typical-only Liberty view and is an estimate.
 Figure                             Value                            Run
 =================================  ===============================  =======================
 Cells at synthesis                 45,295 (15,331 flip-flops)       004_frozen_outline
-Cells on the final layout          65,595                           005_routed_eco
-Core outline                       599.724 um x 133.920 um          005_routed_eco
-Utilization, final layout          42.1%                            005_routed_eco
-SLVT share, final layout           5.0%                             005_routed_eco
-func setup WNS at SS, extracted    -152.4 ps                        005_routed_eco
-func hold WNS at FF, extracted     -8.2 ps                          005_routed_eco
-Power, workload run                154.8 mW                         005_routed_eco
-Static IR drop                     1.87%                            005_routed_eco
+Cells on the final layout          61,087                           009_clock_routing
+Core outline                       599.724 um x 133.920 um          009_clock_routing
+Utilization, final layout          41.4%                            009_clock_routing
+SLVT share, final layout           5.2%                             009_clock_routing
+func setup WNS at SS, extracted    -33.6 ps (42 endpoints)          009_clock_routing
+func hold WNS at FF, extracted     +0.7 ps                          009_clock_routing
+Power, workload run                151.9 mW                         009_clock_routing
+Static IR drop, VDD and VSS        2.09% and 1.45%                  009_clock_routing
 Gather, 8 tiles, 8 KB shards       see the README                   testbench workload run
 Gather, 8 RTL tiles, skew 0 to 8   see the README                   tests/ring
 Forward latency, uncontended       8 cycles                         testbench latency check
 =================================  ===============================  =======================
 
 SKID_DEPTH is 6. At the top of its range the design has 45,295 cells at synthesis by the flow's
-count (45,279 by the sign-off command's) and 65,595 on the final layout, of which the clock tree,
-the hold buffers and the repair buffers are about 20,000.
+count (45,279 by the sign-off command's) and 61,087 on the final layout of run 009, of which the
+clock tree, the hold buffers and the repair buffers are about 16,000.
 
 13. Protocol models
 ===================
