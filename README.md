@@ -12,10 +12,10 @@ the block doc/integration.rst. The hand-off views are described in doc/views/REA
 
 ![Routed A0 layout](doc/images/routed_a0.png)
 
-Routed A0 layout, 599.7 um x 133.9 um core, from run 005_routed_eco (commit f77c6e8): the 16
-SRAMs (grey) as eight face-to-face pairs, standard cells (blue) at the port ends, in the bank
-channels and at the allocator near the centre. Fill, decap and tap cells are left out. The
-picture is generated from the final DEF by scripts/layout_picture.py.
+Routed A0 layout, 599.7 um x 133.9 um core, from run 009_clock_routing (final layout signed off
+with commit 1728b82): the 16 SRAMs (grey) as eight face-to-face pairs, standard cells (blue) at
+the port ends, in the bank channels and at the allocator near the centre. Fill, decap and tap
+cells are left out. The picture is generated from the final DEF by scripts/layout_picture.py.
 
 ## Status
 
