@@ -188,6 +188,18 @@ core edge, 0.81 um below A0's row: the SRAM pins are M4 bars at fixed offsets fr
 the tracks. The B0 floorplan now keeps the row on A0's offset (commit 642e8e5, specification 9.4),
 which is A0's own row of 92 rows, and the B0 flow was started again from this run's final netlist.
 
+That B0 run (5 threads) first stopped in the global-route stage's repair_design with
+
+::
+
+    [ERROR GRT-0183] Net net77951: heap underflow during 3D maze routing.
+
+on a new buffer's net, with the resistance-aware router in incremental mode. repair_design now runs
+on placement estimates before the route (commit 1728b82). The stage then ended at +1.1 ps setup at
+SS, hold +2.1 ps at SS and -0.1 ps at FF, with the centre cut at 55% of M2, 32% of M4 and 68% of
+M6. Its detailed route ended its first iteration with 26,654 markers and no DRT-0255, so the SRAM
+pins are reached again; it had not finished when this record was written.
+
 Sign-off
 ========
 

@@ -50,9 +50,9 @@ the best measured figure, with the run or check that made it and the commit it r
 | Clock tree | port registers within 44.4 ps of the mean, clock-pin slew at most 60 ps at TT | 40.9 ps at SS, 21.0 ps at FF, none of 5,096 over; 37.5 ps, none over | signoff run, runs/009 | 1728b82 | met |
 | Utilization | 42% | 41.4% | make layout-checks, runs/009 | 1728b82 | met |
 | SLVT share | at most 32% of cells | 5.2% | make layout-checks, runs/009 | 1728b82 | met |
-| West and east pin band | southern 80% | 5% to 76% of the height | make layout-checks, runs/005 | f77c6e8 | met |
-| Scan | 16 chains, one domain each, full scan | 15,331 flip-flops on 16 chains, every chain shifts a flush and a random pattern | make scan-shift, runs/005 | f77c6e8 | met |
-| Four-state reset check | no control output unknown after reset | 12 runs pass | make xcheck, runs/005 | f77c6e8 | met |
+| West and east pin band | southern 80% | 5% to 76% of the height | make layout-checks, runs/009 | 1728b82 | met |
+| Scan | 16 chains, one domain each, full scan | 15,331 flip-flops on 16 chains, every chain shifts a flush and a random pattern | make scan-shift, runs/009 | 1728b82 | met |
+| Four-state reset check | no control output unknown after reset | 12 runs pass | make xcheck, runs/009 | 1728b82 | met |
 | Power and static IR drop | at most 3% per rail | 151.9 mW; 2.09% VDD (14.6 mV), 1.45% VSS | signoff run, runs/009 | 1728b82 | met |
 | DRC | signoff deck | pass | signoff run, runs/009 | 1728b82 | met |
 | Routing and LVS | no violation, no short | no router marker (ECO route clean after 9 of 12 iterations); LVS finds no short or open | signoff run, runs/009 | 1728b82 | met |
