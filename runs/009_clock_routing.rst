@@ -231,5 +231,9 @@ on the first of them, so the flow and the sign-off now agree within a few ps. Th
 led by the test-enable net of the clock gates (bank 7's input gate SE, 427 ps) and by repeaters of
 the same buses (place27975/A, 413 ps). Both stay in signoff/pending with these figures.
 
-The project's own checks (make signoff-checks) ran after the command on this layout; their
-outcome is in the README.
+The project's own checks ran after the command in the same make signoff-checks, and all nine
+passed: the layout checks (utilization 41.4%, SLVT share 5.2%, port registers at most 85.1 um
+from their pins), the scan shift simulation of all 16 chains (15,331 flip-flops), the four-state
+reset check (12 runs), the hand-off views and their check, and the fault run of each, which
+failed as it must. The whole make signoff-checks took 174 minutes on 10 threads, on a machine
+shared with the B0 flow.
