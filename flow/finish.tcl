@@ -4,7 +4,7 @@
 
 source flow/setup.tcl
 source flow/report.tcl
-load_stage 5_3_eco
+load_stage 5_4_vt
 
 #------------------------------------------------------------------------------
 # Fill

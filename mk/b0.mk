@@ -56,7 +56,10 @@ $(B0_BUILD)/5_3_eco_unrouted.odb: $(B0_BUILD)/5_2_route.odb flow/eco.tcl
 $(B0_BUILD)/5_3_eco.odb: $(B0_BUILD)/5_3_eco_unrouted.odb flow/eco_route.tcl
 	export ECO_ROUND=1 && $(call B0_RUN,eco_route,flow/eco_route.tcl)
 
-$(B0_BUILD)/6_final.odb: $(B0_BUILD)/5_3_eco.odb flow/finish.tcl
+$(B0_BUILD)/5_4_vt.odb: $(B0_BUILD)/5_3_eco.odb flow/eco_vt.tcl flow/report.tcl
+	$(call B0_RUN,eco_vt,flow/eco_vt.tcl)
+
+$(B0_BUILD)/6_final.odb: $(B0_BUILD)/5_4_vt.odb flow/finish.tcl
 	$(call B0_RUN,finish,flow/finish.tcl)
 
 $(B0_BUILD)/6_final.def $(B0_BUILD)/6_final.v: $(B0_BUILD)/6_final.odb

@@ -77,7 +77,10 @@ $(FLOW_BUILD)/5_3_eco_unrouted.odb: $(FLOW_BUILD)/5_2_route.odb flow/eco.tcl
 $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_3_eco_unrouted.odb flow/eco_route.tcl
 	export ECO_ROUND=1 && $(call FLOW_RUN,eco_route)
 
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_3_eco.odb flow/finish.tcl
+$(FLOW_BUILD)/5_4_vt.odb: $(FLOW_BUILD)/5_3_eco.odb flow/eco_vt.tcl flow/report.tcl
+	$(call FLOW_RUN,eco_vt)
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_4_vt.odb flow/finish.tcl
 	$(call FLOW_RUN,finish)
 
 $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v: $(FLOW_BUILD)/6_final.odb
