@@ -149,7 +149,11 @@ global_route -congestion_iterations 50 -critical_nets_percentage $critical_nets 
 
 # ECO_KEEP_WIRES=1 keeps the wires of unchanged nets, so that the router only routes the changed ones. It does not
 # work with this router: in run 009 its first iteration counted 1.3 million markers at 30%, nearly all of them end
-# markers of 18 nm on M2 and M3 at the kept wires, and it was stopped when memory ran short. It stays off.
+# markers of 18 nm on M2 and M3 at the kept wires, and it was stopped when memory ran short. Run 010 repeated it on
+# the same database with the guides of the kept nets removed as well (830 nets to route, 61,321 kept): no marker
+# was counted by 10% of the first iteration, but that 10% took 4.1 minutes and 12.7 GB, slower than a whole new
+# route (1.7 minutes and 9.5 GB at 10% in run 009), because the router still opens every region of the block. It
+# stays off; the threshold-swap stage (eco_vt.tcl) repairs the routed layout without a new route.
 set keep_wires [expr {[info exists ::env(ECO_KEEP_WIRES)] && $::env(ECO_KEEP_WIRES)}]
 set changed   0
 set unchanged 0
