@@ -586,7 +586,30 @@ include the clock nets, first and resistance-aware, on the low-resistance upper 
 tree then spreads over 34 ps. The tree builder's non-default rules are removed from the clock nets
 before the global route, because such nets stopped the resistance-aware router in run 006.
 
-11.2 Scan
+11.2 Repair on the routed layout
+--------------------------------
+
+The timing and electrical repair that ends the flow works on extracted parasitics of the routed
+layout, in two stages.
+
+The ECO stage (flow/eco.tcl) extracts the routed layout and repairs slew and capacitance with a
+15% margin, setup at SS with a 35 ps margin and hold at SS and FF with a 5 ps margin. The mode
+pins (scan_enable, test_mode) are held by case analysis in every mode, and the repair leaves a net
+so held alone, so their case analysis is lifted for the slew and capacitance repair: in run
+009_clock_routing a clock gate's test-enable pin on the scan-enable tree ended at 427 ps against
+the 320 ps limit. New and resized cells are legalized with every other cell locked, and every
+net is then routed again in a session of its own. Routing only the changed nets, with the other
+nets' wires kept, did not save time or memory with this router (run 010_threshold_swaps).
+
+Nets routed anew end up a little off the parasitics that the repair saw, so the last stage
+(flow/eco_vt.tcl) repairs what is left without moving a wire. It extracts the routed layout and
+moves cells to the SLVT flavour of the same cell, which has the same layout: every logic cell on a
+path with less than 10 ps of setup slack at SS, and the driver of every net over the slew limit.
+Registers, clock gates and clock-tree cells keep their flavour, so that the tree and the scan
+shift paths keep their delays. A swap on a hold path that ends under 3 ps at SS or FF is undone.
+Sign-off then extracts the same wires as the stage did.
+
+11.3 Scan
 ---------
 
 Full scan uses 16 chains, scan_in[15:0] to scan_out[15:0]. No chain mixes clock domains: chain 15

@@ -183,4 +183,17 @@ dict for {name master} $swapped { puts $file "$name $master [[[$block findInst $
 close $file
 
 report_stage 5_4_vt
-write_db $build/5_4_vt.odb
+
+# Extraction rewrites the routed wires without the router's patches (the short M2 and M3 pieces that extend a wire
+# round a via or to minimum area): the first sign-off of run 010, on a database written after extraction, found
+# 31,903 V1 enclosure markers and 6 wires missing from the GDS. The swaps are therefore applied to a fresh copy of
+# the routed database, read apart from the one that was extracted.
+set routed [odb::dbDatabase_create]
+odb::read_db $routed $build/5_3_eco.odb
+set routed_block [[$routed getChip] getBlock]
+dict for {name master} $swapped {
+  set target [$routed findMaster [[[$block findInst $name] getMaster] getName]]
+  [$routed_block findInst $name] swapMaster $target
+}
+odb::write_db $routed $build/5_4_vt.odb
+puts "ECO-VT   [dict size $swapped] swaps applied to the routed database as it was read"

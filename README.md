@@ -103,7 +103,9 @@ models at SS, TT and FF, netlists, SPEF at each corner, SDC by mode and pin map.
 The A0 flow runs synthesis, floorplan and power grid, global placement with the forward units and
 port registers held at their edges, placement, the clock tree with port-register balancing,
 global routing with setup repair, detailed routing, the ECO stage (hold, slew and setup repair on
-the extracted routed layout, then a new detailed route in a session of its own) and finishing.
+the extracted routed layout, then a new detailed route in a session of its own), the
+threshold-swap stage (cells on the paths and nets that still fail moved to their SLVT flavour,
+which has the same layout, so no wire moves; specification 11.2) and finishing.
 Each stage saves its database in build/flow. The measured stage times on this machine are below,
 each from the run named in its row. The B0 flow's stages take about as long at 4 threads (run 009's
 B0 trial: global placement 22.9 min, clock tree 10.3 min, global route 22.7 min).
@@ -118,6 +120,7 @@ B0 trial: global placement 22.9 min, clock tree 10.3 min, global route 22.7 min)
 | Global route and setup repair | 18.5 min on 6 threads (52.8 min before resistance-aware routing, run 008) | 2.9 GB | 009 |
 | Detailed route | 68.1 min on 7 threads, shared | 22.1 GB | 009 |
 | ECO repair; ECO detailed route | 7.1 min; 126 min on 8 threads, shared (run 008, 12 iterations) | 4.9 GB; 21.8 GB | 009; 008 |
+| Threshold swaps | 3.4 min on 4 threads | 2.2 GB | 010 |
 | Finishing, GDS | 3.4 min, 0.5 min | 5.2 GB, 1.7 GB | 007 |
 | Whole sign-off run, 6 threads | 103 min | about 10 GB (run 005) | 007 |
 
