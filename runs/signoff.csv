@@ -11,8 +11,8 @@ ventspils_age,exceptions,8
 ventspils_age,hold_slack_ns,0.000658
 ventspils_age,max_delays_ns,10.8888
 ventspils_age,period_ns,0.8888
-ventspils_age,power_mw,151.92
-ventspils_age,setup_slack_ns,-0.033581
+ventspils_age,power_mw,152.014
+ventspils_age,setup_slack_ns,0.011436
 ventspils_age,synth_cells,45279
 ventspils_age,timed_endpoints,101275
 ventspils_age,wire_length_um,1.33627e+06
