@@ -173,12 +173,13 @@ b0-xcheck:
 b0-signoff-checks: CONFIG        = $(B0_CONFIG)
 b0-signoff-checks: FLOW_BUILD   := $(A0_BUILD)
 b0-signoff-checks: THREADS       = $(B0_THREADS)
-b0-signoff-checks: SIGNOFF_FLAGS += -D b0=$(B0_BUILD)
+b0-signoff-checks: SIGNOFF_VARS   = -D b0=$(B0_BUILD)
 b0-signoff-checks: SIGNOFF_OUT   = $(B0_BUILD)_signoff/full
 b0-signoff-checks: SIGNOFF_LOGS  = $(B0_BUILD)_signoff/logs
 b0-signoff-checks: SIGNOFF_STEPS = b0-layout-checks b0-scan-shift b0-xcheck compare-pins compare-pins-fault \
                                    b0-scan-shift-fault views-b0 views-check-b0
-b0-signoff-checks:
+# The committed pin map is compared with the built one in the run, so the built one is made first.
+b0-signoff-checks: views-pins-b0
 	$(signoff_run)
 
 # make signoff runs two jobs: A0's sign-off run, and beside it the B0 flow from A0's final layout followed by B0's

@@ -8,6 +8,9 @@ LAYOUT_RUN    = openroad -no_init -no_splash -threads 1 -exit -db
 
 SIGNOFF       ?= signoff
 SIGNOFF_FLAGS ?=
+# Variables of the configuration that a target sets for itself (B0's build folder), kept apart from SIGNOFF_FLAGS,
+# which is often given on the command line and would override a target's own addition to it.
+SIGNOFF_VARS  ?=
 SIGNOFF_OUT    = build/signoff/full
 SIGNOFF_LOGS   = build/signoff/logs
 SIGNOFF_STEPS  = layout-checks scan-shift xcheck layout-faults scan-shift-fault xcheck-fault views views-check views-faults
@@ -73,7 +76,7 @@ layout-faults: layout-fault-slvt layout-fault-pins layout-fault-utilization layo
 # because SIGNOFF OPEN also exits 0 while rows of the pending list are still unmet.
 define signoff_run
 @set -o pipefail; mkdir -p $(SIGNOFF_LOGS); failed=0; steps=(); results=(); details=(); \
-$(SIGNOFF) run $(CONFIG) -D flow=$(FLOW_BUILD) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_LOGS)/signoff.log; \
+$(SIGNOFF) run $(CONFIG) -D flow=$(FLOW_BUILD) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_VARS) $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_LOGS)/signoff.log; \
 status=$$?; \
 verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(SIGNOFF_LOGS)/signoff.log | tail -n 1); \
 word=$$(echo "$$verdict" | cut -d ' ' -f 2); \

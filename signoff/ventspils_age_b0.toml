@@ -191,3 +191,12 @@ max    = 130.637
 [[goal]]
 figure = "utilisation_pct"
 max    = 48
+
+#------------------------------------------------------------------------------
+# Generated files
+#------------------------------------------------------------------------------
+
+# The committed pin map of B0 (make views-pin-map REVISION=b0) is held to the one built from B0's final layout.
+[[rebuilt]]
+committed = "doc/views/ventspils_age_b0_pins.csv"
+built     = "build/views_b0/ventspils_age_pins.csv"
