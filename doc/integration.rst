@@ -18,8 +18,8 @@ through the AHB-Lite register port on the south edge. Two revisions are delivere
 outline and B0, whose north edge is lowered to give the compute cluster a strip.
 
 The design is not signed off. The figures below are those of A0's best routed layout, run
-005_routed_eco, unless another run is named. B0 has not yet been taken through the flow to a
-recorded run, so every B0 figure is a planned value from its settings. What a port or register does
+010_threshold_swaps, and of B0's first routed layout, run 011_b0_refit, unless another run is
+named (records in runs/). What a port or register does
 cycle by cycle is specified in the interface document (doc/interface.rst) and is not repeated here.
 
 The main figures of A0 are listed below.
@@ -31,12 +31,12 @@ Die                                601.884 um x 136.080 um             Specifica
 Core                               599.724 um x 133.920 um             Specification, section 9.1
 Core clock                         1.125 GHz (888.8 ps)                Specification, section 7.1
 Fabric clock                       400 MHz (2.5 ns)                    Specification, section 7.1
-Cells on the final layout          65,595                              005_routed_eco
-Utilization                        42.1%                               005_routed_eco
+Cells on the final layout          61,087                              010_threshold_swaps
+Utilization                        41.4%                               010_threshold_swaps
 Eight-tile gather, 8 KB shards     920 cycles (limit 1,000)            Testbench workload run
 Forward latency                    8 cycles (limit 10)                 Testbench latency check
-Power, workload run                154.8 mW (estimate)                 005_routed_eco
-Static IR drop                     1.87%, 13.1 mV (estimate)           005_routed_eco
+Power, workload run                152.0 mW (estimate)                 010_threshold_swaps
+Static IR drop                     2.09%, 14.6 mV (estimate)           010_threshold_swaps
 =================================  ==================================  =================================
 
 2. Pins and budgets
@@ -256,19 +256,19 @@ each strap at 15 points, 40 um apart from x = 21.08 um, which gives 90 points on
 --------------------------------
 
 The block's limit is a static drop of 3% of the supply on each rail, measured from its feed points
-with each SRAM taken as 3 mW. A0 drops 1.87% (13.1 mV) at the workload run's power of 154.8 mW (run
-005_routed_eco), and run 004_frozen_outline gave 1.91% (13.4 mV). The drop of the parent's grid up
+with each SRAM taken as 3 mW. A0 drops 2.09% (14.6 mV) on VDD and 1.47% on VSS at the workload
+run's power of 152.0 mW (run 010_threshold_swaps). The drop of the parent's grid up
 to the feed points adds to the block's, so the parent must hold its own drop to the feed points within
-the chip's static budget less the block's 3%. The measured figure leaves 1.13 points of the block's share
-unused, but it is an estimate on a layout that is not signed off, and B0 has not been measured, so
-the parent should plan with the full 3%.
+the chip's static budget less the block's 3%. The measured figure leaves 0.91 points of the block's share
+unused, but it is an estimate on a layout that is not signed off, and B0's drop was not reported when this was written, so the parent
+should plan with the full 3%.
 
 6. Scan
 =======
 
 The block is full scan with 16 chains, scan_in[15:0] to scan_out[15:0]. Chains 0 to 14 hold the
 core_clk registers and are stitched by location, and chain 15 holds the hclk registers, so no chain
-mixes clock domains. Run 005_routed_eco has 15,331 scan flip-flops, every one on a chain, and the
+mixes clock domains. Run 010_threshold_swaps has 15,331 scan flip-flops, every one on a chain, and the
 scan shift simulation shifts a flush and a pseudo-random pattern through every chain. The ASAP7
 scan flip-flop has only an inverted output, so the data inverts at every stage of a chain. Clock
 gates pass the clock while scan_enable is 1. The chain lengths and order are those of the final
@@ -283,27 +283,36 @@ strip is 5.940 um, 11 row pairs and 4.37% of the A0 die height, against the 4% r
 from A0's final layout, whose buffers, clock tree, taps and fill are removed, and is placed,
 clock-tree synthesized and routed again. Only the scan order, buffers, cell sizes and clock-tree
 cells differ. B0's sign-off configuration proves its functional logic equivalent to A0's final
-netlist, and has not yet run. The outlines are compared below (specification, section 9.4, and
-flow/b0/settings.tcl).
+netlist (run 011_b0_refit, which started from run 009's final layout). The outlines and the
+measured figures are compared below (specification, section 9.4, and flow/b0/settings.tcl).
 
-=========================  ==========================  ==============================
-Figure                     A0                          B0 (planned, not measured)
-=========================  ==========================  ==============================
-Die (um)                   601.884 x 136.080           601.884 x 130.140
-Core (um)                  599.724 x 133.920           599.724 x 127.980
-Rows                       496                         474
-North strip (um)           none                        5.940
-North pins, y (um)         135.840                     129.900
-Utilization                42.1% (005_routed_eco)      44.0% planned, limit 48%
-M8 straps and feed points  section 5.1                 unchanged
-=========================  ==========================  ==============================
+=============================  ==========================  ==============================
+Figure                         A0 (run 010)                B0 (run 011)
+=============================  ==========================  ==============================
+Die (um)                       601.884 x 136.080           601.884 x 130.140
+Core (um)                      599.724 x 133.920           599.724 x 127.980
+Rows                           496                         474
+North strip (um)               none                        5.940
+North pins, y (um)             135.840                     129.900
+Cells on the final layout      61,087                      60,341
+Utilization                    41.4%                       43.3% (limit 48%)
+SLVT share                     5.6%                        5.8%
+Port registers from pins       at most 85.1 um             at most 79.7 um
+Setup WNS at SS, func          +11.4 ps                    +10.1 ps
+Hold WNS at FF                 +0.7 ps                     -3.4 ps (2 endpoints)
+Slew pins over 320 ps at SS    83                          208
+Power, workload run            152.0 mW                    not reported yet
+Static drop VDD; VSS           2.09%; 1.47%                not reported yet
+M8 straps and feed points      section 5.1                 unchanged
+=============================  ==========================  ==============================
 
 The die width, the core origin and every west, east and south pin are unchanged in location, layer
 and size. The north pins move down with the edge by 5.940 um and keep their x positions, layer,
 size and order. The highest ring pin reaches 103.22 um, inside the southern 80% of the B0 edge
-(104.11 um). The pin comparison against A0's final layout (scripts/compare_pins.py) holds B0's pins
-to these rules. B0 has its own timing models, SPEF and pin map, built from its own layout. None of
-B0's timing, power or IR figures has been measured yet.
+(104.11 um). The pin comparison against A0's final layout (scripts/compare_pins.py) passed on run
+011: 580 west, 580 east and 121 south pins unchanged, and 517 north pins at A0's x and order. B0
+has its own timing models, SPEF and pin map (doc/views/ventspils_age_b0_pins.csv), built from its
+own layout, and its scan chains are stitched again, so its scan patterns are its own.
 
 8. Hand-off views
 =================
@@ -330,13 +339,14 @@ ventspils_age_func.sdc     Block constraints of one mode, also _shift and _captu
 ventspils_age_pins.csv     Pin map of the signal pins
 =========================  ===================================================================
 
-Only the pin map is committed, as doc/views/ventspils_age_a0_pins.csv, and the sign-off run
-compares it with the one just built. B0's pin map is not yet committed. The Liberty models need no
+Only the pin maps are committed, as doc/views/ventspils_age_a0_pins.csv and
+doc/views/ventspils_age_b0_pins.csv, and each revision's sign-off run compares its own with the one
+just built. The Liberty models need no
 block constraints. The written SDC names, for each port delay, the clock pin of the register
 nearest the mean clock arrival, so it applies to the block's netlist timed flat within the tile.
 
-Until the design is signed off, hand-off goes on from the best routed database, which for A0 is run
-005_routed_eco.
+Until the design is signed off, hand-off goes on from the best routed database of each revision:
+run 010_threshold_swaps for A0 and run 011_b0_refit for B0.
 
 9. Estimates and open items
 ===========================
@@ -349,7 +359,7 @@ estimates.
 
 * Every timing figure of the block, at every corner, and every arc of the three Liberty models that
   passes through an SRAM. Each model's header says so. The SRAM delays carry a 10% derate for this.
-* The power of 154.8 mW and the static drop of 1.87%, in which each SRAM is taken as 3 mW.
+* The power of 152.0 mW and the static drop of 2.09%, in which each SRAM is taken as 3 mW.
 * DRC and LVS of the GDS, which take each SRAM as its LEF pins. The chip must merge the SRAM's
   own layout.
 
@@ -359,23 +369,26 @@ SRAM's timing.
 9.2 Open items
 --------------
 
-The sign-off run of run 005_routed_eco ended with SIGNOFF FAIL, with 23 checks passed and slack,
-clocks, electrical and routing open. Its one failure, lvs, was a stale pending row, since removed.
-The open items stand in signoff/pending and are listed below.
+Neither revision is signed off. The sign-off run of A0's run 010_threshold_swaps passed 27 checks
+and left one target open; that of B0's run 011_b0_refit had not ended when this was written. The open items stand in
+signoff/pending and are listed below.
 
-======================  ========================================================================
-Check                   Figure in run 005_routed_eco
-======================  ========================================================================
-Setup, func             -152.4 ps at SS (309 endpoints), -42.9 ps at TT. The worst paths are the
-                        port inputs tile_in_valid and ring_cw_rx_valid, and the bank return into
-                        the CCW transmit register
-Hold                    -8.2 ps at FF (13 endpoints) in every mode, met at SS and TT
-Port-register skew      80.3 ps from the mean clock arrival at SS, against 44.4 ps
-Clock-pin slew          114.5 ps at TT, against 60 ps (13 pins)
-Slew                    227 pins over 320 ps at SS, worst 446 ps
-Routing                 1 router marker (M3 spacing to VSS)
-======================  ========================================================================
+=========  ======================  ===================================================================
+Revision   Check                   Figure
+=========  ======================  ===================================================================
+A0         Slew                    83 pins over 320 ps at SS, worst 409 ps: a scan-enable branch to a
+                                   clock gate's test-enable pin, and placement repeaters on 122 to 130
+                                   um nets
+B0         Slew                    208 pins over 320 ps at SS, worst 520 ps, placement repeaters
+B0         Hold                    -3.4 ps at FF on 2 endpoints, from the ring_cw_tx_credit pin into
+                                   the CW forward unit's credit count
+B0         Routing                 70 router markers over the macro row (32 M6 shorts)
+B0         Frozen logic            the sign-off command cannot except the scan reordering that the
+                                   requirements allow; equivalence and the scan shift simulation
+                                   stand in
+=========  ======================  ===================================================================
 
-Until setup is met, the port budgets of section 2.2 are not yet met inside the block at
-tile_in_valid and ring_cw_rx_valid. The budgets themselves stand, and the parent must not take
-more than its share.
+A0's setup, hold, clock and port-register figures are met in every mode and corner, so the port
+budgets of section 2.2 hold inside A0. B0's hold miss is at an input of the ring port, whose
+minimum input delay is 0 ps: until it is mended, the parent should not drive ring_cw_tx_credit
+with less than 4 ps of hold margin at FF into a B0 block.

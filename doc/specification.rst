@@ -627,21 +627,25 @@ timing figure rests on the SRAM's typical-only Liberty view and is an estimate.
 Figure                             Value                            Run
 =================================  ===============================  =======================
 Cells at synthesis                 45,295 (15,331 flip-flops)       004_frozen_outline
-Cells on the final layout          61,087                           009_clock_routing
-Core outline                       599.724 um x 133.920 um          009_clock_routing
-Utilization, final layout          41.4%                            009_clock_routing
-SLVT share, final layout           5.2%                             009_clock_routing
-func setup WNS at SS, extracted    -33.6 ps (42 endpoints)          009_clock_routing
-func hold WNS at FF, extracted     +0.7 ps                          009_clock_routing
-Power, workload run                151.9 mW                         009_clock_routing
-Static IR drop, VDD and VSS        2.09% and 1.45%                  009_clock_routing
+Cells on the final layout          61,087                           010_threshold_swaps
+Core outline                       599.724 um x 133.920 um          010_threshold_swaps
+Utilization, final layout          41.4%                            010_threshold_swaps
+SLVT share, final layout           5.6%                             010_threshold_swaps
+func setup WNS at SS, extracted    +11.4 ps                         010_threshold_swaps
+func hold WNS at FF, extracted     +0.7 ps                          010_threshold_swaps
+Power, workload run                152.0 mW                         010_threshold_swaps
+Static IR drop, VDD and VSS        2.09% and 1.47%                  010_threshold_swaps
+B0 cells on the final layout       60,341                           011_b0_refit
+B0 utilization, final layout       43.3% (limit 48%)                011_b0_refit
+B0 func setup WNS at SS            +10.1 ps                         011_b0_refit
+B0 func hold WNS at FF             -3.4 ps (2 endpoints)            011_b0_refit
 Gather, 8 tiles, 8 KB shards       see the README                   testbench workload run
 Gather, 8 RTL tiles, skew 0 to 8   see the README                   tests/ring
 Forward latency, uncontended       8 cycles                         testbench latency check
 =================================  ===============================  =======================
 
 SKID_DEPTH is 6. At the top of its range the design has 45,295 cells at synthesis by the flow's
-count (45,279 by the sign-off command's) and 61,087 on the final layout of run 009, of which the
+count (45,279 by the sign-off command's) and 61,087 on the final layout of run 010, of which the
 clock tree, the hold buffers and the repair buffers are about 16,000.
 
 13. Protocol models

@@ -134,3 +134,19 @@ register (+11.4 ps); at TT and FF it is ring_cw_rx_valid into the allocator. Eve
 on a net whose driver is SLVT: the scan-enable branch to bank 7's input clock gate (409 ps at SS)
 and the BUFx5 placement repeaters on 122 to 130 um nets (401 ps at place27975/A). They stay in
 signoff/pending with these figures.
+
+The project's own checks ran after the command in the same make signoff-checks, and all nine
+passed: the layout checks (utilization 41.4%, SLVT share 5.6%, port registers at most 85.1 um
+from their pins), the scan shift simulation of all 16 chains (15,331 flip-flops), the four-state
+reset check (12 runs), the hand-off views and their check, and the fault run of each, which
+failed as it must.
+
+The ECO stage with the new electrical repair
+============================================
+
+The ECO stage of commit f1d5ef2 (mode pins free, 15% slew and capacitance margin) was also run on
+run 009's routed layout (build folder of its own): it changed 1,405 nets (run 009: 753), added 331
+buffers on 535 nets for slew, and ended at -26.3 ps setup at SS on the changed nets' placement
+estimates (run 009: -34.6 ps), hold +1.6 ps at FF. Its ECO route was stopped at 80% of the first
+iteration, after 27 minutes at low priority, to leave the machine to B0's sign-off, so this
+change has no routed A0 result yet. B0's run 011 is its first routed result.

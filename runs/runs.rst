@@ -23,6 +23,8 @@ Run                   Commit   Stage       WNS     TNS     Hold    Overflow  DRC
 007_port_registers    146774e  sign-off    -595.3  -736k   -205.9  0         0     64,850   11,183
 008_sparse_rail_vias  9bcd8f1  det. rte.   -144.3  -50k    -138.2  0         0     61,830   --
 009_clock_routing     1728b82  sign-off    -33.6   -0.5k   +0.7    0         0     61,087   10,407
+010_threshold_swaps   8e68199  sign-off    +11.4   0       +0.7    --        0     61,087   10,407
+011_b0_refit          83b2da8  sign-off    +10.1   0       -3.4    0         70    60,341   --
 ====================  =======  ==========  ======  ======  ======  ========  ====  =======  ======
 
 Run 003 stopped in detailed routing. Its timing is as the route stage's gate read it, and its DRC
@@ -36,6 +38,11 @@ before its ECO stage, with hold at FF, and its DRC count is the router's. Run 00
 tree; its global route onwards ran on commit 01a5ddf and its sign-off on commit 1728b82, whose
 figures are in the row (hold the worst of all modes and corners). Before its ECO stage the flow's
 extraction read -78.4 ps, -8.3 ns and -36.8 ps.
+
+Run 010 is the threshold-swap stage on run 009's routed ECO database, so its overflow is run 009's;
+its DRC count is the router's (run 009's ECO route). Run 011 is B0, from run 009's final layout:
+its overflow is that of its own global route, its DRC count the markers that its ECO route left,
+and its timing the sign-off run's (hold the worst of all modes and corners).
 
 runs/signoff.csv holds the figures of the latest sign-off run made with --record. It is written by
 the signoff command and not edited by hand.

@@ -13,52 +13,63 @@ the block doc/integration.rst. The hand-off views are described in doc/views/REA
 ![Routed A0 layout](doc/images/routed_a0.png)
 
 Routed A0 layout, 599.7 um x 133.9 um core, from run 009_clock_routing (final layout signed off
-with commit 1728b82): the 16 SRAMs (grey) as eight face-to-face pairs, standard cells (blue) at
-the port ends, in the bank channels and at the allocator near the centre. Fill, decap and tap
-cells are left out. The picture is generated from the final DEF by scripts/layout_picture.py.
+with commit 1728b82; run 010 changed only cell thresholds on it, so the picture holds for run 010):
+the 16 SRAMs (grey) as eight face-to-face pairs, standard cells (blue) at the port ends, in the
+bank channels and at the allocator near the centre. Fill, decap and tap cells are left out. The
+picture is generated from the final DEF by scripts/layout_picture.py.
+
+![Routed B0 layout](doc/images/routed_b0.png)
+
+Routed B0 layout, 599.7 um x 128.0 um core, from run 011_b0_refit (commit 83b2da8 for its
+sign-off), drawn the same way: the macro row keeps its A0 height above the south edge, and the
+strip north of it is 5.94 um shorter than in A0.
 
 ## Status
 
 The design is not signed off. The RTL and the A0 outline are frozen (specification, sections 8.1
-and 9.1). The best A0 layout is run 009 (runs/009_clock_routing, commit 1728b82 for its
-sign-off): its whole sign-off run passed 26 checks, hold in every mode and corner, the
-port-register spread (40.9 ps against 44.4 ps) and the clock-pin slew (37.5 ps against 60 ps).
-Two targets stay open in signoff/pending: setup at SS, -33.6 ps on 42 endpoints of three
-one-cycle paths across the block (met at TT and FF), and 126 pins over the slew limit at SS. Runs
-007 and 008 had found the routed clock tree up to 280 ps wider than the placement estimates that
-it was balanced on; run 009 traced that to the global router detouring clock nets round the macro
-row, where the bus wires fill M6, and routes the critical nets, the clock nets among them,
-resistance-aware. The B0 refit has a flow and a sign-off configuration. Its first trial showed the
-SRAM row off A0's M4 track offset (no path to SRAM pins), which the B0 floorplan now keeps; the
-B0 flow from run 009's final netlist reached global route at +1.1 ps and was in detailed routing,
-with no pin-access error, at the last update of this page. No B0 layout is routed or signed off
-yet (runs/, specification section 9.4). The table gives each target of the requirements against
-the best measured figure, with the run or check that made it and the commit it ran on.
+and 9.1). The best A0 layout is run 010 (runs/010_threshold_swaps, sign-off on commit 8e68199):
+run 009's routed layout with 275 cells on failing paths and nets moved to their SLVT flavour by a
+new last stage that moves no wire (specification 11.2). Its whole sign-off run passed 27 checks:
+setup is met in every mode and corner (+11.4 ps at SS), and so are hold, the port-register spread
+(40.9 ps against 44.4 ps) and the clock-pin slew (37.5 ps against 60 ps). One A0 target stays open
+in signoff/pending: 83 pins over the slew limit at SS, on nets whose drivers are SLVT already and
+which need buffers and a new route. The B0 refit (run 011_b0_refit, from run 009's final netlist) is routed for the first time: its
+floorplan keeps the SRAM row on A0's M4 track offset, its own checks all pass (utilization 43.3%
+against 48%, the pin comparison, scan shift of the restitched chains, views), its netlist is proved
+equal to A0's, and setup is met (+10.1 ps at SS). Open on B0: hold at FF (-3.4 ps on 2 endpoints at
+the ring_cw_tx_credit input), 208 slew pins, and 70 router markers that the ECO route left over
+the macro row. The slew misses of both revisions come from repeaters placed against the
+platform's single wire estimate, which under-counts the resistance of M2 and M3 (runs/011). The
+ECO stage's new 15% slew margin did not hold through B0's second route (816 nets repaired, 245
+over again before the threshold swaps); repair with margin from placement on is the next step and
+is not made yet. Neither revision has SIGNOFF PASS,
+and release 1.0 is not made. The table gives each target of the requirements
+against the best measured figure, with the run or check that made it and the commit it ran on.
 
-| Target | Required | Measured | From | Commit | State |
+| Target | Required | A0 | B0 | From (run, commit) | State |
 |---|---|---|---|---|---|
-| Eight-tile gather, 8 KB shards | at most 1,000 cycles | 920 (927 with neighbours 8 cycles late) | bench, workload run | 8810405 | met on RTL |
-| Same, eight RTL tiles, start skew 0 to 8 | at most 1,000 cycles | 934 to 937 at SKID_DEPTH 4 and 6 | tests/ring | 8810405 | met on RTL |
-| Forward latency, uncontended | at most 10 cycles | 8 | bench | 8810405 | met on RTL |
-| Bench, coverage, mutants | signoff bars | 15 of 15 bench items; 100% of lines and branches; 30 of 30 and 18 of 20 mutants caught (the two left cannot be seen at any port, design review row M4) | signoff run --only ...mutants | a9434af | met |
-| Gate simulation, equivalence, RTL match | signoff | pass on the synthesized and routed netlists | signoff run, runs/009 | 1728b82 | met |
-| Size | about 50,000 cells | 45,279 cells at synthesis (signoff's count), 61,087 on the final layout with the clock tree, hold and repair buffers | signoff run, runs/009 | 1728b82 | met (see below) |
-| core_clk 1.125 GHz at SS, 5% OCV | setup WNS at least 0 | -33.6 ps, 42 of 32,925 endpoints (CCW receive write bus into bank 0, bank 1 return and output into the tile stream); +121.5 ps at TT, +169.5 ps at FF | signoff run, runs/009 | 1728b82 | open |
-| Hold at FF and SS | at least 0 | +0.7 ps at FF, +7.2 ps at SS, every mode | signoff run, runs/009 | 1728b82 | met |
-| Slew | Liberty and SDC limits | 126 pins over 320 ps at SS, worst 427 ps (clock gates' test enable in bank 7) | signoff run, runs/009 | 1728b82 | open |
-| Shift and capture modes | setup and hold at least 0 | setup +7.60 ns at SS; hold as in func | signoff run, runs/009 | 1728b82 | met |
-| Clock tree | port registers within 44.4 ps of the mean, clock-pin slew at most 60 ps at TT | 40.9 ps at SS, 21.0 ps at FF, none of 5,096 over; 37.5 ps, none over | signoff run, runs/009 | 1728b82 | met |
-| Utilization | 42% | 41.4% | make layout-checks, runs/009 | 1728b82 | met |
-| SLVT share | at most 32% of cells | 5.2% | make layout-checks, runs/009 | 1728b82 | met |
-| West and east pin band | southern 80% | 5% to 76% of the height | make layout-checks, runs/009 | 1728b82 | met |
-| Scan | 16 chains, one domain each, full scan | 15,331 flip-flops on 16 chains, every chain shifts a flush and a random pattern | make scan-shift, runs/009 | 1728b82 | met |
-| Four-state reset check | no control output unknown after reset | 12 runs pass | make xcheck, runs/009 | 1728b82 | met |
-| Power and static IR drop | at most 3% per rail | 151.9 mW; 2.09% VDD (14.6 mV), 1.45% VSS | signoff run, runs/009 | 1728b82 | met |
-| DRC | signoff deck | pass | signoff run, runs/009 | 1728b82 | met |
-| Routing and LVS | no violation, no short | no router marker (ECO route clean after 9 of 12 iterations); LVS finds no short or open | signoff run, runs/009 | 1728b82 | met |
-| Port registers at their pins | within 90 um (specification 9.2) | 5,079 registers, the farthest 85.1 um | make layout-checks, runs/009 | 1728b82 | met |
-| B0 refit | strip of at least 4% of the A0 height, utilization at most 48% | 5.94 um strip (4.37%), core 599.724 x 127.980 um, macro row at A0's height (specification 9.4); cells, taps and macros fill 40.4% of the core before the flow buffers again; global route +1.1 ps at SS after repair, hold -0.1 ps at FF; detailed route not finished | B0 flow from run 009's final netlist | 1728b82 | open |
-| B0 pins | west, east and south unchanged, north order and x kept | pass on the placed B0 against run 005's final layout; fault run reports a pin moved by one track | make compare-pins | 26725d2 | met on placement |
+| Eight-tile gather, 8 KB shards | at most 1,000 cycles | 920 (927 with neighbours 8 cycles late) | same RTL | bench, workload run (8810405) | met on RTL |
+| Same, eight RTL tiles, start skew 0 to 8 | at most 1,000 cycles | 934 to 937 at SKID_DEPTH 4 and 6 | same RTL | tests/ring (8810405) | met on RTL |
+| Forward latency, uncontended | at most 10 cycles | 8 | same RTL | bench (8810405) | met on RTL |
+| Bench, coverage, mutants | signoff bars | 15 of 15 bench items; 100% of lines and branches; 30 of 30 and 18 of 20 mutants caught (the two left cannot be seen at any port, design review row M4) | 15 of 15; 100%; mutants as A0 (same RTL) | signoff run, runs/010 (8e68199); runs/011 (83b2da8) | met |
+| Gate simulation, equivalence, RTL match | signoff | pass on the synthesized and routed netlists | final netlist proved equal to A0's final netlist with scan_enable and test_mode at 0; gate simulation passes | signoff run, runs/010 (8e68199); runs/011 (83b2da8) | met |
+| Size | about 50,000 cells | 45,279 cells at synthesis (signoff's count), 61,087 on the final layout with the clock tree, hold and repair buffers | 60,341 on the final layout | signoff run, runs/010 (8e68199); runs/011 (83b2da8) | met (see below) |
+| core_clk 1.125 GHz at SS, 5% OCV | setup WNS at least 0 | +11.4 ps; +118.3 ps at TT, +165.7 ps at FF | +10.1 ps; +126.7 ps at TT, +164.7 ps at FF | signoff run, runs/010 (8e68199); runs/011 (83b2da8) | met |
+| Hold at FF and SS | at least 0 | +0.7 ps at FF, +7.2 ps at SS, every mode | -3.4 ps at FF on 2 endpoints (ring_cw_tx_credit into the CW forward credit count), every mode; +15.2 ps at SS, +11.1 ps at TT | signoff run, runs/010 (8e68199); runs/011 (83b2da8) | open (B0) |
+| Slew | Liberty and SDC limits | 83 pins over 320 ps at SS, worst 409 ps (scan-enable branch at bank 7's input clock gate; BUFx5 placement repeaters) | 208 pins over 320 ps at SS, worst 520 ps (placement repeaters) | signoff run, runs/010 (8e68199); runs/011 (83b2da8) | open |
+| Shift and capture modes | setup and hold at least 0 | setup +7.50 ns at SS; hold as in func | setup +8.64 ns at SS; hold as in func | signoff run, runs/010 (8e68199); runs/011 (83b2da8) | met (setup), open (B0 hold) |
+| Clock tree | port registers within 44.4 ps of the mean, clock-pin slew at most 60 ps at TT | 40.9 ps at SS, 21.0 ps at FF, none of 5,096 over; 37.5 ps, none over | not yet reported (run 011's sign-off run was still running when this page was written) | signoff run, runs/010 (8e68199); runs/011 (83b2da8) | open (B0 not judged yet) |
+| Utilization | 42% (A0), at most 48% (B0) | 41.4% | 43.3% | make layout-checks, runs/010 (8e68199); runs/011 (83b2da8) | met |
+| SLVT share | at most 32% of cells | 5.6% | 5.8% | make layout-checks, runs/010 (8e68199); runs/011 (83b2da8) | met |
+| West and east pin band | southern 80% | 5% to 76% of the height | as A0 (pins unchanged), within the southern 80% of the B0 edge | make layout-checks, runs/010 (8e68199); runs/011 (83b2da8) | met |
+| Scan | 16 chains, one domain each, full scan | 15,331 flip-flops on 16 chains, every chain shifts a flush and a random pattern | 15,331 flip-flops on 16 restitched chains, every chain shifts | make scan-shift, runs/010 (8e68199); runs/011 (83b2da8) | met |
+| Four-state reset check | no control output unknown after reset | 12 runs pass | same RTL | make xcheck, runs/010 (8e68199) | met |
+| Power and static IR drop | at most 3% per rail | 152.0 mW; 2.09% VDD (14.6 mV), 1.47% VSS | not yet reported (run 011's sign-off run was still running when this page was written) | signoff run, runs/010 (8e68199); runs/011 (83b2da8) | met (A0); B0 not judged yet |
+| DRC | signoff deck | pass | pass (the deck samples 171 of the die's 854 windows) | signoff run, runs/010 (8e68199); runs/011 (83b2da8) | met |
+| Routing and LVS | no violation, no short | no router marker; LVS finds no short or open | 70 router markers left by the ECO route over the macro row (32 M6 shorts); not yet reported (run 011's sign-off run was still running when this page was written) | signoff run, runs/010 (8e68199); runs/011 (83b2da8) | open (B0) |
+| Port registers at their pins | within 90 um (specification 9.2) | 5,079 registers, the farthest 85.1 um | 5,079 registers, the farthest 79.7 um | make layout-checks, runs/010 (8e68199); runs/011 (83b2da8) | met |
+| B0 outline | strip of at least 4% of the A0 height, width unchanged | -- | 5.94 um strip (4.37%), die 601.884 x 130.140 um, core 599.724 x 127.980 um (specification 9.4) | B0 floorplan, runs/011; runs/011 (83b2da8) | met |
+| B0 pins | west, east and south unchanged, north order and x kept | -- | pass: 580 west, 580 east, 121 south pins unchanged; 517 north pins at A0's x and order; fault run reports a pin moved by one track | make compare-pins, runs/011 (83b2da8) | met |
 
 The size check of the sign-off command works from a ceiling of 100,000 cells, twice the
 requirements' estimate of about 50,000, because synthesis settings alone move the count by half.
@@ -107,31 +118,32 @@ the extracted routed layout, then a new detailed route in a session of its own),
 threshold-swap stage (cells on the paths and nets that still fail moved to their SLVT flavour,
 which has the same layout, so no wire moves; specification 11.2) and finishing.
 Each stage saves its database in build/flow. The measured stage times on this machine are below,
-each from the run named in its row. The B0 flow's stages take about as long at 4 threads (run 009's
-B0 trial: global placement 22.9 min, clock tree 10.3 min, global route 22.7 min).
+each from the run named in its row; B0's come from run 011 (5 threads to global route, 8 after).
 
-| Stage | Time | Peak memory | Run |
-|---|---|---|---|
-| Synthesis | 1.7 min | 0.6 GB | 004 |
-| Floorplan, power grid | 0.3 min, 0.6 min | 0.8 GB, 1.0 GB | 006, 008 |
-| Global placement (twice) | 16.0 min | 1.4 GB | 007 |
-| Placement | 2.2 min | 1.4 GB | 007 |
-| Clock tree and repair | 23.8 min | 2.0 GB | 007 |
-| Global route and setup repair | 18.5 min on 6 threads (52.8 min before resistance-aware routing, run 008) | 2.9 GB | 009 |
-| Detailed route | 68.1 min on 7 threads, shared | 22.1 GB | 009 |
-| ECO repair; ECO detailed route | 7.1 min; 126 min on 8 threads, shared (run 008, 12 iterations) | 4.9 GB; 21.8 GB | 009; 008 |
-| Threshold swaps | 3.4 min on 4 threads | 2.2 GB | 010 |
-| Finishing, GDS | 3.4 min, 0.5 min | 5.2 GB, 1.7 GB | 007 |
-| Whole sign-off run, 6 threads | 103 min | about 10 GB (run 005) | 007 |
+| Stage | A0 time | A0 peak memory | B0 time | B0 peak memory | Runs |
+|---|---|---|---|---|---|
+| Synthesis | 1.7 min | 0.6 GB | (A0's netlist) | -- | 004 |
+| Floorplan, power grid | 0.3 min, 0.6 min | 0.8 GB, 1.0 GB | 0.7 min, 0.7 min | 1.7 GB, 1.6 GB | 006, 008; 011 |
+| Global placement (twice for A0) | 16.0 min | 1.4 GB | 28.9 min | 2.0 GB | 007; 011 |
+| Placement | 2.2 min | 1.4 GB | 2.5 min | 2.0 GB | 007; 011 |
+| Clock tree and repair | 23.8 min | 2.0 GB | 9.1 min | 2.6 GB | 007; 011 |
+| Global route and setup repair | 18.5 min on 6 threads | 2.9 GB | 17.7 min | 3.4 GB | 009; 011 |
+| Detailed route | 68.1 min on 7 threads, shared | 22.1 GB | 89.6 min on 8 threads | 23.2 GB | 009; 011 |
+| ECO repair | 7.1 min | 4.9 GB | 9.6 min | 5.4 GB | 009; 011 |
+| ECO detailed route | 91.0 min on 8 threads, shared | 21.5 GB | 144.6 min on 8 threads (12 iterations, 70 markers left) | 29.4 GB | 009; 011 |
+| Threshold swaps | 3.3 min on 4 threads | 2.5 GB | 3.0 min | 3.4 GB | 010; 011 |
+| Finishing, GDS | 4.5 min, 0.5 min | 5.1 GB, 1.7 GB | about 5 min, 0.5 min | -- | 010; 011 |
+| Whole sign-off command | 128 min on 7 threads, shared | about 10 GB (run 005) | running when this page was written (12 threads) | -- | 010; 011 |
 
-The detailed route of run 007 held 5.5 million rail via cuts in the router's region query. The
-grid now places 0.18 million (run 008), and the router's peak fell from 37.2 GB to 23.1 GB, so a
-detailed route can share the machine with a sign-off run. A full make signoff of both revisions
-from a clean checkout has not yet been timed. Summed from the stage times above, the A0 flow takes
-about 3.5 hours, and the B0 flow and B0's sign-off another 5 hours after it (A0's sign-off runs
-beside the B0 flow), so about 8.5 hours in all, over the 6 hours aimed at; the ECO stage's second
-full detailed route is the largest share that an incremental route would save, and this router
-does not yet route incrementally here (run 009).
+Two detailed routes cannot share the machine (47 GB): B0's ECO route alone peaked at 29.4 GB. A full
+make signoff of both revisions from a clean checkout has not yet been timed. Summed from the stage
+times above, the A0 flow takes about 4 hours, and the B0 flow another 5.2 hours after it, with
+A0's sign-off beside it, and B0's sign-off about 2 hours more: about 11 hours in all, against the
+6 hours aimed at. The two full detailed routes of each revision are 60% of it. Routing only the
+nets that the ECO stage changed does not save time or memory with this router (runs 009 and 010),
+so the next saving has to come from a flow that needs no second route: repair with enough margin
+before the first route (hold, and slew on repeaters placed against the routed wires' resistance)
+so that the threshold-swap stage can close the rest.
 
 ## Other targets
 
