@@ -382,7 +382,8 @@ A0         Slew                    83 pins over 320 ps at SS, worst 409 ps: a sc
 B0         Slew                    208 pins over 320 ps at SS, worst 520 ps, placement repeaters
 B0         Hold                    -3.4 ps at FF on 2 endpoints, from the ring_cw_tx_credit pin into
                                    the CW forward unit's credit count
-B0         Routing                 70 router markers over the macro row (32 M6 shorts)
+B0         Routing and LVS         70 router markers over the macro row (32 M6 shorts); LVS finds 20
+                                   shorts among them
 B0         Frozen logic            the sign-off command cannot except the scan reordering that the
                                    requirements allow; equivalence and the scan shift simulation
                                    stand in

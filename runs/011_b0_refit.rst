@@ -86,3 +86,34 @@ stage's 15% margin repaired 816 such nets on the first route's parasitics, but i
 net again, and the second route left 245 over before the swaps. The repeaters need to be placed
 with margin from the start (placement, clock-tree and global-route stages); that change has not
 been made or judged yet.
+
+Sign-off
+========
+
+The whole sign-off run on B0's configuration (make b0-signoff-checks with --record, 12 threads,
+commit 83b2da8, A0 folder build/flow9 and B0 folder build/b0s) and the project's own checks, run
+beside it as separate make steps, gave the figures below. A first start of the run stopped at once
+(files.odb: there is no file build/b0/6_final.odb): SIGNOFF_FLAGS given on make's command line had
+overridden the target's own -D b0=..., which now goes in SIGNOFF_VARS (commit 83b2da8).
+
+=====================================  =========================================================
+Figure                                 Run 011 (B0)
+=====================================  =========================================================
+Equivalence with A0's final netlist    pass (scan_enable and test_mode held at 0)
+Bench, coverage, mutants, gatesim      pass
+Setup WNS at SS; TT; FF, func          +10.1; +126.7; +164.7 ps
+Hold WNS at FF, every mode             -3.4 ps, 2 of 32,922 endpoints (ring_cw_tx_credit into
+                                       u_cw_forward.credit_count); +15.2 ps at SS, +11.1 ps at TT
+Slew over 320 ps at SS; TT; FF         208; 145; 122 pins, worst 520 ps (place68085/A)
+DRC                                    pass (171 of the die's 854 windows)
+LVS                                    20 shorts, among the ECO route's 70 markers
+Frozen                                 open: the logic item, a 'tool:' pending row
+=====================================  =========================================================
+
+All eight own checks passed: the layout checks with B0's settings (utilization 43.3% against
+48%, SLVT share 5.8%, 5,079 port registers at most 79.7 um from their pins, the pin band), the
+scan shift simulation of the restitched chains (15,331 flip-flops) and its fault run, the
+four-state reset check, the pin comparison against run 009's final layout (580 west, 580 east and
+121 south pins unchanged, 517 north pins at A0's x and in A0's order) and its fault run, and the
+hand-off views of B0 with their check. B0's pin map is committed as
+doc/views/ventspils_age_b0_pins.csv and held to the built one by a [[rebuilt]] entry, which passed.

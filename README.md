@@ -38,7 +38,7 @@ floorplan keeps the SRAM row on A0's M4 track offset, its own checks all pass (u
 against 48%, the pin comparison, scan shift of the restitched chains, views), its netlist is proved
 equal to A0's, and setup is met (+10.1 ps at SS). Open on B0: hold at FF (-3.4 ps on 2 endpoints at
 the ring_cw_tx_credit input), 208 slew pins, and 70 router markers that the ECO route left over
-the macro row. The slew misses of both revisions come from repeaters placed against the
+the macro row, 20 of which LVS finds as shorts. The slew misses of both revisions come from repeaters placed against the
 platform's single wire estimate, which under-counts the resistance of M2 and M3 (runs/011). The
 ECO stage's new 15% slew margin did not hold through B0's second route (816 nets repaired, 245
 over again before the threshold swaps); repair with margin from placement on is the next step and
@@ -66,7 +66,7 @@ against the best measured figure, with the run or check that made it and the com
 | Four-state reset check | no control output unknown after reset | 12 runs pass | same RTL | make xcheck, runs/010 (8e68199) | met |
 | Power and static IR drop | at most 3% per rail | 152.0 mW; 2.09% VDD (14.6 mV), 1.47% VSS | not yet reported (run 011's sign-off run was still running when this page was written) | signoff run, runs/010 (8e68199); runs/011 (83b2da8) | met (A0); B0 not judged yet |
 | DRC | signoff deck | pass | pass (the deck samples 171 of the die's 854 windows) | signoff run, runs/010 (8e68199); runs/011 (83b2da8) | met |
-| Routing and LVS | no violation, no short | no router marker; LVS finds no short or open | 70 router markers left by the ECO route over the macro row (32 M6 shorts); not yet reported (run 011's sign-off run was still running when this page was written) | signoff run, runs/010 (8e68199); runs/011 (83b2da8) | open (B0) |
+| Routing and LVS | no violation, no short | no router marker; LVS finds no short or open | 70 router markers left by the ECO route over the macro row (32 M6 shorts); LVS finds 20 shorts among them | signoff run, runs/010 (8e68199); runs/011 (83b2da8) | met (A0); open (B0) |
 | Port registers at their pins | within 90 um (specification 9.2) | 5,079 registers, the farthest 85.1 um | 5,079 registers, the farthest 79.7 um | make layout-checks, runs/010 (8e68199); runs/011 (83b2da8) | met |
 | B0 outline | strip of at least 4% of the A0 height, width unchanged | -- | 5.94 um strip (4.37%), die 601.884 x 130.140 um, core 599.724 x 127.980 um (specification 9.4) | B0 floorplan, runs/011; runs/011 (83b2da8) | met |
 | B0 pins | west, east and south unchanged, north order and x kept | -- | pass: 580 west, 580 east, 121 south pins unchanged; 517 north pins at A0's x and order; fault run reports a pin moved by one track | make compare-pins, runs/011 (83b2da8) | met |
