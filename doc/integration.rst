@@ -382,6 +382,9 @@ A0         Slew                    83 pins over 320 ps at SS, worst 409 ps: a sc
 B0         Slew                    208 pins over 320 ps at SS, worst 520 ps, placement repeaters
 B0         Hold                    -3.4 ps at FF on 2 endpoints, from the ring_cw_tx_credit pin into
                                    the CW forward unit's credit count
+B0         Clock tree              port registers of the CW forward credit count up to 66.6 ps from
+                                   the mean clock arrival at SS (limit 44.4 ps); 75.8 ps clock-pin
+                                   slew at TT on 2 pins (limit 60 ps)
 B0         Routing and LVS         70 router markers over the macro row (32 M6 shorts); LVS finds 20
                                    shorts among them
 B0         Frozen logic            the sign-off command cannot except the scan reordering that the

@@ -107,7 +107,11 @@ Hold WNS at FF, every mode             -3.4 ps, 2 of 32,922 endpoints (ring_cw_t
 Slew over 320 ps at SS; TT; FF         208; 145; 122 pins, worst 520 ps (place68085/A)
 DRC                                    pass (171 of the die's 854 windows)
 LVS                                    20 shorts, among the ECO route's 70 markers
+Port registers from the mean          66.6 ps at SS (5 of 5,096 over, u_cw_forward.credit_count),
+                                       56.6 ps at TT, 50.1 ps at FF (limit 44.4 ps)
+Clock-pin slew at TT                   75.8 ps on 2 of 15,331 pins (u_allocator.ccw_rx_fresh)
 Frozen                                 open: the logic item, a 'tool:' pending row
+Power, IR, routing                     not reported when this record was committed
 =====================================  =========================================================
 
 All eight own checks passed: the layout checks with B0's settings (utilization 43.3% against

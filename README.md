@@ -37,7 +37,8 @@ which need buffers and a new route. The B0 refit (run 011_b0_refit, from run 009
 floorplan keeps the SRAM row on A0's M4 track offset, its own checks all pass (utilization 43.3%
 against 48%, the pin comparison, scan shift of the restitched chains, views), its netlist is proved
 equal to A0's, and setup is met (+10.1 ps at SS). Open on B0: hold at FF (-3.4 ps on 2 endpoints at
-the ring_cw_tx_credit input), 208 slew pins, and 70 router markers that the ECO route left over
+the ring_cw_tx_credit input), the port-register spread (66.6 ps at the CW forward unit's credit
+count, against 44.4 ps) and clock-pin slew (75.8 ps on 2 pins at TT), 208 slew pins, and 70 router markers that the ECO route left over
 the macro row, 20 of which LVS finds as shorts. The slew misses of both revisions come from repeaters placed against the
 platform's single wire estimate, which under-counts the resistance of M2 and M3 (runs/011). The
 ECO stage's new 15% slew margin did not hold through B0's second route (816 nets repaired, 245
@@ -58,7 +59,7 @@ against the best measured figure, with the run or check that made it and the com
 | Hold at FF and SS | at least 0 | +0.7 ps at FF, +7.2 ps at SS, every mode | -3.4 ps at FF on 2 endpoints (ring_cw_tx_credit into the CW forward credit count), every mode; +15.2 ps at SS, +11.1 ps at TT | signoff run, runs/010 (8e68199); runs/011 (83b2da8) | open (B0) |
 | Slew | Liberty and SDC limits | 83 pins over 320 ps at SS, worst 409 ps (scan-enable branch at bank 7's input clock gate; BUFx5 placement repeaters) | 208 pins over 320 ps at SS, worst 520 ps (placement repeaters) | signoff run, runs/010 (8e68199); runs/011 (83b2da8) | open |
 | Shift and capture modes | setup and hold at least 0 | setup +7.50 ns at SS; hold as in func | setup +8.64 ns at SS; hold as in func | signoff run, runs/010 (8e68199); runs/011 (83b2da8) | met (setup), open (B0 hold) |
-| Clock tree | port registers within 44.4 ps of the mean, clock-pin slew at most 60 ps at TT | 40.9 ps at SS, 21.0 ps at FF, none of 5,096 over; 37.5 ps, none over | not yet reported (run 011's sign-off run was still running when this page was written) | signoff run, runs/010 (8e68199); runs/011 (83b2da8) | open (B0 not judged yet) |
+| Clock tree | port registers within 44.4 ps of the mean, clock-pin slew at most 60 ps at TT | 40.9 ps at SS, 21.0 ps at FF, none of 5,096 over; 37.5 ps, none over | 66.6 ps at SS (5 of 5,096 over: the CW forward unit's credit_count registers), 50.1 ps at FF; clock-pin slew 75.8 ps at TT on 2 pins (allocator ccw_rx_fresh) | signoff run, runs/010 (8e68199); runs/011 (83b2da8) | met (A0); open (B0) |
 | Utilization | 42% (A0), at most 48% (B0) | 41.4% | 43.3% | make layout-checks, runs/010 (8e68199); runs/011 (83b2da8) | met |
 | SLVT share | at most 32% of cells | 5.6% | 5.8% | make layout-checks, runs/010 (8e68199); runs/011 (83b2da8) | met |
 | West and east pin band | southern 80% | 5% to 76% of the height | as A0 (pins unchanged), within the southern 80% of the B0 edge | make layout-checks, runs/010 (8e68199); runs/011 (83b2da8) | met |
