@@ -569,8 +569,11 @@ therefore measures each port register against that mean and works leaf by leaf, 
 whose port registers arrive more than 20 ps late is fed from the net above its own, which saves
 the parent buffer's delay, unless that would leave it more than 20 ps early. A leaf whose port
 registers arrive more than 20 ps early gets delay buffers ahead of them. A register clock pin
-with more than 55 ps of slew at SS gets a leaf of its own beside it. The rounds stop once the port
-registers are within 30 ps of the mean or a round brings them no closer.
+with more than 55 ps of slew at SS gets a leaf of its own beside it, ahead of any raise of its
+leaf in the same round. The rounds stop once the port registers are within 30 ps of the mean. A
+round that brings them no closer is taken back (its raises reconnected and its delay buffers
+removed), because a raise adds load to the net above and moves every leaf on it: run 009 ended a
+round at 54.6 ps after a best round of 37.9 ps, and run 011 at 69.1 ps after 59.2 ps.
 
 Clock nets are routed on M5 to M7. The SRAMs block M1 to M4, and in the first full pass the
 clock trunk, which was allowed on M4, detoured round the macro row: under global-route parasitics

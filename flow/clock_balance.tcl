@@ -85,9 +85,8 @@ proc split_leaf {block net pins name} {
   return $inst
 }
 
-# One round: a leaf with late port registers moves up a level, slow clock pins get a new leaf, and early port
-# registers get delay buffers ahead of them.
-proc balance_port_registers {block round} {
+# Clock pin arrivals, and the port registers that lie outside the window around the mean arrival
+proc measure_port_registers {block} {
   estimate_parasitics -placement
   report_worst_slack -max > /dev/null
 
@@ -131,16 +130,36 @@ proc balance_port_registers {block round} {
     dict for {driver entries} $early { puts "early [$driver getName] [llength $entries] [lindex $entries 0 1]" }
     dict for {driver pins} $late { puts "late [$driver getName] [llength $pins]" }
   }
-  puts [format "Clock    round %d: mean arrival %.1f ps, port registers up to %.1f ps from it, %d late leaves, %d early, %d slow" \
-    $round $mean $worst [dict size $late] [dict size $early] [dict size $slow]]
+  puts [format "Clock    mean arrival %.1f ps, port registers up to %.1f ps from it, %d late leaves, %d early, %d slow" \
+    $mean $worst [dict size $late] [dict size $early] [dict size $slow]]
+  return [dict create mean $mean worst $worst late $late early $early slow $slow]
+}
 
-  set moved  0
-  set raised 0
-  set index  0
+# One round on a measurement: slow clock pins and late port registers get leaves of their own, and early port
+# registers get delay buffers ahead of them. The port registers' new leaves and the delay buffers are recorded in
+# ::clock_undo, so that a round which leaves the port registers no closer can be taken back.
+proc balance_port_registers {block round measured} {
+  set mean  [dict get $measured mean]
+  set late  [dict get $measured late]
+  set early [dict get $measured early]
+  set slow  [dict get $measured slow]
+  set ::clock_undo {}
+
+  # A slow pin's leaf is split first, and its port registers wait for the next round.
+  set moved 0
+  set index 0
+  dict for {driver pins} $slow {
+    set input [clock_input $driver]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
+    split_leaf $block [$input getNet] $pins clock_leaf_${round}_[incr index]
+    incr moved [llength $pins]
+  }
 
   # A leaf with late port registers is fed from the net above its own, which saves the parent buffer's delay. The
   # raise is skipped where it would leave the leaf's port registers early on average.
+  set raised 0
   dict for {driver pins} $late {
+    if {[dict exists $slow $driver]} continue
     set input [clock_input $driver]
     if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
     set parent [driver_of [$input getNet]]
@@ -150,22 +169,16 @@ proc balance_port_registers {block round} {
     set offsets [lmap iterm $pins { expr {[dict get $::clock_arrival $iterm] - $mean} }]
     set offset  [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
     if {$offset - $skipped < -$::clock_window} continue
+    lappend ::clock_undo [list reconnect $input [$input getNet]]
     $input disconnect
     $input connect [[clock_input [$parent getInst]] getNet]
     incr raised
   }
 
-  # Slow clock pins get a leaf of their own beside them, fed from the net above their present leaf.
-  dict for {driver pins} $slow {
-    if {[dict exists $late $driver]} continue
-    set input [clock_input $driver]
-    if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
-    split_leaf $block [$input getNet] $pins clock_leaf_${round}_[incr index]
-    incr moved [llength $pins]
-  }
-
   # new nets must have parasitics before insert_buffer takes them (EST-0104)
   estimate_parasitics -placement
+  set existing {}
+  foreach inst [$block getInsts] { dict set existing [$inst getName] 1 }
   set delayed 0
   dict for {driver entries} $early {
     set pins    [lmap entry $entries { lindex $entry 0 }]
@@ -183,10 +196,40 @@ proc balance_port_registers {block round} {
         -net_name    port_delay_net \
         -location    [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
       set net [[lindex $pins 0] getNet]
+      foreach inst [$block getInsts] {
+        if {[dict exists $existing [$inst getName]]} continue
+        dict set existing [$inst getName] 1
+        lappend ::clock_undo [list buffer $inst]
+      }
     }
     incr delayed $count
   }
   puts "Clock    round $round: $moved pins on new leaves, $raised leaves raised, $delayed delay buffers"
   detailed_placement
-  return [list $worst [expr {$moved + $raised + $delayed}]]
+  return [expr {$moved + $raised + $delayed}]
+}
+
+# Takes back the port registers' new leaves and the delay buffers of the last round, latest first. New leaves for
+# slow pins stay.
+proc undo_port_round {block} {
+  foreach change [lreverse $::clock_undo] {
+    lassign $change kind object net
+    if {$kind eq "reconnect"} {
+      $object disconnect
+      $object connect $net
+      continue
+    }
+    set input  [[$object findITerm A] getNet]
+    set output [[$object findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] eq $object} continue
+      $iterm disconnect
+      $iterm connect $input
+    }
+    odb::dbInst_destroy $object
+    odb::dbNet_destroy $output
+  }
+  set count [llength $::clock_undo]
+  set ::clock_undo {}
+  return $count
 }

@@ -66,11 +66,9 @@ foreach net [$block getNets] {
 # Extracted timing
 #------------------------------------------------------------------------------
 
-# A net that the repair changes is estimated from placement, so the placement estimate is set up under the SPEF.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# The SPEF comes from the extraction stage (extract.tcl). A net that the repair changes is estimated from placement,
+# so the placement estimate is set up under the SPEF.
 set spef $build/${target}_before.spef
-write_spef $spef
 estimate_parasitics -placement
 foreach corner {slow fast} { read_spef -corner $corner $spef }
 report_stage ${target}_before
@@ -87,25 +85,12 @@ set hold_margin  5
 # repair had left just under it; slew and capacitance are repaired with this margin (percent).
 set electrical_margin 15
 
-# Repair leaves a net held by case analysis unbuffered, so the mode pins are set free for the electrical repair, as
-# in the placement stage: run 009 ended with 427 ps at a clock gate's test-enable pin on the scan-enable tree.
-proc repair_electrical {} {
-  set held {}
-  foreach port {scan_enable test_mode} {
-    set pin [sta::get_port_pin [get_ports $port]]
-    dict set held $port [sta::pin_case_logic_value $pin]
-    unset_case_analysis [get_ports $port]
-  }
-  repair_design -slew_margin $::electrical_margin -cap_margin $::electrical_margin
-  dict for {port value} $held { set_case_analysis $value [get_ports $port] }
-}
-
-repair_electrical
+repair_electrical $electrical_margin
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 for {set pass 0} {$pass < 3} {incr pass} {
   repair_timing -hold -hold_margin $hold_margin
 }
-repair_electrical
+repair_electrical $electrical_margin
 
 # Cells that the repair left alone are locked while the new and resized ones are legalized, so that the nets of
 # their neighbours keep their guides (run 005 moved 7,410 nets in legalization, run 007's trial 457).

@@ -66,7 +66,8 @@ global_route \
 # is left to the ECO stage.
 estimate_parasitics -global_routing
 report_stage 5_1_grt_before
-repair_timing -setup -repair_tns 100 -setup_margin 0
+repair_electrical $route_slew_margin
+repair_timing -setup -repair_tns 100 -setup_margin $route_setup_margin
 
 global_route -start_incremental
 detailed_placement

@@ -23,17 +23,8 @@ foreach port {scan_enable test_mode} {
   insert_buffer -net [get_nets $port] -buffer_cell BUFx4_ASAP7_75t_R -buffer_name ${port}_input
 }
 
-# Repair leaves a net held by case analysis unbuffered, so the mode pins are set free while the scan enable and reset
-# nets get their trees, and held again for timing repair.
-set held {}
-foreach port {scan_enable test_mode} {
-  set pin [sta::get_port_pin [get_ports $port]]
-  dict set held $port [sta::pin_case_logic_value $pin]
-  unset_case_analysis [get_ports $port]
-}
 estimate_parasitics -placement
-repair_design
-dict for {port value} $held { set_case_analysis $value [get_ports $port] }
+repair_electrical 0
 
 repair_timing -setup -repair_tns 100
 

@@ -40,3 +40,9 @@ set pin_reach          65.0
 set pin_limit          90.0
 set pin_reach_exempt   {u_allocator.cw_rx_fresh u_allocator.ccw_rx_fresh u_allocator.cw_rx_credit u_allocator.ccw_rx_credit}
 set dont_use           {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* SDFL* ICG*}
+# Slew and capacitance margin (percent) of the repair on global-route parasitics. On run 009's routed layout the
+# extracted slew of pins above 250 ps was a median of 1.19 and a 90th percentile of 1.36 times the global-route
+# estimate, and a 25% margin at global route would have caught 223 of the 251 pins that the route left over 320 ps.
+set route_slew_margin  25
+# Setup margin (ps) of the repair on global-route parasitics, which read run 009 78 ps better than extraction
+set route_setup_margin 20

@@ -37,3 +37,16 @@ proc load_stage {name} {
   set_wire_rc -clock -layer M5
   set_dont_use $::dont_use
 }
+
+# Repair leaves a net held by case analysis unbuffered, so the mode pins are set free for slew, capacitance and wire
+# repair (the scan enable and test mode trees), and held again afterwards. The margin is in percent.
+proc repair_electrical {margin} {
+  set held {}
+  foreach port {scan_enable test_mode} {
+    set pin [sta::get_port_pin [get_ports $port]]
+    dict set held $port [sta::pin_case_logic_value $pin]
+    unset_case_analysis [get_ports $port]
+  }
+  repair_design -slew_margin $margin -cap_margin $margin
+  dict for {port value} $held { set_case_analysis $value [get_ports $port] }
+}

@@ -50,7 +50,10 @@ $(B0_BUILD)/5_1_grt.odb: $(B0_BUILD)/5_1_cts.odb flow/global_route.tcl
 $(B0_BUILD)/5_2_route.odb: $(B0_BUILD)/5_1_grt.odb flow/route.tcl
 	$(call B0_RUN,route,flow/route.tcl)
 
-$(B0_BUILD)/5_3_eco_unrouted.odb: $(B0_BUILD)/5_2_route.odb flow/eco.tcl
+$(B0_BUILD)/5_3_eco_before.spef: $(B0_BUILD)/5_2_route.odb flow/extract.tcl
+	export ECO_ROUND=1 && $(call B0_RUN,extract,flow/extract.tcl)
+
+$(B0_BUILD)/5_3_eco_unrouted.odb: $(B0_BUILD)/5_2_route.odb $(B0_BUILD)/5_3_eco_before.spef flow/eco.tcl
 	export ECO_ROUND=1 && $(call B0_RUN,eco,flow/eco.tcl)
 
 $(B0_BUILD)/5_3_eco.odb: $(B0_BUILD)/5_3_eco_unrouted.odb flow/eco_route.tcl

@@ -71,7 +71,10 @@ $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/5_1_cts.odb flow/global_route.tcl
 $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_grt.odb flow/route.tcl
 	$(call FLOW_RUN,route)
 
-$(FLOW_BUILD)/5_3_eco_unrouted.odb: $(FLOW_BUILD)/5_2_route.odb flow/eco.tcl
+$(FLOW_BUILD)/5_3_eco_before.spef: $(FLOW_BUILD)/5_2_route.odb flow/extract.tcl
+	export ECO_ROUND=1 && $(call FLOW_RUN,extract)
+
+$(FLOW_BUILD)/5_3_eco_unrouted.odb: $(FLOW_BUILD)/5_2_route.odb $(FLOW_BUILD)/5_3_eco_before.spef flow/eco.tcl
 	export ECO_ROUND=1 && $(call FLOW_RUN,eco)
 
 $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_3_eco_unrouted.odb flow/eco_route.tcl
