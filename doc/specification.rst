@@ -565,15 +565,26 @@ clock arrival at the registers.
 
 Sign-off holds every register on a port path within 5% of the period (44.4 ps) of the mean clock
 arrival of all registers, at SS and at FF. After the tree and the gated-branch balancing, the flow
-therefore measures each port register against that mean and works leaf by leaf, in rounds. A leaf
-whose port registers arrive more than 20 ps late is fed from the net above its own, which saves
-the parent buffer's delay, unless that would leave it more than 20 ps early. A leaf whose port
-registers arrive more than 20 ps early gets delay buffers ahead of them. A register clock pin
-with more than 55 ps of slew at SS gets a leaf of its own beside it, ahead of any raise of its
-leaf in the same round. The rounds stop once the port registers are within 30 ps of the mean. A
-round that brings them no closer is taken back (its raises reconnected and its delay buffers
-removed), because a raise adds load to the net above and moves every leaf on it: run 009 ended a
-round at 54.6 ps after a best round of 37.9 ps, and run 011 at 69.1 ps after 59.2 ps.
+therefore measures each port register against that mean and works in rounds, each on a fresh
+measurement:
+
+- A register clock pin with more than 55 ps of slew at SS gets a leaf buffer of its own beside it.
+- Port registers that arrive more than 20 ps late get leaves of their own (at most 10 registers
+  each), fed from the net up their clock path whose arrival, with a leaf's delay, comes nearest
+  the mean. The path is followed through buffers only, never past a clock gate, and only to a net
+  that already reaches within 60 um of the registers.
+- Where that does not reach the mean, the late registers sit behind a late clock gate, and the
+  gate is fed from higher up its own clock path.
+- Port registers that arrive more than 20 ps early get delay buffers ahead of them.
+
+The rounds stop once the port registers are within 30 ps of the mean. A round is kept if it
+brings the farthest port register closer, or leaves fewer of them beyond 20 ps without moving the
+farthest out by more than 1 ps. Any other round is taken back. An earlier version moved whole leaves
+up a level instead, which adds their load to the net above and moves every other leaf there: run
+009 ended a round at 54.6 ps after a best round of 37.9 ps, and run 011 at 69.1 ps after 59.2 ps,
+with the CW forward credit count registers behind two delay buffers that an earlier round had
+added. On run 011's tree the present rounds took the farthest port register from 87.9 ps to
+39.8 ps on placement estimates (tile_out_valid, at the end of the north-east leaf).
 
 Clock nets are routed on M5 to M7. The SRAMs block M1 to M4, and in the first full pass the
 clock trunk, which was allowed on M4, detoured round the macro row: under global-route parasitics

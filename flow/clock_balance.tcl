@@ -6,9 +6,11 @@
 # within 5% of the period of that mean. The tree builder balances leaves only on average, and a clock gate's branch
 # or a leaf at the end of a long wire runs up to 80 ps late. These procs move single registers between leaves.
 
-set clock_window    20.0
-set clock_slew_max  55.0
-set clock_leaf_cell BUFx4_ASAP7_75t_L
+set clock_window     20.0
+set clock_slew_max   55.0
+set clock_leaf_cell  BUFx4_ASAP7_75t_L
+set clock_leaf_loads 10
+set clock_reach      60.0
 
 # Registers on a path from or to a data port, found through the logic between
 proc port_registers {block} {
@@ -110,7 +112,9 @@ proc measure_port_registers {block} {
   set late  {}
   set early {}
   set slow  {}
-  set worst 0.0
+  set worst    0.0
+  set farthest ""
+  set outside  0
   dict for {iterm arrival} $arrivals {
     set source [driver_of [$iterm getNet]]
     if {$source eq "NULL"} continue
@@ -119,7 +123,11 @@ proc measure_port_registers {block} {
     if {$slew > $::clock_slew_max} { dict lappend slow $driver $iterm }
     if {![dict exists $ports [[$iterm getInst] getName]]} continue
     set offset [expr {$arrival - $mean}]
-    set worst  [expr {max($worst, abs($offset))}]
+    if {abs($offset) > $worst} {
+      set worst    [expr {abs($offset)}]
+      set farthest [[$iterm getInst] getName]
+    }
+    if {abs($offset) > $::clock_window} { incr outside }
     if {$offset > $::clock_window} {
       dict lappend late $driver $iterm
     } elseif {$offset < -$::clock_window} {
@@ -129,15 +137,22 @@ proc measure_port_registers {block} {
   if {[info exists ::env(CLOCK_DEBUG)]} {
     dict for {driver entries} $early { puts "early [$driver getName] [llength $entries] [lindex $entries 0 1]" }
     dict for {driver pins} $late { puts "late [$driver getName] [llength $pins]" }
+    dict for {driver pins} $slow {
+      foreach iterm $pins {
+        puts [format "slow %s/%s %.1f ps from %s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+          [get_property [dict get $::clock_sta_pin $iterm] slew_max_rise] [$driver getName]]
+      }
+    }
   }
-  puts [format "Clock    mean arrival %.1f ps, port registers up to %.1f ps from it, %d late leaves, %d early, %d slow" \
-    $mean $worst [dict size $late] [dict size $early] [dict size $slow]]
-  return [dict create mean $mean worst $worst late $late early $early slow $slow]
+  puts [format "Clock    mean arrival %.1f ps, port registers up to %.1f ps from it (%s), %d beyond %.0f ps, %d late\
+    leaves, %d early, %d slow" $mean $worst $farthest $outside $::clock_window [dict size $late] [dict size $early] \
+    [dict size $slow]]
+  return [dict create mean $mean worst $worst outside $outside late $late early $early slow $slow]
 }
 
-# One round on a measurement: slow clock pins and late port registers get leaves of their own, and early port
-# registers get delay buffers ahead of them. The port registers' new leaves and the delay buffers are recorded in
-# ::clock_undo, so that a round which leaves the port registers no closer can be taken back.
+# One round on a measurement: slow clock pins and late port registers get leaves of their own, late clock gates are
+# fed from higher up, and early port registers get delay buffers ahead of them. Each change but the slow pins'
+# leaves is recorded in ::clock_undo, so that a round which leaves the port registers no closer can be taken back.
 proc balance_port_registers {block round measured} {
   set mean  [dict get $measured mean]
   set late  [dict get $measured late]
@@ -145,33 +160,96 @@ proc balance_port_registers {block round measured} {
   set slow  [dict get $measured slow]
   set ::clock_undo {}
 
-  # A slow pin's leaf is split first, and its port registers wait for the next round.
+  # Each slow pin gets a leaf of its own, first, and its port registers wait for the next round. A leaf shared by two
+  # slow pins left both at 82 ps in a trial on run 011's tree, since they lay apart.
   set moved 0
   set index 0
   dict for {driver pins} $slow {
     set input [clock_input $driver]
     if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
-    split_leaf $block [$input getNet] $pins clock_leaf_${round}_[incr index]
-    incr moved [llength $pins]
+    foreach iterm $pins {
+      split_leaf $block [$input getNet] [list $iterm] clock_leaf_${round}_[incr index]
+      incr moved
+    }
   }
 
-  # A leaf with late port registers is fed from the net above its own, which saves the parent buffer's delay. The
-  # raise is skipped where it would leave the leaf's port registers early on average.
-  set raised 0
+  # Late port registers get a leaf of their own, fed from the net up their clock path whose arrival, with a leaf's
+  # delay, comes nearest the mean. The path is followed through buffers only, never past a clock gate, and only to a
+  # net that already reaches within clock_reach of the registers, since the estimate keeps the old path's wire.
+  # Moving a whole leaf up instead adds its load to the net above and moves every other leaf there.
+  set regrouped 0
+  set gated     {}
   dict for {driver pins} $late {
-    if {[dict exists $slow $driver]} continue
-    set input [clock_input $driver]
-    if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
-    set parent [driver_of [$input getNet]]
-    if {$parent eq "NULL" || ![regexp {^BUF} [[[$parent getInst] getMaster] getName]]} continue
-    set skipped [expr {[clock_pin_arrival [sta::find_pin [[$parent getInst] getName]/Y]] -
-                       [clock_pin_arrival [sta::find_pin [[$parent getInst] getName]/A]]}]
+    if {[dict exists $slow $driver] || ![regexp {^BUF} [[$driver getMaster] getName]]} continue
+    set start      [clock_pin_arrival [sta::find_pin [$driver getName]/A]]
+    set delays     [lmap iterm $pins { expr {[dict get $::clock_arrival $iterm] - $start} }]
+    set leaf_delay [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
+    set xs      [lmap iterm $pins { lindex [[$iterm getInst] getLocation] 0 }]
+    set ys      [lmap iterm $pins { lindex [[$iterm getInst] getLocation] 1 }]
+    set x       [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y       [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set best    ""
+    set nearest 1e9
+    set inst    $driver
+    for {set level 0} {$level < 8} {incr level} {
+      if {![regexp {^BUF} [[$inst getMaster] getName]]} break
+      set input [$inst findITerm A]
+      if {[$input getNet] eq "NULL"} break
+      set offset [expr {[clock_pin_arrival [sta::find_pin [$inst getName]/A]] + $leaf_delay - $mean}]
+      lassign [$inst getLocation] px py
+      set reach  [expr {(abs($px - $x) + abs($py - $y)) / double($::dbu)}]
+      if {$level > 0 && $reach <= $::clock_reach && abs($offset) < $nearest} {
+        set nearest [expr {abs($offset)}]
+        set best    [$input getNet]
+      }
+      set parent [driver_of [$input getNet]]
+      if {$parent eq "NULL"} break
+      set inst [$parent getInst]
+    }
+    if {$best eq "" || $nearest >= $::clock_window} {
+      if {[regexp {^ICG} [[$inst getMaster] getName]]} { dict lappend gated $inst {*}$pins }
+      if {[info exists ::env(CLOCK_DEBUG)]} { puts "late [$driver getName] kept, nearest $nearest ps" }
+      continue
+    }
+
+    # at most clock_leaf_loads registers on a new leaf, taken in order along x
+    set sorted [lsort -command {apply {{a b} {
+      expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}
+    }}} $pins]
+    for {set first 0} {$first < [llength $sorted]} {incr first $::clock_leaf_loads} {
+      set group [lrange $sorted $first [expr {$first + $::clock_leaf_loads - 1}]]
+      set old   [lmap iterm $group { list $iterm [$iterm getNet] }]
+      set leaf  [split_leaf $block $best $group clock_port_${round}_[incr index]]
+      lappend ::clock_undo [list leaf $leaf $old]
+    }
+    incr regrouped [llength $pins]
+  }
+
+  # Where buffers alone do not reach the mean, the late registers sit behind a clock gate that runs late itself: the
+  # gate is fed from the net up its own clock path that brings its late port registers nearest the mean.
+  set raised 0
+  dict for {gate pins} $gated {
     set offsets [lmap iterm $pins { expr {[dict get $::clock_arrival $iterm] - $mean} }]
     set offset  [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
-    if {$offset - $skipped < -$::clock_window} continue
-    lappend ::clock_undo [list reconnect $input [$input getNet]]
-    $input disconnect
-    $input connect [[clock_input [$parent getInst]] getNet]
+    set clock   [$gate findITerm CLK]
+    set start   [clock_pin_arrival [sta::find_pin [$gate getName]/CLK]]
+    set best    ""
+    set nearest [expr {abs($offset)}]
+    set net     [$clock getNet]
+    for {set level 0} {$level < 8} {incr level} {
+      set parent [driver_of $net]
+      if {$parent eq "NULL" || ![regexp {^BUF} [[[$parent getInst] getMaster] getName]]} break
+      set net   [[[$parent getInst] findITerm A] getNet]
+      set moved_offset [expr {$offset - ($start - [clock_pin_arrival [sta::find_pin [[$parent getInst] getName]/A]])}]
+      if {abs($moved_offset) < $nearest} {
+        set nearest [expr {abs($moved_offset)}]
+        set best    $net
+      }
+    }
+    if {$best eq ""} continue
+    lappend ::clock_undo [list reconnect $clock [$clock getNet]]
+    $clock disconnect
+    $clock connect $best
     incr raised
   }
 
@@ -204,19 +282,30 @@ proc balance_port_registers {block round measured} {
     }
     incr delayed $count
   }
-  puts "Clock    round $round: $moved pins on new leaves, $raised leaves raised, $delayed delay buffers"
+  puts "Clock    round $round: $moved slow pins and $regrouped late port registers on new leaves, $raised clock gates\
+    raised, $delayed delay buffers"
   detailed_placement
-  return [expr {$moved + $raised + $delayed}]
+  return [expr {$moved + $regrouped + $raised + $delayed}]
 }
 
-# Takes back the port registers' new leaves and the delay buffers of the last round, latest first. New leaves for
-# slow pins stay.
+# Takes back the last round's changes, latest first. New leaves for slow pins stay.
 proc undo_port_round {block} {
   foreach change [lreverse $::clock_undo] {
-    lassign $change kind object net
+    lassign $change kind object pins
     if {$kind eq "reconnect"} {
       $object disconnect
-      $object connect $net
+      $object connect $pins
+      continue
+    }
+    if {$kind eq "leaf"} {
+      set output [[$object findITerm Y] getNet]
+      foreach entry $pins {
+        lassign $entry iterm net
+        $iterm disconnect
+        $iterm connect $net
+      }
+      odb::dbInst_destroy $object
+      odb::dbNet_destroy $output
       continue
     }
     set input  [[$object findITerm A] getNet]

@@ -322,21 +322,25 @@ balance_leaves
 #------------------------------------------------------------------------------
 
 source flow/clock_balance.tcl
-# Rounds stop once the port registers are within 30 ps of the mean. A round that leaves them no closer is taken back:
-# without that, run 009 ended A0 at 54.6 ps after a best round of 37.9, and run 011 ended B0 at 69.1 after 59.2.
+# Rounds stop once the port registers are within 30 ps of the mean. A round is kept if it brings the farthest port
+# register closer, or brings fewer of them beyond the window without moving the farthest out by more than 1 ps, and
+# is taken back otherwise: without that, run 009 ended A0 at 54.6 ps after a best round of 37.9, and run 011 ended
+# B0 at 69.1 after 59.2.
 set measured [measure_port_registers $block]
 set best     [dict get $measured worst]
+set outside  [dict get $measured outside]
 for {set round 1} {$round <= 6 && $best > 30.0} {incr round} {
   if {[balance_port_registers $block $round $measured] == 0} break
   set measured [measure_port_registers $block]
   set worst    [dict get $measured worst]
-  if {$worst >= $best} {
+  if {$worst >= $best && !($worst <= $best + 1.0 && [dict get $measured outside] < $outside)} {
     puts [format "Clock    round %d undone (%d changes): port registers at %.1f ps, %.1f before it" $round \
       [undo_port_round $block] $worst $best]
     measure_port_registers $block
     break
   }
-  set best $worst
+  set best    [expr {min($best, $worst)}]
+  set outside [dict get $measured outside]
 }
 
 #------------------------------------------------------------------------------
