@@ -25,6 +25,7 @@ Run                   Commit   Stage       WNS     TNS     Hold    Overflow  DRC
 009_clock_routing     1728b82  sign-off    -33.6   -0.5k   +0.7    0         0     61,087   10,407
 010_threshold_swaps   8e68199  sign-off    +11.4   0       +0.7    --        0     61,087   10,407
 011_b0_refit          83b2da8  sign-off    +10.1   0       -3.4    0         70    60,341   --
+012_kept_wire_eco     da8ffe0  ECO route   +10.5   0       +1.9    --        29    61,351   --
 ====================  =======  ==========  ======  ======  ======  ========  ====  =======  ======
 
 Run 003 stopped in detailed routing. Its timing is as the route stage's gate read it, and its DRC
@@ -43,6 +44,10 @@ Run 010 is the threshold-swap stage on run 009's routed ECO database, so its ove
 its DRC count is the router's (run 009's ECO route). Run 011 is B0, from run 009's final layout:
 its overflow is that of its own global route, its DRC count the markers that its ECO route left,
 and its timing the sign-off run's (hold the worst of all modes and corners).
+
+Run 012 is the ECO stage with the unchanged nets' wires kept, on run 009's routed layout, so its
+overflow is run 009's. Its timing is the threshold-swap stage's own extraction (hold the worst of SS
+and FF), and its DRC count the markers that its ECO route left. It was not signed off.
 
 runs/signoff.csv holds the figures of the latest sign-off run made with --record. It is written by
 the signoff command and not edited by hand.
