@@ -11,6 +11,7 @@ set clock_slew_max   55.0
 set clock_leaf_cell  BUFx4_ASAP7_75t_L
 set clock_leaf_loads 10
 set clock_reach      60.0
+set clock_fast_leaf  BUFx12_ASAP7_75t_SL
 
 # Registers on a path from or to a data port, found through the logic between
 proc port_registers {block} {
@@ -179,6 +180,7 @@ proc balance_port_registers {block round measured} {
   # Moving a whole leaf up instead adds its load to the net above and moves every other leaf there.
   set regrouped 0
   set gated     {}
+  set faster    {}
   dict for {driver pins} $late {
     if {[dict exists $slow $driver] || ![regexp {^BUF} [[$driver getMaster] getName]]} continue
     set start      [clock_pin_arrival [sta::find_pin [$driver getName]/A]]
@@ -207,7 +209,11 @@ proc balance_port_registers {block round measured} {
       set inst [$parent getInst]
     }
     if {$best eq "" || $nearest >= $::clock_window} {
-      if {[regexp {^ICG} [[$inst getMaster] getName]]} { dict lappend gated $inst {*}$pins }
+      if {[regexp {^ICG} [[$inst getMaster] getName]]} {
+        dict lappend gated $inst {*}$pins
+      } else {
+        lappend faster $driver
+      }
       if {[info exists ::env(CLOCK_DEBUG)]} { puts "late [$driver getName] kept, nearest $nearest ps" }
       continue
     }
@@ -253,6 +259,17 @@ proc balance_port_registers {block round measured} {
     incr raised
   }
 
+  # A late leaf that no net within reach can replace, such as one at the end of a long wire, is made faster: the
+  # largest leaf cell, in SLVT.
+  set hastened 0
+  foreach driver [lsort -unique $faster] {
+    set master [[ord::get_db] findMaster $::clock_fast_leaf]
+    if {[$driver getMaster] eq $master} continue
+    lappend ::clock_undo [list master $driver [$driver getMaster]]
+    $driver swapMaster $master
+    incr hastened
+  }
+
   # new nets must have parasitics before insert_buffer takes them (EST-0104)
   estimate_parasitics -placement
   set existing {}
@@ -282,16 +299,20 @@ proc balance_port_registers {block round measured} {
     }
     incr delayed $count
   }
-  puts "Clock    round $round: $moved slow pins and $regrouped late port registers on new leaves, $raised clock gates\
-    raised, $delayed delay buffers"
+  puts "Clock    round $round: $moved slow pins and $regrouped late port registers on new leaves, $hastened leaves\
+    made faster, $raised clock gates raised, $delayed delay buffers"
   detailed_placement
-  return [expr {$moved + $regrouped + $raised + $delayed}]
+  return [expr {$moved + $regrouped + $hastened + $raised + $delayed}]
 }
 
 # Takes back the last round's changes, latest first. New leaves for slow pins stay.
 proc undo_port_round {block} {
   foreach change [lreverse $::clock_undo] {
     lassign $change kind object pins
+    if {$kind eq "master"} {
+      $object swapMaster $pins
+      continue
+    }
     if {$kind eq "reconnect"} {
       $object disconnect
       $object connect $pins
