@@ -573,8 +573,9 @@ measurement:
   each), fed from the net up their clock path whose arrival, with a leaf's delay, comes nearest
   the mean. The path is followed through buffers only, never past a clock gate, and only to a net
   that already reaches within 60 um of the registers.
-- Where that does not reach the mean, the late registers sit behind a late clock gate, and the
-  gate is fed from higher up its own clock path.
+- Where that does not reach the mean, late registers behind a late clock gate have the gate fed
+  from higher up its own clock path, and a late leaf that no net within reach can replace, such as
+  one at the end of a long wire, becomes a BUFx12 in SLVT.
 - Port registers that arrive more than 20 ps early get delay buffers ahead of them.
 
 The rounds stop once the port registers are within 30 ps of the mean. A round is kept if it
@@ -583,8 +584,10 @@ farthest out by more than 1 ps. Any other round is taken back. An earlier versio
 up a level instead, which adds their load to the net above and moves every other leaf there: run
 009 ended a round at 54.6 ps after a best round of 37.9 ps, and run 011 at 69.1 ps after 59.2 ps,
 with the CW forward credit count registers behind two delay buffers that an earlier round had
-added. On run 011's tree the present rounds took the farthest port register from 87.9 ps to
-39.8 ps on placement estimates (tile_out_valid, at the end of the north-east leaf).
+added. On run 011's tree the rounds took the farthest port register from 87.9 ps to 39.8 ps on
+placement estimates (tile_out_valid, at the end of the north-east leaf). On a new B0 tree (run 013)
+the west end's leaves, driven over 112 um of wire, held the farthest port register at 46.1 ps until
+six of them became faster leaves, which brought it to 33.9 ps.
 
 Clock nets are routed on M5 to M7. The SRAMs block M1 to M4, and in the first full pass the
 clock trunk, which was allowed on M4, detoured round the macro row: under global-route parasitics
@@ -600,20 +603,45 @@ include the clock nets, first and resistance-aware, on the low-resistance upper 
 tree then spreads over 34 ps. The tree builder's non-default rules are removed from the clock nets
 before the global route, because such nets stopped the resistance-aware router in run 006.
 
-11.2 Repair on the routed layout
+11.2 Slew repair on the global route
+------------------------------------
+
+Most slew misses sit on the 256-bit buses, whose placement repeaters lie in the bank channels and
+drive nets across the SRAMs. Over the macro row M6 is the only horizontal layer, and where its
+tracks are full the router takes such a net round the row on M2 to M4. On run 012's global route
+the net from place28197 (BUFx10 at x = 363 um) to loads at x = 209, 273 and 361 um reached 724 ps
+at place28196/A against the 320 ps limit. The placement estimate cannot see these detours, and a
+repair before the route misses them: repaired on a first global route and routed again, the same
+layout had 280 pins over the limit on the new route.
+
+The repair therefore follows the global route that detailed routing keeps. The global-route stage
+writes its parasitics as a SPEF, and the next stage (flow/grt_repair.tcl) repairs slew and
+capacitance on it with a 25% margin, since on run 009's routed layout the extracted slew of pins
+above 250 ps was 1.19 (median) to 1.36 (90th percentile) times the global-route estimate. The
+repair does not run in the router's incremental mode, which stopped with GRT-0183 (heap underflow
+in 3D maze routing) on a new buffer's net in runs 009 and 012. New and resized cells are legalized
+with every other cell locked, a fresh global route gives the changed nets their guides, and every
+other net gets its old guides back.
+
+11.3 Repair on the routed layout
 --------------------------------
 
 The timing and electrical repair that ends the flow works on extracted parasitics of the routed
-layout, in two stages.
+layout, in three stages.
 
-The ECO stage (flow/eco.tcl) extracts the routed layout and repairs slew and capacitance with a
-15% margin, setup at SS with a 35 ps margin and hold at SS and FF with a 5 ps margin. The mode
-pins (scan_enable, test_mode) are held by case analysis in every mode, and the repair leaves a net
-so held alone, so their case analysis is lifted for the slew and capacitance repair: in run
-009_clock_routing a clock gate's test-enable pin on the scan-enable tree ended at 427 ps against
-the 320 ps limit. New and resized cells are legalized with every other cell locked, and every
-net is then routed again in a session of its own. Routing only the changed nets, with the other
-nets' wires kept, did not save time or memory with this router (run 010_threshold_swaps).
+Extraction rewrites the routed wires and drops the router's patches, so it runs in a session of
+its own (flow/extract.tcl) that writes only the SPEF. The ECO stage (flow/eco.tcl) reads it and
+repairs slew and capacitance with a 15% margin, setup at SS with a 35 ps margin and hold at SS and
+FF with a 5 ps margin. The mode pins (scan_enable, test_mode) are held by case analysis in every
+mode, and the repair leaves a net so held alone, so their case analysis is lifted for the slew and
+capacitance repair: in run 009_clock_routing a clock gate's test-enable pin on the scan-enable tree
+ended at 427 ps against the 320 ps limit. New and resized cells are legalized with every other
+cell locked, the changed nets get guides as in 11.2, and the layout is routed again in a session
+of its own. With ECO_KEEP_WIRES=1 the unchanged nets keep their wires, and the router only adds
+and mends. In run 009 and run 010 that failed with 1.3 million end markers at the kept wires,
+because the ECO stage then extracted in its own session and wrote the database without the
+patches. With the SPEF from a session of its own the router's first iteration met 14,086 markers
+(run 012).
 
 Nets routed anew end up a little off the parasitics that the repair saw, so the last stage
 (flow/eco_vt.tcl) repairs what is left without moving a wire. It extracts the routed layout and
@@ -623,7 +651,7 @@ Registers, clock gates and clock-tree cells keep their flavour, so that the tree
 shift paths keep their delays. A swap on a hold path that ends under 3 ps at SS or FF is undone.
 Sign-off then extracts the same wires as the stage did.
 
-11.3 Scan
+11.4 Scan
 ---------
 
 Full scan uses 16 chains, scan_in[15:0] to scan_out[15:0]. No chain mixes clock domains: chain 15

@@ -4,7 +4,7 @@
 
 source flow/setup.tcl
 source flow/report.tcl
-load_stage 5_1_grt_slew
+load_stage 5_1_cts
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 estimate_parasitics -placement
@@ -34,10 +34,9 @@ foreach {layer adjustment} {M2 0.15 M3 0.15 M4 0.05 M5 0.15 M6 0.05 M7 0.15} {
 # It stopped run 006's repair with GRT-0183 (heap underflow in 3D maze routing), an error reported on nets with a
 # non-default rule, so the tree builder's rules (double spacing on the trunk) are removed first. The B0 trial of
 # run 009 met it again on a new buffer's net without such a rule, in the repair after the route.
-# Slew and capacitance were repaired on a first global route in the stage before (grt_repair.tcl), so that their
-# buffers are routed here with everything else: repaired after the route, in the router's incremental mode, a new
-# buffer's net stopped the flow with GRT-0183 (runs 009 and 012). Long wires of the placement estimate are repaired
-# again before the route.
+# Slew, capacitance and long wires are repaired on placement estimates before the route, and on this route's
+# parasitics in the next stage (grt_repair.tcl): repaired here, in the router's incremental mode, a new buffer's net
+# stopped the flow with GRT-0183 (runs 009 and 012).
 repair_design
 
 set ndr_nets 0
@@ -103,7 +102,7 @@ foreach layer [[ord::get_db_tech] getLayers] {
     $capacity [expr {$capacity > 0 ? 100.0 * $usage / $capacity : 0}] [expr {100 * $peak}]]
 }
 
-estimate_parasitics -global_routing
+estimate_parasitics -global_routing -spef_file $build/5_1_grt.spef
 report_stage 5_1_grt
 report_wire_length -global_route -summary
 write_db $build/5_1_grt.odb

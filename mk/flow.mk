@@ -65,13 +65,13 @@ $(FLOW_BUILD)/4_place.odb: $(FLOW_BUILD)/4_1_global.odb flow/place.tcl
 $(FLOW_BUILD)/5_1_cts.odb: $(FLOW_BUILD)/4_place.odb flow/cts.tcl flow/clock_balance.tcl flow/report.tcl $(FLOW_SDC)
 	$(call FLOW_RUN,cts)
 
-$(FLOW_BUILD)/5_1_grt_slew.odb: $(FLOW_BUILD)/5_1_cts.odb flow/grt_repair.tcl
-	$(call FLOW_RUN,grt_repair)
-
-$(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/5_1_grt_slew.odb flow/global_route.tcl
+$(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/5_1_cts.odb flow/global_route.tcl
 	$(call FLOW_RUN,global_route)
 
-$(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_grt.odb flow/route.tcl
+$(FLOW_BUILD)/5_1_slew.odb: $(FLOW_BUILD)/5_1_grt.odb flow/grt_repair.tcl flow/guides.tcl
+	$(call FLOW_RUN,grt_repair)
+
+$(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_slew.odb flow/route.tcl
 	$(call FLOW_RUN,route)
 
 $(FLOW_BUILD)/5_3_eco_before.spef: $(FLOW_BUILD)/5_2_route.odb flow/extract.tcl

@@ -26,26 +26,29 @@ strip north of it is 5.94 um shorter than in A0.
 
 ## Status
 
-The design is not signed off. The RTL and the A0 outline are frozen (specification, sections 8.1
-and 9.1). The best A0 layout is run 010 (runs/010_threshold_swaps, sign-off on commit 8e68199):
-run 009's routed layout with 275 cells on failing paths and nets moved to their SLVT flavour by a
-new last stage that moves no wire (specification 11.2). Its whole sign-off run passed 27 checks:
-setup is met in every mode and corner (+11.4 ps at SS), and so are hold, the port-register spread
-(40.9 ps against 44.4 ps) and the clock-pin slew (37.5 ps against 60 ps). One A0 target stays open
-in signoff/pending: 83 pins over the slew limit at SS, on nets whose drivers are SLVT already and
-which need buffers and a new route. The B0 refit (run 011_b0_refit, from run 009's final netlist) is routed for the first time: its
-floorplan keeps the SRAM row on A0's M4 track offset, its own checks all pass (utilization 43.3%
-against 48%, the pin comparison, scan shift of the restitched chains, views), its netlist is proved
-equal to A0's, and setup is met (+10.1 ps at SS). Open on B0: hold at FF (-3.4 ps on 2 endpoints at
-the ring_cw_tx_credit input), the port-register spread (66.6 ps at the CW forward unit's credit
-count, against 44.4 ps) and clock-pin slew (75.8 ps on 2 pins at TT), 208 slew pins, and 70 router markers that the ECO route left over
-the macro row, 20 of which LVS finds as shorts. The slew misses of both revisions come from repeaters placed against the
-platform's single wire estimate, which under-counts the resistance of M2 and M3 (runs/011). The
-ECO stage's new 15% slew margin did not hold through B0's second route (816 nets repaired, 245
-over again before the threshold swaps); repair with margin from placement on is the next step and
-is not made yet. Neither revision has SIGNOFF PASS,
-and release 1.0 is not made. The table gives each target of the requirements
-against the best measured figure, with the run or check that made it and the commit it ran on.
+The design is not signed off, and release 1.0 is not made. The RTL and the A0 outline are frozen
+(specification, sections 8.1 and 9.1). The best A0 layout is still run 010 (runs/010_threshold_swaps,
+sign-off on commit 8e68199), whose whole sign-off run passed 27 checks: setup is met in every mode
+and corner (+11.4 ps at SS), and so are hold, the port-register spread (40.9 ps against 44.4 ps)
+and the clock-pin slew (37.5 ps against 60 ps). One A0 target stays open in signoff/pending: 83
+pins over the slew limit at SS. The best B0 layout is still run 011 (runs/011_b0_refit): its own
+checks all pass, its netlist is proved equal to A0's and setup is met, while hold at FF (-3.4 ps),
+the port-register spread (66.6 ps), clock-pin slew (75.8 ps on 2 pins), 208 slew pins and 20 LVS
+shorts among the ECO route's markers are open.
+
+The slew misses of both revisions are bus nets across the macro row, where M6 is the only
+horizontal layer and is full, so the router sends some of them round the row on M2 to M4. These
+detours are not known before the route and change from one route to the next: slew repaired with a
+25% margin on a first global route left the routed A0 layout with 393 pins over the limit against
+276 without it (run 013), and the ECO stage's 15% margin on the extracted layout left 57 after the
+threshold swaps (run 012, not signed off). The port-register balancing now takes back a round that
+moves the registers out (A0: 37.9 ps on estimates, where run 009 kept a round at 54.6 ps) and gives
+late port registers leaves of their own, or faster leaves where no net within reach can feed
+them: a new B0 tree reached 33.9 ps on estimates, where the west end's leaves, driven over 112 um of
+wire, had held it at 46.1 ps (run 013; not routed yet). The ECO route that keeps unchanged wires
+is slower than a whole route and leaves markers (run 012), so it stays off. The table gives each
+target of the requirements against the best measured figure, with the run or check that made it
+and the commit it ran on.
 
 | Target | Required | A0 | B0 | From (run, commit) | State |
 |---|---|---|---|---|---|
@@ -114,37 +117,40 @@ models at SS, TT and FF, netlists, SPEF at each corner, SDC by mode and pin map.
 
 The A0 flow runs synthesis, floorplan and power grid, global placement with the forward units and
 port registers held at their edges, placement, the clock tree with port-register balancing,
-global routing with setup repair, detailed routing, the ECO stage (hold, slew and setup repair on
-the extracted routed layout, then a new detailed route in a session of its own), the
+global routing with setup repair, slew repair on the global route's parasitics (specification
+11.2), detailed routing, extraction in a session of its own, the ECO stage (hold, slew and setup
+repair on the extracted routed layout, then a new detailed route in a session of its own), the
 threshold-swap stage (cells on the paths and nets that still fail moved to their SLVT flavour,
-which has the same layout, so no wire moves; specification 11.2) and finishing.
+which has the same layout, so no wire moves; specification 11.3) and finishing.
 Each stage saves its database in build/flow. The measured stage times on this machine are below,
-each from the run named in its row; B0's come from run 011 (5 threads to global route, 8 after).
+each from the run named in its row.
 
 | Stage | A0 time | A0 peak memory | B0 time | B0 peak memory | Runs |
 |---|---|---|---|---|---|
 | Synthesis | 1.7 min | 0.6 GB | (A0's netlist) | -- | 004 |
-| Floorplan, power grid | 0.3 min, 0.6 min | 0.8 GB, 1.0 GB | 0.7 min, 0.7 min | 1.7 GB, 1.6 GB | 006, 008; 011 |
-| Global placement (twice for A0) | 16.0 min | 1.4 GB | 28.9 min | 2.0 GB | 007; 011 |
-| Placement | 2.2 min | 1.4 GB | 2.5 min | 2.0 GB | 007; 011 |
-| Clock tree and repair | 23.8 min | 2.0 GB | 9.1 min | 2.6 GB | 007; 011 |
-| Global route and setup repair | 18.5 min on 6 threads | 2.9 GB | 17.7 min | 3.4 GB | 009; 011 |
-| Detailed route | 68.1 min on 7 threads, shared | 22.1 GB | 89.6 min on 8 threads | 23.2 GB | 009; 011 |
-| ECO repair | 7.1 min | 4.9 GB | 9.6 min | 5.4 GB | 009; 011 |
-| ECO detailed route | 91.0 min on 8 threads, shared | 21.5 GB | 144.6 min on 8 threads (12 iterations, 70 markers left) | 29.4 GB | 009; 011 |
+| Floorplan, power grid | 0.3 min, 0.6 min | 0.8 GB, 1.0 GB | 0.6 min, 0.6 min | 1.7 GB, 1.6 GB | 006, 008; 013 |
+| Global placement (twice for A0) | 16.0 min | 1.4 GB | 29.0 min | 2.0 GB | 007; 013 |
+| Placement | 2.7 min | 1.4 GB | 2.2 min | 2.0 GB | 013 |
+| Clock tree and repair | 29.2 min | 2.0 GB | 13.9 min | 2.6 GB | 013 |
+| Global route and setup repair | 16.0 min | 2.8 GB | 15.5 min | 3.4 GB | 013 |
+| Slew repair on the global route | 16.0 min (first-route version) | 3.2 GB | 14.9 min | 5.1 GB | 013 |
+| Detailed route | 91.8 min on 8 threads, shared | 25.1 GB | 89.6 min on 8 threads | 23.2 GB | 013; 011 |
+| Extraction | 1.2 min | 1.0 GB | -- | -- | 012 |
+| ECO repair | 8.7 min | 4.9 GB | 9.6 min | 5.4 GB | 012; 011 |
+| ECO detailed route | 91.0 min on 8 threads, shared (139.4 min with the unchanged wires kept, 29 markers left) | 21.5 GB (23.8 GB) | 144.6 min on 8 threads (12 iterations, 70 markers left) | 29.4 GB | 009 (012); 011 |
 | Threshold swaps | 3.3 min on 4 threads | 2.5 GB | 3.0 min | 3.4 GB | 010; 011 |
 | Finishing, GDS | 4.5 min, 0.5 min | 5.1 GB, 1.7 GB | about 5 min, 0.5 min | -- | 010; 011 |
-| Whole sign-off command | 128 min on 7 threads, shared | about 10 GB (run 005) | running when this page was written (12 threads) | -- | 010; 011 |
+| Whole sign-off command | 128 min on 7 threads, shared | about 10 GB (run 005) | not timed whole (run 011 stopped with the session) | -- | 010; 011 |
 
-Two detailed routes cannot share the machine (47 GB): B0's ECO route alone peaked at 29.4 GB. A full
-make signoff of both revisions from a clean checkout has not yet been timed. Summed from the stage
-times above, the A0 flow takes about 4 hours, and the B0 flow another 5.2 hours after it, with
-A0's sign-off beside it, and B0's sign-off about 2 hours more: about 11 hours in all, against the
-6 hours aimed at. The two full detailed routes of each revision are 60% of it. Routing only the
-nets that the ECO stage changed does not save time or memory with this router (runs 009 and 010),
-so the next saving has to come from a flow that needs no second route: repair with enough margin
-before the first route (hold, and slew on repeaters placed against the routed wires' resistance)
-so that the threshold-swap stage can close the rest.
+Unless a row says otherwise, stages ran on 4 threads beside other runs. Two detailed routes cannot
+share the machine (47 GB): each peaks at 22 to 25 GB, and B0's ECO route reached 29.4 GB. A full
+make signoff of both revisions from a clean checkout has not been run. Summed from the stage times
+above, the A0 flow takes about 4.5 hours and the B0 flow another 5 hours after it, with A0's
+sign-off beside it, and B0's sign-off about 2 hours more: about 11 hours in all, against the 6
+hours aimed at. The two detailed routes of each revision are 60% of it. Routing only the nets that
+the ECO stage changed, with every other wire kept, took longer than a whole route and did not end
+clean (run 012), and repairing slew before the first route did not spare the ECO route (run 013),
+so the six-hour aim is not met.
 
 ## Other targets
 
