@@ -603,25 +603,25 @@ include the clock nets, first and resistance-aware, on the low-resistance upper 
 tree then spreads over 34 ps. The tree builder's non-default rules are removed from the clock nets
 before the global route, because such nets stopped the resistance-aware router in run 006.
 
-11.2 Slew repair on the global route
-------------------------------------
+11.2 Slew and the macro row
+---------------------------
 
 Most slew misses sit on the 256-bit buses, whose placement repeaters lie in the bank channels and
 drive nets across the SRAMs. Over the macro row M6 is the only horizontal layer, and where its
-tracks are full the router takes such a net round the row on M2 to M4. On run 012's global route
+tracks are full the router takes such a net round the row on M2 to M4. On run 013's global route
 the net from place28197 (BUFx10 at x = 363 um) to loads at x = 209, 273 and 361 um reached 724 ps
-at place28196/A against the 320 ps limit. The placement estimate cannot see these detours, and a
-repair before the route misses them: repaired on a first global route and routed again, the same
-layout had 280 pins over the limit on the new route.
+at place28196/A against the 320 ps limit. The placement estimate cannot see these detours, and they
+change from one route to the next, so slew is repaired on the extracted routed layout (11.3), with
+slew and capacitance repaired before the global route on placement estimates only.
 
-The repair therefore follows the global route that detailed routing keeps. The global-route stage
-writes its parasitics as a SPEF, and the next stage (flow/grt_repair.tcl) repairs slew and
-capacitance on it with a 25% margin, since on run 009's routed layout the extracted slew of pins
-above 250 ps was 1.19 (median) to 1.36 (90th percentile) times the global-route estimate. The
-repair does not run in the router's incremental mode, which stopped with GRT-0183 (heap underflow
-in 3D maze routing) on a new buffer's net in runs 009 and 012. New and resized cells are legalized
-with every other cell locked, a fresh global route gives the changed nets their guides, and every
-other net gets its old guides back.
+Two repairs on the global route were tried in run 013 and are not part of the flow. Repaired with a
+25% margin on a first global route, which was then routed again from scratch, the routed A0 layout
+had 393 pins over the limit against run 009's 276 without it. Repaired with the same margin on the
+global route that detailed routing keeps (changed nets routed afresh, every other net keeping its
+guides), B0 still had 312 pins over the limit on that route (549 before), and setup fell from
++20.1 ps to -30.3 ps. A repair on the router's own parasitics routes new nets in its incremental
+mode, which stopped with GRT-0183 (heap underflow in 3D maze routing) on a new buffer's net in runs
+009 and 013, so every repair reads the route as a SPEF.
 
 11.3 Repair on the routed layout
 --------------------------------
@@ -636,12 +636,13 @@ FF with a 5 ps margin. The mode pins (scan_enable, test_mode) are held by case a
 mode, and the repair leaves a net so held alone, so their case analysis is lifted for the slew and
 capacitance repair: in run 009_clock_routing a clock gate's test-enable pin on the scan-enable tree
 ended at 427 ps against the 320 ps limit. New and resized cells are legalized with every other
-cell locked, the changed nets get guides as in 11.2, and the layout is routed again in a session
-of its own. With ECO_KEEP_WIRES=1 the unchanged nets keep their wires, and the router only adds
-and mends. In run 009 and run 010 that failed with 1.3 million end markers at the kept wires,
-because the ECO stage then extracted in its own session and wrote the database without the
-patches. With the SPEF from a session of its own the router's first iteration met 14,086 markers
-(run 012).
+cell locked, the changed nets get guides from a fresh global route while every other net keeps its
+old guides, and every net is routed again in a session of its own. With ECO_KEEP_WIRES=1 the
+unchanged nets keep their wires instead. In runs 009 and 010 that met 1.3 million end markers at
+the kept wires, because the ECO stage then extracted in the same session and wrote the database
+without the patches. With the SPEF from a session of its own (run 012) the first iteration met
+14,086 markers, but the route took 139 minutes against 87 for a whole route and left 29 markers on
+M6 over the macro row, so the option stays off.
 
 Nets routed anew end up a little off the parasitics that the repair saw, so the last stage
 (flow/eco_vt.tcl) repairs what is left without moving a wire. It extracts the routed layout and

@@ -34,9 +34,10 @@ foreach {layer adjustment} {M2 0.15 M3 0.15 M4 0.05 M5 0.15 M6 0.05 M7 0.15} {
 # It stopped run 006's repair with GRT-0183 (heap underflow in 3D maze routing), an error reported on nets with a
 # non-default rule, so the tree builder's rules (double spacing on the trunk) are removed first. The B0 trial of
 # run 009 met it again on a new buffer's net without such a rule, in the repair after the route.
-# Slew, capacitance and long wires are repaired on placement estimates before the route, and on this route's
-# parasitics in the next stage (grt_repair.tcl): repaired here, in the router's incremental mode, a new buffer's net
-# stopped the flow with GRT-0183 (runs 009 and 012).
+# Slew, capacitance and long wires are repaired on placement estimates before the route. Repaired after it, in the
+# router's incremental mode, a new buffer's net stopped the flow with GRT-0183 (runs 009 and 013), and repaired on
+# the route read back as a SPEF, the routed layout kept as many misses as without it, since the new buffers' nets and
+# the next route take detours of their own round the macro row (run 013).
 repair_design
 
 set ndr_nets 0
@@ -102,7 +103,7 @@ foreach layer [[ord::get_db_tech] getLayers] {
     $capacity [expr {$capacity > 0 ? 100.0 * $usage / $capacity : 0}] [expr {100 * $peak}]]
 }
 
-estimate_parasitics -global_routing -spef_file $build/5_1_grt.spef
+estimate_parasitics -global_routing
 report_stage 5_1_grt
 report_wire_length -global_route -summary
 write_db $build/5_1_grt.odb

@@ -4,7 +4,7 @@
 
 source flow/setup.tcl
 source flow/report.tcl
-load_stage 5_1_slew
+load_stage 5_1_grt
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 estimate_parasitics -global_routing

@@ -47,10 +47,7 @@ $(B0_BUILD)/5_1_cts.odb: $(B0_BUILD)/4_place.odb flow/cts.tcl flow/clock_balance
 $(B0_BUILD)/5_1_grt.odb: $(B0_BUILD)/5_1_cts.odb flow/global_route.tcl
 	$(call B0_RUN,global_route,flow/global_route.tcl)
 
-$(B0_BUILD)/5_1_slew.odb: $(B0_BUILD)/5_1_grt.odb flow/grt_repair.tcl flow/guides.tcl
-	$(call B0_RUN,grt_repair,flow/grt_repair.tcl)
-
-$(B0_BUILD)/5_2_route.odb: $(B0_BUILD)/5_1_slew.odb flow/route.tcl
+$(B0_BUILD)/5_2_route.odb: $(B0_BUILD)/5_1_grt.odb flow/route.tcl
 	$(call B0_RUN,route,flow/route.tcl)
 
 $(B0_BUILD)/5_3_eco_before.spef: $(B0_BUILD)/5_2_route.odb flow/extract.tcl

@@ -68,10 +68,7 @@ $(FLOW_BUILD)/5_1_cts.odb: $(FLOW_BUILD)/4_place.odb flow/cts.tcl flow/clock_bal
 $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/5_1_cts.odb flow/global_route.tcl
 	$(call FLOW_RUN,global_route)
 
-$(FLOW_BUILD)/5_1_slew.odb: $(FLOW_BUILD)/5_1_grt.odb flow/grt_repair.tcl flow/guides.tcl
-	$(call FLOW_RUN,grt_repair)
-
-$(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_slew.odb flow/route.tcl
+$(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_grt.odb flow/route.tcl
 	$(call FLOW_RUN,route)
 
 $(FLOW_BUILD)/5_3_eco_before.spef: $(FLOW_BUILD)/5_2_route.odb flow/extract.tcl

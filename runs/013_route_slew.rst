@@ -85,3 +85,14 @@ The slew repair on a first global route made the routed layout worse: 393 pins o
 against run 009's 276, with the same worst nets (place28229/A at 563 ps, place28196/A at 562 ps).
 The 20 ps setup margin at global route gained 9.5 ps after routing. A0's ECO route was not run in
 this session, so that B0's detailed route could use the machine.
+
+Decision
+========
+
+Neither repair on the global route is kept in the flow (commit after 6584798): the first-route
+version made the routed A0 layout worse, and the kept-route version cost B0 50 ps of setup on the
+global route while the route it keeps still had 312 pins over the limit. The global-route stage
+repairs slew on placement estimates before the route, as in run 009, and keeps the 20 ps setup
+margin, which gained 9.5 ps on the routed A0 layout. Slew is repaired on the extracted routed
+layout by the ECO stage. B0's detailed route from the kept-route version (build/b0u, 8 threads) was
+still running when this record was written.

@@ -117,8 +117,8 @@ models at SS, TT and FF, netlists, SPEF at each corner, SDC by mode and pin map.
 
 The A0 flow runs synthesis, floorplan and power grid, global placement with the forward units and
 port registers held at their edges, placement, the clock tree with port-register balancing,
-global routing with setup repair, slew repair on the global route's parasitics (specification
-11.2), detailed routing, extraction in a session of its own, the ECO stage (hold, slew and setup
+global routing with setup repair, detailed routing, extraction in a session of its own, the ECO
+stage (hold, slew and setup
 repair on the extracted routed layout, then a new detailed route in a session of its own), the
 threshold-swap stage (cells on the paths and nets that still fail moved to their SLVT flavour,
 which has the same layout, so no wire moves; specification 11.3) and finishing.
@@ -133,7 +133,7 @@ each from the run named in its row.
 | Placement | 2.7 min | 1.4 GB | 2.2 min | 2.0 GB | 013 |
 | Clock tree and repair | 29.2 min | 2.0 GB | 13.9 min | 2.6 GB | 013 |
 | Global route and setup repair | 16.0 min | 2.8 GB | 15.5 min | 3.4 GB | 013 |
-| Slew repair on the global route | 16.0 min (first-route version) | 3.2 GB | 14.9 min | 5.1 GB | 013 |
+| Slew repair on the global route (tried, not in the flow) | 16.0 min (first-route version) | 3.2 GB | 14.9 min (kept-route version) | 5.1 GB | 013 |
 | Detailed route | 91.8 min on 8 threads, shared | 25.1 GB | 89.6 min on 8 threads | 23.2 GB | 013; 011 |
 | Extraction | 1.2 min | 1.0 GB | -- | -- | 012 |
 | ECO repair | 8.7 min | 4.9 GB | 9.6 min | 5.4 GB | 012; 011 |
