@@ -35,9 +35,9 @@ foreach {layer adjustment} {M2 0.15 M3 0.15 M4 0.05 M5 0.15 M6 0.05 M7 0.15} {
 # non-default rule, so the tree builder's rules (double spacing on the trunk) are removed first. The B0 trial of
 # run 009 met it again on a new buffer's net without such a rule, in the repair after the route.
 # Slew, capacitance and long wires are repaired on placement estimates before the route. Repaired after it, in the
-# router's incremental mode, a new buffer's net stopped the flow with GRT-0183 (runs 009 and 013), and repaired on
-# the route read back as a SPEF, the routed layout kept as many misses as without it, since the new buffers' nets and
-# the next route take detours of their own round the macro row (run 013).
+# router's incremental mode, a new buffer's net stopped the flow with GRT-0183 (runs 009 and 013). Repaired on a
+# first route read back as a SPEF, the routed A0 layout had more misses than without it (393 pins against 276),
+# since the next route took detours of its own round the macro row (run 013). Slew is left to the ECO stage.
 repair_design
 
 set ndr_nets 0

@@ -89,7 +89,7 @@ this session, so that B0's detailed route could use the machine.
 Decision
 ========
 
-Neither repair on the global route is kept in the flow (commit after 6584798): the first-route
+Neither repair on the global route is kept in the flow (commit af752cd): the first-route
 version made the routed A0 layout worse, and the kept-route version cost B0 50 ps of setup on the
 global route while the route it keeps still had 312 pins over the limit. The global-route stage
 repairs slew on placement estimates before the route, as in run 009, and keeps the 20 ps setup
