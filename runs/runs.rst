@@ -26,6 +26,7 @@ Run                   Commit   Stage       WNS     TNS     Hold    Overflow  DRC
 010_threshold_swaps   8e68199  sign-off    +11.4   0       +0.7    --        0     61,087   10,407
 011_b0_refit          83b2da8  sign-off    +10.1   0       -3.4    0         70    60,341   --
 012_kept_wire_eco     da8ffe0  ECO route   +10.5   0       +1.9    --        29    61,351   --
+013_route_slew        2d8f1e7  det. rte.   -68.9   -7.6k   -30.5   0         0     61,293   --
 ====================  =======  ==========  ======  ======  ======  ========  ====  =======  ======
 
 Run 003 stopped in detailed routing. Its timing is as the route stage's gate read it, and its DRC
@@ -48,6 +49,10 @@ and its timing the sign-off run's (hold the worst of all modes and corners).
 Run 012 is the ECO stage with the unchanged nets' wires kept, on run 009's routed layout, so its
 overflow is run 009's. Its timing is the threshold-swap stage's own extraction (hold the worst of SS
 and FF), and its DRC count the markers that its ECO route left. It was not signed off.
+
+Run 013's row is A0 (build/flow13): its timing is the flow's own extraction of the routed layout
+before the ECO stage, with hold at SS, and its DRC count the router's. Its B0 builds reached the
+global route and, for build/b0u, detailed routing.
 
 runs/signoff.csv holds the figures of the latest sign-off run made with --record. It is written by
 the signoff command and not edited by hand.
