@@ -587,7 +587,9 @@ with the CW forward credit count registers behind two delay buffers that an earl
 added. On run 011's tree the rounds took the farthest port register from 87.9 ps to 39.8 ps on
 placement estimates (tile_out_valid, at the end of the north-east leaf). On a new B0 tree (run 013)
 the west end's leaves, driven over 112 um of wire, held the farthest port register at 46.1 ps until
-six of them became faster leaves, which brought it to 33.9 ps.
+six of them became faster leaves, which brought it to 33.9 ps. On A0's placement the same rounds
+ended at 47.3 ps, where rounds that moved whole leaves up had reached 37.9 ps, so the rounds do not
+yet serve both outlines.
 
 Clock nets are routed on M5 to M7. The SRAMs block M1 to M4, and in the first full pass the
 clock trunk, which was allowed on M4, detoured round the macro row: under global-route parasitics

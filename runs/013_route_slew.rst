@@ -37,7 +37,15 @@ x = 109 um; no net up their path reaches within 60 um of them, so no round could
 lighter leaf beside them (a trial that was not kept) left another register at 52.5 ps. The stage
 took 13.9 minutes. A second B0 tree from the same placement (build/b0v, commit 3fd8ab6) turns such a
 leaf into a BUFx12 in SLVT: six leaves at the west end were, and the farthest port register came to
-33.9 ps, with 15 port registers beyond 20 ps against 32. That tree was not routed in this run. On run 011's finished B0 tree, the same rounds took the farthest port register
+33.9 ps, with 15 port registers beyond 20 ps against 32. That tree was not routed in this run.
+
+The same code on A0's placement (build/flow15, commit 3fd8ab6) did worse than the earlier rounds
+that moved whole leaves up: its first round gave 86 late port registers leaves of their own and
+made 8 leaves faster, which left u_ccw_forward.tx_valid at 47.3 ps (from 61.8 ps), and its second
+round was taken back at 47.7 ps. The rounds of commit da8ffe0 had reached 37.9 ps on the same
+placement by moving 20 leaves up. So neither way of handling a late leaf serves both trees: moving
+the leaf up suits A0's west end, a faster leaf suits B0's. A round that tries both and keeps the
+better is the next change; it is not made yet. On run 011's finished B0 tree, the same rounds took the farthest port register
 from 87.9 ps (the CW forward credit count, behind two delay buffers that an earlier round had
 added) to 39.8 ps.
 

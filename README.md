@@ -45,7 +45,8 @@ threshold swaps (run 012, not signed off). The port-register balancing now takes
 moves the registers out (A0: 37.9 ps on estimates, where run 009 kept a round at 54.6 ps) and gives
 late port registers leaves of their own, or faster leaves where no net within reach can feed
 them: a new B0 tree reached 33.9 ps on estimates, where the west end's leaves, driven over 112 um of
-wire, had held it at 46.1 ps (run 013; not routed yet). The ECO route that keeps unchanged wires
+wire, had held it at 46.1 ps, but on A0's placement the same rounds ended at 47.3 ps against 37.9 ps
+with whole leaves moved up (run 013; neither tree routed yet). The ECO route that keeps unchanged wires
 is slower than a whole route and leaves markers (run 012), so it stays off. The table gives each
 target of the requirements against the best measured figure, with the run or check that made it
 and the commit it ran on.
