@@ -565,31 +565,27 @@ clock arrival at the registers.
 
 Sign-off holds every register on a port path within 5% of the period (44.4 ps) of the mean clock
 arrival of all registers, at SS and at FF. After the tree and the gated-branch balancing, the flow
-therefore measures each port register against that mean and works in rounds, each on a fresh
-measurement:
+therefore measures each port register against that mean and works in rounds. Each round gives every
+register clock pin with more than 55 ps of slew at SS a leaf buffer of its own beside it, and then
+tries two ways of moving the port registers, takes each back, and applies the one that brings the
+farthest port register closer, or leaves fewer of them beyond 20 ps without moving the farthest
+out by more than 1 ps. In both, port registers that arrive more than 20 ps early get delay buffers
+ahead of them. For port registers that arrive more than 20 ps late:
 
-- A register clock pin with more than 55 ps of slew at SS gets a leaf buffer of its own beside it.
-- Port registers that arrive more than 20 ps late get leaves of their own (at most 10 registers
-  each), fed from the net up their clock path whose arrival, with a leaf's delay, comes nearest
-  the mean. The path is followed through buffers only, never past a clock gate, and only to a net
-  that already reaches within 60 um of the registers.
-- Where that does not reach the mean, late registers behind a late clock gate have the gate fed
-  from higher up its own clock path, and a late leaf that no net within reach can replace, such as
-  one at the end of a long wire, becomes a BUFx12 in SLVT.
-- Port registers that arrive more than 20 ps early get delay buffers ahead of them.
+- Raise: their leaf is fed from the net above its own, which saves the parent buffer's delay,
+  unless that would leave them early on average.
+- Leaves: they get leaves of their own (at most 10 registers each), fed from the net up their clock
+  path whose arrival, with a leaf's delay, comes nearest the mean, through buffers only, never past
+  a clock gate, and only to a net that already reaches within 60 um of them. Late registers behind
+  a late clock gate have the gate fed from higher up its own clock path, and a late leaf that no
+  net within reach can replace becomes a BUFx12 in SLVT.
 
-The rounds stop once the port registers are within 30 ps of the mean. A round is kept if it
-brings the farthest port register closer, or leaves fewer of them beyond 20 ps without moving the
-farthest out by more than 1 ps. Any other round is taken back. An earlier version moved whole leaves
-up a level instead, which adds their load to the net above and moves every other leaf there: run
-009 ended a round at 54.6 ps after a best round of 37.9 ps, and run 011 at 69.1 ps after 59.2 ps,
-with the CW forward credit count registers behind two delay buffers that an earlier round had
-added. On run 011's tree the rounds took the farthest port register from 87.9 ps to 39.8 ps on
-placement estimates (tile_out_valid, at the end of the north-east leaf). On a new B0 tree (run 013)
-the west end's leaves, driven over 112 um of wire, held the farthest port register at 46.1 ps until
-six of them became faster leaves, which brought it to 33.9 ps. On A0's placement the same rounds
-ended at 47.3 ps, where rounds that moved whole leaves up had reached 37.9 ps, so the rounds do not
-yet serve both outlines.
+The rounds stop once the port registers are within 30 ps of the mean, or when neither way brings
+them closer. Each way alone fails one revision: raising alone ended run 011's B0 tree at 69.1 ps
+after a round at 59.2 ps, since a raise adds load to the net above and moves every leaf on it, and
+leaves alone ended A0's tree at 47.3 ps (run 013). Together they took A0's tree from 61.8 ps to
+25.6 ps in three rounds (leaves, raise, leaves) and a new B0 tree from 46.1 ps to 24.4 ps in one
+(raise), on placement estimates (run 013).
 
 Clock nets are routed on M5 to M7. The SRAMs block M1 to M4, and in the first full pass the
 clock trunk, which was allowed on M4, detoured round the macro row: under global-route parasitics

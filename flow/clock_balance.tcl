@@ -151,27 +151,56 @@ proc measure_port_registers {block} {
   return [dict create mean $mean worst $worst outside $outside late $late early $early slow $slow]
 }
 
-# One round on a measurement: slow clock pins and late port registers get leaves of their own, late clock gates are
-# fed from higher up, and early port registers get delay buffers ahead of them. Each change but the slow pins'
-# leaves is recorded in ::clock_undo, so that a round which leaves the port registers no closer can be taken back.
-proc balance_port_registers {block round measured} {
-  set mean  [dict get $measured mean]
-  set late  [dict get $measured late]
-  set early [dict get $measured early]
-  set slow  [dict get $measured slow]
-  set ::clock_undo {}
-
-  # Each slow pin gets a leaf of its own, first, and its port registers wait for the next round. A leaf shared by two
-  # slow pins left both at 82 ps in a trial on run 011's tree, since they lay apart.
+# One round on a measurement, in one of two modes. In leaves mode late port registers get leaves of their own, late
+# clock gates are fed from higher up and late leaves out of reach are made faster; in raise mode late leaves are fed
+# from the net above. In both, early port registers get delay buffers ahead of them. Every change is recorded in
+# ::clock_undo, so that a round can be tried and taken back.
+# Each slow clock pin gets a leaf of its own. A leaf shared by two slow pins left both at 82 ps in a trial on run
+# 011's tree, since they lay apart.
+proc split_slow_pins {block round measured} {
   set moved 0
   set index 0
-  dict for {driver pins} $slow {
+  dict for {driver pins} [dict get $measured slow] {
     set input [clock_input $driver]
     if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
     foreach iterm $pins {
       split_leaf $block [$input getNet] [list $iterm] clock_leaf_${round}_[incr index]
       incr moved
     }
+  }
+  if {$moved > 0} { detailed_placement }
+  puts "Clock    round $round: $moved slow pins on leaves of their own"
+  return $moved
+}
+
+proc balance_port_registers {block round measured mode} {
+  set mean  [dict get $measured mean]
+  set late  [dict get $measured late]
+  set early [dict get $measured early]
+  set slow  [dict get $measured slow]
+  set ::clock_undo {}
+  set index 0
+
+  # In raise mode, a leaf with late port registers is fed from the net above its own, which saves the parent buffer's
+  # delay, unless that would leave its port registers early on average.
+  set raised 0
+  if {$mode eq "raise"} {
+    dict for {driver pins} $late {
+      set input [clock_input $driver]
+      if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
+      set parent [driver_of [$input getNet]]
+      if {$parent eq "NULL" || ![regexp {^BUF} [[[$parent getInst] getMaster] getName]]} continue
+      set skipped [expr {[clock_pin_arrival [sta::find_pin [[$parent getInst] getName]/Y]] -
+                         [clock_pin_arrival [sta::find_pin [[$parent getInst] getName]/A]]}]
+      set offsets [lmap iterm $pins { expr {[dict get $::clock_arrival $iterm] - $mean} }]
+      set offset  [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+      if {$offset - $skipped < -$::clock_window} continue
+      lappend ::clock_undo [list reconnect $input [$input getNet]]
+      $input disconnect
+      $input connect [[clock_input [$parent getInst]] getNet]
+      incr raised
+    }
+    set late {}
   }
 
   # Late port registers get a leaf of their own, fed from the net up their clock path whose arrival, with a leaf's
@@ -182,7 +211,7 @@ proc balance_port_registers {block round measured} {
   set gated     {}
   set faster    {}
   dict for {driver pins} $late {
-    if {[dict exists $slow $driver] || ![regexp {^BUF} [[$driver getMaster] getName]]} continue
+    if {![regexp {^BUF} [[$driver getMaster] getName]]} continue
     set start      [clock_pin_arrival [sta::find_pin [$driver getName]/A]]
     set delays     [lmap iterm $pins { expr {[dict get $::clock_arrival $iterm] - $start} }]
     set leaf_delay [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
@@ -233,7 +262,7 @@ proc balance_port_registers {block round measured} {
 
   # Where buffers alone do not reach the mean, the late registers sit behind a clock gate that runs late itself: the
   # gate is fed from the net up its own clock path that brings its late port registers nearest the mean.
-  set raised 0
+  set gates 0
   dict for {gate pins} $gated {
     set offsets [lmap iterm $pins { expr {[dict get $::clock_arrival $iterm] - $mean} }]
     set offset  [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
@@ -256,7 +285,7 @@ proc balance_port_registers {block round measured} {
     lappend ::clock_undo [list reconnect $clock [$clock getNet]]
     $clock disconnect
     $clock connect $best
-    incr raised
+    incr gates
   }
 
   # A late leaf that no net within reach can replace, such as one at the end of a long wire, is made faster: the
@@ -299,13 +328,13 @@ proc balance_port_registers {block round measured} {
     }
     incr delayed $count
   }
-  puts "Clock    round $round: $moved slow pins and $regrouped late port registers on new leaves, $hastened leaves\
-    made faster, $raised clock gates raised, $delayed delay buffers"
+  puts "Clock    round $round, $mode: $raised leaves raised, $regrouped late port registers on new leaves, $hastened\
+    leaves made faster, $gates clock gates raised, $delayed delay buffers"
   detailed_placement
-  return [expr {$moved + $regrouped + $hastened + $raised + $delayed}]
+  return [expr {$raised + $regrouped + $hastened + $gates + $delayed}]
 }
 
-# Takes back the last round's changes, latest first. New leaves for slow pins stay.
+# Takes back the last round's changes, latest first.
 proc undo_port_round {block} {
   foreach change [lreverse $::clock_undo] {
     lassign $change kind object pins

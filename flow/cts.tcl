@@ -322,25 +322,36 @@ balance_leaves
 #------------------------------------------------------------------------------
 
 source flow/clock_balance.tcl
-# Rounds stop once the port registers are within 30 ps of the mean. A round is kept if it brings the farthest port
-# register closer, or brings fewer of them beyond the window without moving the farthest out by more than 1 ps, and
-# is taken back otherwise: without that, run 009 ended A0 at 54.6 ps after a best round of 37.9, and run 011 ended
-# B0 at 69.1 after 59.2.
+# Rounds stop once the port registers are within 30 ps of the mean. Each round splits the slow pins' leaves, then
+# tries both modes of balance_port_registers, takes each back, and applies the one that brings the farthest port
+# register closer, or leaves fewer of them beyond the window without moving the farthest out by more than 1 ps. If
+# neither does, the rounds stop. Moving leaves up ended run 009's A0 tree at 37.9 ps on estimates and left run 011's
+# B0 tree at 59.2 ps; leaves of their own and faster leaves took a new B0 tree to 33.9 ps but A0's to 47.3 ps.
 set measured [measure_port_registers $block]
-set best     [dict get $measured worst]
-set outside  [dict get $measured outside]
-for {set round 1} {$round <= 6 && $best > 30.0} {incr round} {
-  if {[balance_port_registers $block $round $measured] == 0} break
-  set measured [measure_port_registers $block]
-  set worst    [dict get $measured worst]
-  if {$worst >= $best && !($worst <= $best + 1.0 && [dict get $measured outside] < $outside)} {
-    puts [format "Clock    round %d undone (%d changes): port registers at %.1f ps, %.1f before it" $round \
-      [undo_port_round $block] $worst $best]
-    measure_port_registers $block
+for {set round 1} {$round <= 6 && [dict get $measured worst] > 30.0} {incr round} {
+  if {[split_slow_pins $block $round $measured] > 0} { set measured [measure_port_registers $block] }
+  set worst   [dict get $measured worst]
+  set outside [dict get $measured outside]
+  set chosen  ""
+  foreach balance_mode {leaves raise} {
+    if {[balance_port_registers $block $round $measured $balance_mode] == 0} continue
+    set trial [measure_port_registers $block]
+    undo_port_round $block
+    set trial_worst   [dict get $trial worst]
+    set trial_outside [dict get $trial outside]
+    if {$trial_worst < $worst || ($trial_worst <= $worst + 1.0 && $trial_outside < $outside)} {
+      set chosen  $balance_mode
+      set worst   $trial_worst
+      set outside $trial_outside
+    }
+  }
+  if {$chosen eq ""} {
+    puts "Clock    round $round: neither mode brings the port registers closer"
     break
   }
-  set best    [expr {min($best, $worst)}]
-  set outside [dict get $measured outside]
+  set measured [measure_port_registers $block]
+  balance_port_registers $block $round $measured $chosen
+  set measured [measure_port_registers $block]
 }
 
 #------------------------------------------------------------------------------

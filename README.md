@@ -44,9 +44,9 @@ detours are not known before the route and change from one route to the next: sl
 threshold swaps (run 012, not signed off). The port-register balancing now takes back a round that
 moves the registers out (A0: 37.9 ps on estimates, where run 009 kept a round at 54.6 ps) and gives
 late port registers leaves of their own, or faster leaves where no net within reach can feed
-them: a new B0 tree reached 33.9 ps on estimates, where the west end's leaves, driven over 112 um of
-wire, had held it at 46.1 ps, but on A0's placement the same rounds ended at 47.3 ps against 37.9 ps
-with whole leaves moved up (run 013; neither tree routed yet). The ECO route that keeps unchanged wires
+them; each round tries both ways and keeps the better. On placement estimates A0's tree came to
+25.6 ps and a new B0 tree to 24.4 ps, where run 011's B0 tree had ended at 69.1 ps (run 013; neither
+tree routed yet). The ECO route that keeps unchanged wires
 is slower than a whole route and leaves markers (run 012), so it stays off. The table gives each
 target of the requirements against the best measured figure, with the run or check that made it
 and the commit it ran on.
