@@ -47,8 +47,8 @@ placement by moving 20 leaves up. So neither way of handling a late leaf serves 
 the leaf up suits A0's west end, a faster leaf suits B0's. A round that tries both and keeps the
 better is the next change.
 
-That change was made at the end of the session (flow/cts.tcl and flow/clock_balance.tcl after commit
-66b1a5c): each round tries both ways, takes each back and applies the better. On the same
+That change was made at the end of the session (commit 33c1a1a, flow/cts.tcl and
+flow/clock_balance.tcl): each round tries both ways, takes each back and applies the better. On the same
 placements A0's tree went from 61.8 ps to 25.6 ps in three rounds (leaves 47.3 ps, raise 36.9 ps,
 a clock gate fed from higher up 25.6 ps; build/flow16), and B0's from 46.1 ps to 24.4 ps in one
 round (raise; build/b0w). Neither tree was routed in this session. On run 011's finished B0 tree, the same rounds took the farthest port register
