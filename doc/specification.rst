@@ -656,7 +656,8 @@ nets and ended that stage at -214.0 ps.
 --------------------------------
 
 The timing and electrical repair that ends the flow works on extracted parasitics of the routed
-layout, in three stages.
+layout: extraction, the ECO stage and its route, the threshold swaps, the slew ECO with its route
+of the changed nets, the mend stage and a second round of swaps.
 
 Extraction rewrites the routed wires and drops the router's patches, so it runs in a session of
 its own (flow/extract.tcl) that writes only the SPEF. The ECO stage (flow/eco.tcl) reads it and
@@ -679,7 +680,40 @@ moves cells to the SLVT flavour of the same cell, which has the same layout: eve
 path with less than 10 ps of setup slack at SS, and the driver of every net over the slew limit.
 Registers, clock gates and clock-tree cells keep their flavour, so that the tree and the scan
 shift paths keep their delays. A swap on a hold path that ends under 3 ps at SS or FF is undone.
-Sign-off then extracts the same wires as the stage did.
+
+The swaps cannot mend a net whose driver is SLVT already (run 010: 83 pins over the slew limit,
+mostly placement repeaters whose nets the route took round the macro row). The slew ECO stage
+(flow/eco_slew.tcl) therefore splits every net with a pin over the limit less 3% on the
+extraction of the swapped layout, then repairs setup at SS to a 5 ps margin and hold to a 2 ps
+margin, and routes only the nets that it changes: every other net keeps its wires, so its
+parasitics stay as extracted and it cannot detour again. The stage's own procedure
+(flow/corridor.tcl) reads the failing net's global-route guides, the corridor that its routed wire
+follows, finds the path through them from the driver to the farthest failing sink, and puts one
+BUFx8 halfway along it, moved along the path off the SRAMs and their halos; the buffer drives
+every sink whose path passes the cut. Both nets of the split take the old net's guides and a box
+from the buffer to the cut point on M1 to M7, so that they are routed on the tracks that the old
+wire leaves. New cells are legalized with every other cell locked; the other changed nets (setup
+and hold repairs) get guides from a fresh global route; every net that keeps its wires loses its
+guides, since the router assigns tracks anew to every net with guides. The router runs in a
+session of its own. Run 016 tried two other ways and left them: repair_design buffers a net on an
+estimate of its Steiner tree, which sees no detour, so it left the worst nets as they were, and its
+buffers stand in the channels between the SRAMs, so their nets crossed the SRAMs on M6 where kept
+wires take every track (32 shorts); scaling the estimate for the detour fixed the slew but left 50
+shorts.
+
+Where a changed net meets a kept wire that it cannot pass, the router cannot move the kept net,
+which has no guide, and the two end in a short (run 016: 6 on M2 beside new buffers). The mend
+stage (flow/eco_mend.tcl) takes every net named in the router's report (clock nets excepted): a
+kept net loses its wires and gets back the guides that it had before the slew ECO, a changed net
+loses its wires and keeps its guides, and the router runs again, up to three times while
+violations remain. A second round of threshold swaps (eco_vt.tcl, ECO_VT_ROUND=2) then moves to
+SLVT the drivers of nets that the new wires beside them brought over the limit. Sign-off then
+extracts the same wires as the finishing stage did.
+
+B0 leaves out the ECO stage and its route of every net (eco_vt_source in flow/b0/settings.tcl):
+its route stalled in run 015 at 563 markers on M6 over banks 2 and 3, where that stage's slew
+repair had put its wire repeaters. B0's threshold swaps start from the first route, and the slew
+ECO stage repairs what they leave.
 
 11.4 Scan
 ---------

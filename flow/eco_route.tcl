@@ -5,7 +5,12 @@
 # This runs in a session of its own. Started in the session of the repair, track assignment grew past 28 GB.
 source flow/setup.tcl
 source flow/report.tcl
-set target [dict get {1 5_3_eco 2 5_4_eco} $::env(ECO_ROUND)]
+# ECO_STAGE names the stage whose unrouted database is routed (eco_slew.tcl); else the ECO round does.
+if {[info exists ::env(ECO_STAGE)] && $::env(ECO_STAGE) ne ""} {
+  set target $::env(ECO_STAGE)
+} else {
+  set target [dict get {1 5_3_eco 2 5_4_eco} $::env(ECO_ROUND)]
+}
 load_stage ${target}_unrouted
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

@@ -15,7 +15,17 @@
 source flow/setup.tcl
 source flow/report.tcl
 
-load_stage 5_3_eco
+# Round 1 follows the route (or the ECO stage's route); round 2 (ECO_VT_ROUND=2) follows the slew ECO and its mend,
+# whose new wires pass beside kept nets and load them a little more (run 016: one kept net went from under 310 ps to
+# 327 ps).
+if {[info exists ::env(ECO_VT_ROUND)] && $::env(ECO_VT_ROUND) == 2} {
+  set vt_source 5_6_mend
+  set vt_target 5_7_vt
+} else {
+  set vt_source $eco_vt_source
+  set vt_target 5_4_vt
+}
+load_stage $vt_source
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
@@ -25,10 +35,10 @@ set db    [ord::get_db]
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $build/5_4_vt_before.spef
+set spef $build/${vt_target}_before.spef
 write_spef $spef
 foreach corner {slow fast} { read_spef -corner $corner $spef }
-report_stage 5_4_vt_before
+report_stage ${vt_target}_before
 
 #------------------------------------------------------------------------------
 # Candidates
@@ -178,22 +188,22 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
 
 puts [format "ECO-VT   %d cells swapped to SLVT, setup WNS %.1f ps at SS, hold WNS %.1f ps at FF" \
   [dict size $swapped] [setup_ps] [hold_ps]]
-set file [open $build/reports/5_4_vt_swaps.txt w]
+set file [open $build/reports/${vt_target}_swaps.txt w]
 dict for {name master} $swapped { puts $file "$name $master [[[$block findInst $name] getMaster] getName]" }
 close $file
 
-report_stage 5_4_vt
+report_stage $vt_target
 
 # Extraction rewrites the routed wires without the router's patches (the short M2 and M3 pieces that extend a wire
 # round a via or to minimum area): the first sign-off of run 010, on a database written after extraction, found
 # 31,903 V1 enclosure markers and 6 wires missing from the GDS. The swaps are therefore applied to a fresh copy of
 # the routed database, read apart from the one that was extracted.
 set routed [odb::dbDatabase_create]
-odb::read_db $routed $build/5_3_eco.odb
+odb::read_db $routed $build/$vt_source.odb
 set routed_block [[$routed getChip] getBlock]
 dict for {name master} $swapped {
   set target [$routed findMaster [[[$block findInst $name] getMaster] getName]]
   [$routed_block findInst $name] swapMaster $target
 }
-odb::write_db $routed $build/5_4_vt.odb
+odb::write_db $routed $build/$vt_target.odb
 puts "ECO-VT   [dict size $swapped] swaps applied to the routed database as it was read"

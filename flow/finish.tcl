@@ -4,7 +4,7 @@
 
 source flow/setup.tcl
 source flow/report.tcl
-load_stage 5_4_vt
+load_stage 5_7_vt
 
 #------------------------------------------------------------------------------
 # Fill

@@ -40,6 +40,18 @@ proc snapshot_layout {block} {
   return [dict create nets $nets guides $guides cells $cells]
 }
 
+# Nets whose pins or pins' cells differ from the snapshot, new nets included
+proc changed_nets {block snapshot} {
+  set before [dict get $snapshot nets]
+  set changed {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [net_signature $net]} { lappend changed $net }
+  }
+  return $changed
+}
+
 # Cells that the repair left alone are locked while the new and resized ones are legalized, so that the nets of
 # their neighbours keep their guides (run 005 moved 7,410 nets in legalization, run 007's trial 457).
 proc legalize_changed {block snapshot} {

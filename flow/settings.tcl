@@ -23,6 +23,9 @@ set hclk_chain         15
 set signal_layers      M2-M7
 set clock_layers       M5-M7
 set route_iterations   12
+# The routed layout that the threshold swaps (eco_vt.tcl) start from: 5_3_eco, after the ECO stage and its route of
+# every net, or 5_2_route, the first route, where the ECO stage is left out. mk/flow.mk and mk/b0.mk name the same.
+set eco_vt_source      5_3_eco
 # Share of nets, by slack, that the global router routes first and on low-resistance layers (with the clock nets).
 set critical_nets      10
 

@@ -52,19 +52,23 @@ $(B0_BUILD)/5_1_grt.odb: $(B0_BUILD)/5_1_cts.odb flow/global_route.tcl
 $(B0_BUILD)/5_2_route.odb: $(B0_BUILD)/5_1_grt.odb flow/route.tcl
 	$(call B0_RUN,route,flow/route.tcl,$(B0_ROUTE_THREADS))
 
-$(B0_BUILD)/5_3_eco_before.spef: $(B0_BUILD)/5_2_route.odb flow/extract.tcl
-	export ECO_ROUND=1 && $(call B0_RUN,extract,flow/extract.tcl)
-
-$(B0_BUILD)/5_3_eco_unrouted.odb: $(B0_BUILD)/5_2_route.odb $(B0_BUILD)/5_3_eco_before.spef flow/eco.tcl
-	export ECO_ROUND=1 && $(call B0_RUN,eco,flow/eco.tcl)
-
-$(B0_BUILD)/5_3_eco.odb: $(B0_BUILD)/5_3_eco_unrouted.odb flow/eco_route.tcl
-	export ECO_ROUND=1 && $(call B0_RUN,eco_route,flow/eco_route.tcl,$(B0_ROUTE_THREADS))
-
-$(B0_BUILD)/5_4_vt.odb: $(B0_BUILD)/5_3_eco.odb flow/eco_vt.tcl flow/report.tcl
+# B0 leaves out the ECO stage (eco_vt_source in flow/b0/settings.tcl).
+$(B0_BUILD)/5_4_vt.odb: $(B0_BUILD)/5_2_route.odb flow/eco_vt.tcl flow/report.tcl $(B0_SETTINGS)
 	$(call B0_RUN,eco_vt,flow/eco_vt.tcl)
 
-$(B0_BUILD)/6_final.odb: $(B0_BUILD)/5_4_vt.odb flow/finish.tcl
+$(B0_BUILD)/5_5_slew_unrouted.odb: $(B0_BUILD)/5_4_vt.odb flow/eco_slew.tcl flow/guides.tcl flow/report.tcl
+	$(call B0_RUN,eco_slew,flow/eco_slew.tcl)
+
+$(B0_BUILD)/5_5_slew.odb: $(B0_BUILD)/5_5_slew_unrouted.odb flow/eco_route.tcl
+	export ECO_STAGE=5_5_slew && $(call B0_RUN,eco_slew_route,flow/eco_route.tcl,$(B0_ROUTE_THREADS))
+
+$(B0_BUILD)/5_6_mend.odb: $(B0_BUILD)/5_5_slew.odb flow/eco_mend.tcl
+	export ECO_STAGE=5_5_slew && $(call B0_RUN,eco_mend,flow/eco_mend.tcl,$(B0_ROUTE_THREADS))
+
+$(B0_BUILD)/5_7_vt.odb: $(B0_BUILD)/5_6_mend.odb flow/eco_vt.tcl flow/report.tcl
+	export ECO_VT_ROUND=2 && $(call B0_RUN,eco_vt2,flow/eco_vt.tcl)
+
+$(B0_BUILD)/6_final.odb: $(B0_BUILD)/5_7_vt.odb flow/finish.tcl
 	$(call B0_RUN,finish,flow/finish.tcl)
 
 $(B0_BUILD)/6_final.def $(B0_BUILD)/6_final.v: $(B0_BUILD)/6_final.odb
@@ -97,7 +101,7 @@ b0-place:     $(B0_BUILD)/4_place.odb
 b0-cts:       $(B0_BUILD)/5_1_cts.odb
 b0-grt:       $(B0_BUILD)/5_1_grt.odb
 b0-route:     $(B0_BUILD)/5_2_route.odb
-b0-eco:       $(B0_BUILD)/5_3_eco.odb
+b0-eco:       $(B0_BUILD)/5_6_mend.odb
 b0-final:     $(B0_BUILD)/6_final.odb $(B0_BUILD)/6_final.gds
 b0-flow:      b0-final
 

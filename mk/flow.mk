@@ -86,7 +86,19 @@ $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_3_eco_unrouted.odb flow/eco_route.tcl
 $(FLOW_BUILD)/5_4_vt.odb: $(FLOW_BUILD)/5_3_eco.odb flow/eco_vt.tcl flow/report.tcl
 	$(call FLOW_RUN,eco_vt)
 
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_4_vt.odb flow/finish.tcl
+$(FLOW_BUILD)/5_5_slew_unrouted.odb: $(FLOW_BUILD)/5_4_vt.odb flow/eco_slew.tcl flow/guides.tcl flow/report.tcl
+	$(call FLOW_RUN,eco_slew)
+
+$(FLOW_BUILD)/5_5_slew.odb: $(FLOW_BUILD)/5_5_slew_unrouted.odb flow/eco_route.tcl
+	export ECO_STAGE=5_5_slew && $(call FLOW_RUN,eco_route,eco_slew_route,$(FLOW_ROUTE_THREADS))
+
+$(FLOW_BUILD)/5_6_mend.odb: $(FLOW_BUILD)/5_5_slew.odb flow/eco_mend.tcl
+	export ECO_STAGE=5_5_slew && $(call FLOW_RUN,eco_mend,eco_mend,$(FLOW_ROUTE_THREADS))
+
+$(FLOW_BUILD)/5_7_vt.odb: $(FLOW_BUILD)/5_6_mend.odb flow/eco_vt.tcl flow/report.tcl
+	export ECO_VT_ROUND=2 && $(call FLOW_RUN,eco_vt,eco_vt2)
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_7_vt.odb flow/finish.tcl
 	$(call FLOW_RUN,finish)
 
 $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v: $(FLOW_BUILD)/6_final.odb

@@ -21,3 +21,9 @@ set target_utilization 0.44
 
 # The ring pins keep their A0 places, which lie in the southern 80% of the lower edge.
 set ring_band          {0.05 0.80}
+
+# ECO
+# B0 leaves out the ECO stage and its route of every net: in run 015 that route stalled at 563 markers on M6 over
+# banks 2 and 3, where the stage's slew repair had put its wire repeaters. The threshold swaps start from the first
+# route, and the slew ECO (eco_slew.tcl) routes only the nets that it changes.
+set eco_vt_source      5_2_route

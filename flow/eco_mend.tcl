@@ -1,0 +1,165 @@
+#------------------------------------------------------------------------------
+# eco_mend.tcl  Routes again the nets that the kept-wire ECO route left in violation
+#------------------------------------------------------------------------------
+
+# The route of eco_slew.tcl routes only the changed nets, and every other net keeps its wires and has no guide, so
+# the router cannot move it. Where a changed net meets a kept wire that it cannot pass, the two end in a short (run
+# 016: 6 shorts on M2 beside the new buffers). This stage takes every net named in the router's report: a kept net
+# loses its wires and gets back the guides that it had in the threshold-swap stage's database (5_4_vt), and a changed
+# net loses its wires and keeps its guides. It routes again, up to mend_passes times while violations remain. A net
+# that has no guides in either database gets a guide on every signal layer over its pins' span (a first version gave
+# every reported net such a guide, and run 016's first trial then went from 50 markers to 94).
+
+source flow/setup.tcl
+source flow/report.tcl
+set target $::env(ECO_STAGE)
+load_stage $target
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block [ord::get_db_block]
+set tech  [[ord::get_db] getTech]
+set mend_passes 3
+# The guide is widened by this much to each side in x (um).
+set guide_margin_x 20.0
+
+# Nets named in a report of the router, each once
+proc report_nets {report} {
+  set names {}
+  set file [open $report r]
+  foreach line [split [read $file] "\n"] {
+    if {![regexp {^\s*srcs:} $line]} continue
+    foreach item [regexp -all -inline {net:\S+} $line] {
+      dict set names [string range $item 4 end] 1
+    }
+  }
+  close $file
+  return [dict keys $names]
+}
+
+proc violations {report} {
+  set count 0
+  set file [open $report r]
+  foreach line [split [read $file] "\n"] { if {[regexp {^violation type:} $line]} { incr count } }
+  close $file
+  return $count
+}
+
+# Guides on M1 as well, where the router reaches the cells' pins, as the global router's guides do.
+set layers {}
+set bottom M1
+set top [lindex [split $signal_layers -] 1]
+set inside 0
+foreach layer [$tech getLayers] {
+  if {[$layer getType] ne "ROUTING"} continue
+  if {[$layer getName] eq $bottom} { set inside 1 }
+  if {$inside} { lappend layers $layer }
+  if {[$layer getName] eq $top} { set inside 0 }
+}
+
+# The guides of the database before the slew ECO
+set guide_db [odb::dbDatabase_create]
+odb::read_db $guide_db $build/5_4_vt.odb
+set guide_block [[$guide_db getChip] getBlock]
+set tech_layers [dict create]
+foreach layer [$tech getLayers] { dict set tech_layers [$layer getName] $layer }
+
+# The guides of the nets that the slew ECO changed, which the router has routed: only the nets to mend keep guides in
+# a pass, since the router assigns tracks anew to every net with guides.
+proc guide_list {net} {
+  set saved {}
+  foreach guide [$net getGuides] {
+    set via_layer [$guide getViaLayer]
+    lappend saved [list [[$guide getLayer] getName] [expr {$via_layer eq "NULL" ? "" : [$via_layer getName]}] \
+      [[$guide getBox] xMin] [[$guide getBox] yMin] [[$guide getBox] xMax] [[$guide getBox] yMax] \
+      [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+  }
+  return $saved
+}
+proc put_guides {net saved} {
+  foreach g $saved {
+    lassign $g layer_name via_name x0 y0 x1 y1 congested connected jumper
+    set layer [dict get $::tech_layers $layer_name]
+    set via_layer [expr {$via_name eq "" ? $layer : [dict get $::tech_layers $via_name]}]
+    set copy [odb::dbGuide_create $net $layer $via_layer [odb::Rect x $x0 $y0 $x1 $y1] $congested]
+    $copy setIsConnectedToTerm $connected
+    $copy setIsJumper $jumper
+  }
+}
+set changed_guides [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [llength [$net getGuides]] == 0} continue
+  dict set changed_guides [$net getName] [guide_list $net]
+}
+puts "ECO-MEND [dict size $changed_guides] nets with guides from the slew ECO"
+
+set core [$block getCoreArea]
+set report $build/reports/${target}_drc.rpt
+set dbu [$block getDbUnitsPerMicron]
+
+for {set pass 1} {$pass <= $mend_passes} {incr pass} {
+  set count [violations $report]
+  puts "ECO-MEND pass $pass: $count violations in $report"
+  if {$count == 0} break
+  set mended 0
+  set restored 0
+  set spanned 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} { foreach guide [$net getGuides] { odb::dbGuide_destroy $guide } }
+  }
+  foreach name [report_nets $report] {
+    # the report escapes brackets
+    set net [$block findNet [string map {\\ ""} $name]]
+    if {$net eq "NULL"} { set net [$block findNet $name] }
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    if {[string match "clknet*" [$net getName]]} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] ok x y
+      if {!$ok} { set box [[$iterm getInst] getBBox]; set x [$box xMin]; set y [$box yMin] }
+      lappend xs $x
+      lappend ys $y
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend xs [$box xMin]
+      lappend ys [$box yMin]
+    }
+    if {[llength $xs] == 0} continue
+    set x0 [expr {max([$core xMin], int([tcl::mathfunc::min {*}$xs] - $guide_margin_x * $dbu))}]
+    set x1 [expr {min([$core xMax], int([tcl::mathfunc::max {*}$xs] + $guide_margin_x * $dbu))}]
+    set y0 [$core yMin]
+    set y1 [$core yMax]
+    if {[llength [$net getGuides]] > 0} continue
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    incr mended
+    if {[dict exists $changed_guides [$net getName]]} {
+      put_guides $net [dict get $changed_guides [$net getName]]
+      continue
+    }
+    set old [$guide_block findNet [$net getName]]
+    if {$old ne "NULL" && [llength [$old getGuides]] > 0} {
+      put_guides $net [guide_list $old]
+      incr restored
+      continue
+    }
+    foreach layer $layers {
+      odb::dbGuide_create $net $layer $layer [odb::Rect x $x0 $y0 $x1 $y1] 0
+    }
+    incr spanned
+  }
+  puts "ECO-MEND pass $pass: $mended nets lose their wires, $restored get their old guides back, $spanned get guides\
+    over their pins' span"
+  if {$mended == 0} break
+  set report $build/reports/${target}_mend${pass}_drc.rpt
+  detailed_route \
+    -output_drc             $report \
+    -droute_end_iter        $route_iterations \
+    -drc_report_iter_step   5 \
+    -verbose                1
+  puts "ECO-MEND pass $pass: [drt::detailed_route_num_drvs] violations after detailed routing"
+}
+
+check_antennas -report_file $build/reports/5_6_mend_antenna.rpt
+report_design_area
+write_db $build/5_6_mend.odb

@@ -1,0 +1,97 @@
+..
+   ---------------------------------------------------------------------------
+   016_slew_eco.rst  Slew repaired on the routed layout, with only the changed nets routed
+   ---------------------------------------------------------------------------
+
+=====================
+016 Slew ECO
+=====================
+
+Run 010 signed A0 off with one open target: 83 pins over the 320 ps slew limit at SS, nearly all on
+nets that the ECO stage's route of every net had taken round the macro row. Every route detours a
+different set of long nets, so no repair before a whole route has ended clean (runs 012 to 014).
+This run repairs slew on the routed layout and routes only the nets that the repair changes: every
+other net keeps its wires, so its parasitics stay as extracted and it cannot detour again. It
+starts from run 010's threshold-swap database (build/flow11, copied to build/flow21) and runs the
+new stages there; three ways of buffering were tried.
+
+Trial 1: the repair's own buffering
+====================================
+
+flow/eco_slew.tcl read run 010's extraction (the swaps move no wire), repaired slew and
+capacitance with repair_design at a 10% margin, legalized the new cells with every other cell
+locked, gave the changed nets guides from a fresh global route and took the guides off every other
+net, whose wires stay. The router (eco_route.tcl, ECO_STAGE=5_5_slew, 14 threads) then has only
+the changed nets to assign.
+
+- The repair found 263 pins and put 116 buffers in 254 nets (12 cells resized): 280 changed nets.
+- The route took 37.8 minutes at 22.4 GB, from 5,836 markers after the first iteration (the same
+  count came with every kept-wire route of this run) to 32, all shorts on M6 between x = 275 and
+  324 um and y = 29 and 57 um, over banks 3 and 4. Each is a new net against a kept one: the
+  repair's wire repeaters (BUFx6f at x = 297 um, in the channel beside bank 3) drive 35 to 40 um
+  across an SRAM on M6 to the return-select gates at x = 326 to 338 um, where kept wires take every
+  M6 track.
+- Finished as it was (build/flow21, shorts included), the layout had 70 pins over the limit, and
+  the worst two were run 010's own (place27975/A 402 ps, bank[7]'s input clock gate SE 394.5 ps):
+  repair_design finds the nets on the extracted wires, but it buffers a net on an estimate of its
+  Steiner tree, which sees no detour, and so left the worst nets unbuffered.
+
+Trial 2: the estimate scaled for the detour
+===========================================
+
+While slew was repaired, the estimate's resistance per micron was scaled by 3.0 and its
+capacitance by 2.5 (a route 2.0 to 2.8 times the span, on M2 to M4 at 36 to 46 ohm/um against the
+estimate's 32), at a 3% margin; the changed nets were then estimated again with the platform's
+setting (est::estimate_parasitic_net) before setup and hold were repaired.
+
+- 122 nets over 310 ps, 288 buffers, 414 changed nets.
+- Route: 35.4 minutes, 24.5 GB, 50 markers (49 shorts: 36 on M6, 13 on M2, 1 on M4).
+- Finished as it was (build/flow21f): 10 pins over the limit, setup -32.6 ps at SS, hold -1.0 ps
+  at FF.
+- A mend stage that took the 83 nets of the router's report, kept and new, off their wires and
+  gave each a guide over its pins' span on M1 to M7, full core height, ended its first pass with 94
+  markers (84 shorts, 86 on M6) and was stopped: freed of its guide, a kept net wandered into the
+  tracks of others.
+
+Trial 3: buffers on the net's own route
+=======================================
+
+The repair's buffers stand on the Steiner tree, in the channels between the SRAMs, so their nets
+cross the SRAMs on M6 where the old net had gone round the row. flow/corridor.tcl instead reads each
+failing net's global-route guides (the corridor that its routed wire follows), finds the path
+through them from the driver to the farthest failing sink, and puts one buffer (BUFx8) halfway
+along it, moved along the path off the SRAMs and their halos. The buffer drives every sink whose
+path passes the cut. Both nets of the split get the old net's guides and a box from the buffer to
+the cut point on every layer up to M7 (a box on M1 to M4 alone left 23 nets' guides apart where the
+corridor ran on M6, DRT-0218), so they are routed on the tracks that the old wire leaves.
+
+- 211 pins over 310.4 ps (3% margin) on 122 nets; all 122 split, on routes of 62 to 236 um (median
+  189 um); 71 buffers stand in the north strip, 23 in the south strip and 28 in channels of the
+  macro row. 244 changed nets; legalization moved no buffer more than 1.2 um.
+- Setup and hold needed no repair on the estimates (setup +11.4 ps, hold +2.5 ps at FF).
+- Route (14 threads): 27.9 minutes at 27.7 GB, 136 markers after the second iteration and 6 at
+  the end, all M2 shorts of a few tens of nanometres beside new buffers' pins.
+
+Finished as it was, with the 6 shorts:
+
+=====================================  =====================  =====================
+Figure (flow extraction, func)         Run 010                Trial 3, unmended
+=====================================  =====================  =====================
+Setup WNS at SS                        +11.4 ps               +11.0 ps
+Hold WNS at SS; FF                     +7.2; +0.4 ps          +4.0; +0.2 ps
+Pins over the slew limit at SS         83 (worst 409 ps)      1 (327 ps)
+Cells                                  61,087                 61,209
+=====================================  =====================  =====================
+
+The one pin left, place28781/A (327 ps), is on a kept net (net28780, BUFx5 LVT driving 128 um)
+that was under 310 ps before: the new wires beside it load it a little more.
+
+Mend and a second round of swaps
+================================
+
+flow/eco_mend.tcl now takes the nets of the router's report and routes them again: a kept net
+loses its wires and gets back the guides that it had in the threshold-swap database, a changed net
+loses its wires and keeps its guides, and every other net has no guides, since the router assigns
+tracks anew to every net that has them. A net without guides in either database would get a guide
+over its pins' span. A second round of the threshold swaps (eco_vt.tcl with ECO_VT_ROUND=2) then
+moves the drivers of nets that the new wires brought over the limit to SLVT.
