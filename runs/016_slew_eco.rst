@@ -95,3 +95,54 @@ loses its wires and keeps its guides, and every other net has no guides, since t
 tracks anew to every net that has them. A net without guides in either database would get a guide
 over its pins' span. A second round of the threshold swaps (eco_vt.tcl with ECO_VT_ROUND=2) then
 moves the drivers of nets that the new wires brought over the limit to SLVT.
+
+On run 016's routed slew ECO (build/flow21), the mend's one pass took the 12 nets of the 6 shorts
+(6 kept nets with their old guides back, 6 changed nets with their own) and routed them on 14
+threads in 18.4 minutes at 22.4 GB: 202 markers after the first iteration, none at the end, and no
+antenna violation. The second round of swaps moved one driver to SLVT (place28782, which drives
+place28781/A), and changed nothing else (2.2 minutes). Finishing's extraction read setup +11.0 ps
+at SS and hold +0.2 ps at FF, with no pin over the slew limit.
+
+Sign-off
+========
+
+The first whole sign-off run (make signoff-checks FLOW_BUILD=build/flow21 THREADS=8, with --record,
+on the configuration and flow of commit cbcef04) passed lock, design, size, structure, bench,
+coverage, equiv, gatesim, mutants, rtl, LVS (no short, no open), DRC, crossings, grid, power,
+parasitics, slack (54 of 54), corners and routing. Its electrical check failed on one item only:
+nothing fails any more under the pending row for A0's slew, and the command asked for the row to be
+removed, which was done. That run could then no longer end in a pass, so it was stopped after 55
+minutes, before its clock, drop and level checks, and a new whole run was started on the list
+without the row (next section). The figures, func mode (shift and capture alike for hold):
+
+=====================================  =====================  =====================
+Figure (sign-off)                      Run 010                Run 016
+=====================================  =====================  =====================
+Setup WNS at SS; TT; FF                +11.4; +118.3; +165.7  +11.0; +117.2; +165.3
+Hold WNS at SS; TT; FF                 +7.2; --; +0.7 ps      +4.0; +6.9; +0.6 ps
+Pins over 320 ps at SS; TT; FF         83; 28; 17            0; 0; 0
+Worst slew at SS                       409 ps                 317.5 ps (place28781/A)
+Cells                                  61,087                 61,209
+=====================================  =====================  =====================
+
+A dash is a figure that run 010's record does not give. The worst slew is 2.5 ps under the limit,
+on the kept net whose driver the second round of swaps moved to SLVT.
+
+B0
+==
+
+B0 was taken from run 015's first route with its threshold swaps (build/b0w_noeco, copied to
+build/b0y) through the slew ECO: 410 nets over 310 ps split on their corridors, 34 hold buffers and
+a setup repair on 3 endpoints, 903 changed nets (setup +6.1 ps and hold +2.2 ps at FF on
+estimates). Its route on 7 threads, beside A0's sign-off run, had 17,184 markers after the first
+iteration and 405 after the second, and stopped 40 minutes in with DRT-1231 (a kept register's pin,
+bank[2].u_bank.sram_data[186] D, with no access point), the trap that 'signoff help closing' names
+for ECO routes: the fix is to take that net's wires off as well and route again. It was not
+rerouted in this session, so B0's pending rows keep run 011's figures.
+
+Flow time
+=========
+
+The A0 slew ECO adds its stage (3.3 minutes), its route (27.9), the mend (18.4 when a marker is
+left), the second swaps (2.2) and finishing (3.8) to the flow: about 55 minutes. B0 leaves out the
+ECO stage's route of every net, whose last run took 144.6 minutes on 8 threads and stalled.

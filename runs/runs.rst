@@ -29,6 +29,7 @@ Run                   Commit   Stage       WNS     TNS     Hold    Overflow  DRC
 013_route_slew        2d8f1e7  det. rte.   -68.9   -7.6k   -30.5   0         0     61,293   --
 014_long_wire_split   3eebca4  det. rte.   -90.3   -10.9k  -22.7   0         0     64,233   --
 015_b0_two_way_tree   3eebca4  sign-off    -7.4    -16     -12.3   0         0     59,723   --
+016_slew_eco          cbcef04  sign-off    +11.0   0       +0.6    --        0     61,209   10,428
 ====================  =======  ==========  ======  ======  ======  ========  ====  =======  ======
 
 Run 003 stopped in detailed routing. Its timing is as the route stage's gate read it, and its DRC
@@ -65,6 +66,12 @@ Run 015 is B0 from run 010's final layout with the two-way tree. Its ECO route s
 stopped, so its row is the first route with the threshold swaps and without the ECO stage, timed by
 the sign-off command's timing group (hold the worst of all modes and corners); its DRC count is the
 first route's.
+
+Run 016 is the slew ECO on run 010's threshold-swap database (build/flow21), so its overflow is run
+009's; its timing is the sign-off run's (hold the worst of all modes and corners), its DRC count the
+mend stage's router report, and its area the standard-cell area of finishing's report less
+run 010's macro and tap area. Its B0 build reached the slew ECO's route and stopped there (its
+record).
 
 runs/signoff.csv holds the figures of the latest sign-off run made with --record. It is written by
 the signoff command and not edited by hand.

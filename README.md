@@ -12,11 +12,10 @@ the block doc/integration.rst. The hand-off views are described in doc/views/REA
 
 ![Routed A0 layout](doc/images/routed_a0.png)
 
-Routed A0 layout, 599.7 um x 133.9 um core, from run 009_clock_routing (final layout signed off
-with commit 1728b82; run 010 changed only cell thresholds on it, so the picture holds for run 010):
-the 16 SRAMs (grey) as eight face-to-face pairs, standard cells (blue) at the port ends, in the
-bank channels and at the allocator near the centre. Fill, decap and tap cells are left out. The
-picture is generated from the final DEF by scripts/layout_picture.py.
+Routed A0 layout, 599.7 um x 133.9 um core, from run 016_slew_eco (flow of commit cbcef04): the
+16 SRAMs (grey) as eight face-to-face pairs, standard cells (blue) at the port ends, in the bank
+channels and at the allocator near the centre. Fill, decap and tap cells are left out. The picture
+is generated from the final DEF by scripts/layout_picture.py.
 
 ![Routed B0 layout](doc/images/routed_b0.png)
 
@@ -27,47 +26,45 @@ strip north of it is 5.94 um shorter than in A0.
 ## Status
 
 The design is not signed off, and release 1.0 is not made. The RTL and the A0 outline are frozen
-(specification, sections 8.1 and 9.1). The best A0 layout is still run 010 (runs/010_threshold_swaps,
-sign-off on commit 8e68199), whose whole sign-off run passed 27 checks: setup is met in every mode
-and corner (+11.4 ps at SS), and so are hold, the port-register spread (40.9 ps against 44.4 ps)
-and the clock-pin slew (37.5 ps against 60 ps). One A0 target stays open in signoff/pending: 83
-pins over the slew limit at SS. The best B0 layout is still run 011 (runs/011_b0_refit): its own
-checks all pass, its netlist is proved equal to A0's and setup is met, while hold at FF (-3.4 ps),
-208 slew pins and 20 LVS shorts among the ECO route's markers are open, and its tree's port-register
-spread (66.6 ps) and clock-pin slew (75.8 ps) are met by the new tree of run 015.
+(specification, sections 8.1 and 9.1). The best A0 layout is run 016 (runs/016_slew_eco, flow and
+configuration of commit cbcef04, build from run 010's threshold-swap database). Its whole sign-off
+run passed every check but one, electrical, which failed only because nothing failed any more under
+the pending row for A0's slew, and asked for the row to be removed: setup is met in every mode and
+corner (+11.0 ps at SS), hold is met (+0.6 ps at FF), no pin is over the slew limit (worst 317.5 ps
+against 320 ps), and the router and LVS find no short or open. The row is removed, so A0's pending
+list is empty; a whole sign-off run on the list as it now stands, which would give A0's verdict, has
+not been made. The best B0 layout is still run 011 (runs/011_b0_refit): its own checks all pass,
+its netlist is proved equal to A0's and setup is met, while hold at FF (-3.4 ps), 208 slew pins
+and 20 LVS shorts among the ECO route's markers are open, and its tree's port-register spread
+(66.6 ps) and clock-pin slew (75.8 ps) are met by the new tree of run 015.
 
-The slew misses of both revisions are bus nets across the macro row, where M6 is the only
-horizontal layer and is full, so the router sends some of them round the row on M2 to M4. On run
-010's layout 45 of the 52 nets over the limit are the timing-driven placer's own repeaters, which
-stand 104 to 148 um apart (run 014). Buffering every wire over 70 um at placement cut the pins over
-the limit on the first global route from 419 to 119, and with every other M6 power strap pair
-removed as well to 75. A 100 um limit with half the straps routed clean, but its routed layout had
-354 pins over the limit before the ECO stage (runs 009 and 013: 276 and 393), now mostly on the
-bank output registers' shorter nets, so neither change is in the flow. The same misses, repaired after the route, are what
-stops B0's ECO route: it stalled at 563 markers over banks 2 and 3, where the ECO stage's slew
-repair had put 102 large repeaters, and giving every net fresh guides did not change that (run
-015). B0's new tree (two-way balancing) routed clean in 48.8 minutes on 14 threads, and on that
-route, taken through the threshold swaps without the ECO stage, the sign-off command's timing
-group read the port registers at 30.9 ps from the mean and the clock-pin slew at 40.3 ps, both
-met, so their pending rows are gone (run 015). The port-register balancing takes back a round that moves the registers
-out, and gives late port registers leaves of their own, or faster leaves where no net within reach
-can feed them; each round tries both ways and keeps the better (A0 25.6 ps on placement estimates,
-run 013). The ECO route that keeps unchanged wires is slower than a whole route and leaves markers
-(run 012), so it stays off. The table gives each target of the requirements against the best
-measured figure, with the run or check that made it and the commit it ran on.
+The slew misses of both revisions were bus nets across the macro row, where M6 is the only
+horizontal layer and is full, so the router sends some of them round the row on M2 to M4, and
+every route of every net detours a different set (runs 013 and 014). Run 016 closes them for A0
+after the route instead: the slew ECO stage splits each net over the limit with a buffer halfway
+along its own routed corridor, read from its global-route guides, and routes only the changed nets,
+every other net keeping its wires and so its parasitics. On run 010's layout it split 122 nets,
+the route of the 244 changed nets left 6 M2 shorts beside new buffers, and the mend stage, which
+routes the reported nets again with their old guides, left none. B0 now leaves out the ECO stage's
+route of every net, which stalled over banks 2 and 3 in run 015; its first slew ECO split 410 nets,
+and its route stopped with DRT-1231 on a kept register pin (run 016), so B0 is not yet through the
+new stages. B0's new tree (two-way balancing) met the port-register spread (30.9 ps) and clock-pin
+slew (40.3 ps) at the sign-off command's timing group (run 015). The table gives each target of the
+requirements against the best measured figure, with the run or check that made it and the commit
+it ran on.
 
 | Target | Required | A0 | B0 | From (run, commit) | State |
 |---|---|---|---|---|---|
 | Eight-tile gather, 8 KB shards | at most 1,000 cycles | 920 (927 with neighbours 8 cycles late) | same RTL | bench, workload run (8810405) | met on RTL |
 | Same, eight RTL tiles, start skew 0 to 8 | at most 1,000 cycles | 934 to 937 at SKID_DEPTH 4 and 6 | same RTL | tests/ring (8810405) | met on RTL |
 | Forward latency, uncontended | at most 10 cycles | 8 | same RTL | bench (8810405) | met on RTL |
-| Bench, coverage, mutants | signoff bars | 15 of 15 bench items; 100% of lines and branches; 30 of 30 and 18 of 20 mutants caught (the two left cannot be seen at any port, design review row M4) | 15 of 15; 100%; mutants as A0 (same RTL) | signoff run, runs/010 (8e68199); runs/011 (83b2da8) | met |
-| Gate simulation, equivalence, RTL match | signoff | pass on the synthesized and routed netlists | final netlist proved equal to A0's final netlist with scan_enable and test_mode at 0; gate simulation passes | signoff run, runs/010 (8e68199); runs/011 (83b2da8) | met |
-| Size | about 50,000 cells | 45,279 cells at synthesis (signoff's count), 61,087 on the final layout with the clock tree, hold and repair buffers | 60,341 on the final layout | signoff run, runs/010 (8e68199); runs/011 (83b2da8) | met (see below) |
-| core_clk 1.125 GHz at SS, 5% OCV | setup WNS at least 0 | +11.4 ps; +118.3 ps at TT, +165.7 ps at FF | +10.1 ps; +126.7 ps at TT, +164.7 ps at FF | signoff run, runs/010 (8e68199); runs/011 (83b2da8) | met |
-| Hold at FF and SS | at least 0 | +0.7 ps at FF, +7.2 ps at SS, every mode | -3.4 ps at FF on 2 endpoints (ring_cw_tx_credit into the CW forward credit count), every mode; +15.2 ps at SS, +11.1 ps at TT | signoff run, runs/010 (8e68199); runs/011 (83b2da8) | open (B0) |
-| Slew | Liberty and SDC limits | 83 pins over 320 ps at SS, worst 409 ps (scan-enable branch at bank 7's input clock gate; BUFx5 placement repeaters) | 208 pins over 320 ps at SS, worst 520 ps (placement repeaters) | signoff run, runs/010 (8e68199); runs/011 (83b2da8) | open |
-| Shift and capture modes | setup and hold at least 0 | setup +7.50 ns at SS; hold as in func | setup +8.64 ns at SS; hold as in func | signoff run, runs/010 (8e68199); runs/011 (83b2da8) | met (setup), open (B0 hold) |
+| Bench, coverage, mutants | signoff bars | 15 of 15 bench items; 100% of lines and branches; 30 of 30 and 18 of 20 mutants caught (the two left cannot be seen at any port, design review row M4) | 15 of 15; 100%; mutants as A0 (same RTL) | signoff run, runs/016 (cbcef04); runs/011 (83b2da8) | met |
+| Gate simulation, equivalence, RTL match | signoff | pass on the synthesized and routed netlists | final netlist proved equal to A0's final netlist with scan_enable and test_mode at 0; gate simulation passes | signoff run, runs/016 (cbcef04); runs/011 (83b2da8) | met |
+| Size | about 50,000 cells | 45,279 cells at synthesis (signoff's count), 61,209 on the final layout with the clock tree, hold and repair buffers | 60,341 on the final layout | signoff run, runs/016 (cbcef04); runs/011 (83b2da8) | met (see below) |
+| core_clk 1.125 GHz at SS, 5% OCV | setup WNS at least 0 | +11.0 ps; +117.2 ps at TT, +165.3 ps at FF | +10.1 ps; +126.7 ps at TT, +164.7 ps at FF | signoff run, runs/016 (cbcef04); runs/011 (83b2da8) | met |
+| Hold at FF and SS | at least 0 | +0.6 ps at FF, +4.0 ps at SS, +6.9 ps at TT, every mode | -3.4 ps at FF on 2 endpoints (ring_cw_tx_credit into the CW forward credit count), every mode; +15.2 ps at SS, +11.1 ps at TT | signoff run, runs/016 (cbcef04); runs/011 (83b2da8) | met (A0), open (B0) |
+| Slew | Liberty and SDC limits | none over 320 ps in any mode or corner, worst 317.5 ps at SS (place28781/A; run 010: 83 pins, worst 409 ps) | 208 pins over 320 ps at SS, worst 520 ps (placement repeaters) | signoff run, runs/016 (cbcef04); runs/011 (83b2da8) | met (A0), open (B0) |
+| Shift and capture modes | setup and hold at least 0 | setup +7.50 ns at SS; hold as in func | setup +8.64 ns at SS; hold as in func | signoff run, runs/016 (cbcef04); runs/011 (83b2da8) | met (A0), open (B0 hold) |
 | Clock tree | port registers within 44.4 ps of the mean, clock-pin slew at most 60 ps at TT | 40.9 ps at SS, 21.0 ps at FF, none of 5,096 over; 37.5 ps, none over | 30.9 ps; clock-pin slew 40.3 ps (new tree, first route without the ECO stage; run 011's tree: 66.6 ps and 75.8 ps) | signoff run, runs/010 (8e68199); timing group, runs/015 (3eebca4) | met (A0); met on run 015's B0 tree, not on a signed-off B0 layout |
 | Utilization | 42% (A0), at most 48% (B0) | 41.4% | 43.3% | make layout-checks, runs/010 (8e68199); runs/011 (83b2da8) | met |
 | SLVT share | at most 32% of cells | 5.6% | 5.8% | make layout-checks, runs/010 (8e68199); runs/011 (83b2da8) | met |
@@ -75,8 +72,8 @@ measured figure, with the run or check that made it and the commit it ran on.
 | Scan | 16 chains, one domain each, full scan | 15,331 flip-flops on 16 chains, every chain shifts a flush and a random pattern | 15,331 flip-flops on 16 restitched chains, every chain shifts | make scan-shift, runs/010 (8e68199); runs/011 (83b2da8) | met |
 | Four-state reset check | no control output unknown after reset | 12 runs pass | same RTL | make xcheck, runs/010 (8e68199) | met |
 | Power and static IR drop | at most 3% per rail | 152.0 mW; 2.09% VDD (14.6 mV), 1.47% VSS | not yet reported (run 011's sign-off run was still running when this page was written) | signoff run, runs/010 (8e68199); runs/011 (83b2da8) | met (A0); B0 not judged yet |
-| DRC | signoff deck | pass | pass (the deck samples 171 of the die's 854 windows) | signoff run, runs/010 (8e68199); runs/011 (83b2da8) | met |
-| Routing and LVS | no violation, no short | no router marker; LVS finds no short or open | 70 router markers left by the ECO route over the macro row (32 M6 shorts); LVS finds 20 shorts among them | signoff run, runs/010 (8e68199); runs/011 (83b2da8) | met (A0); open (B0) |
+| DRC | signoff deck | pass | pass (the deck samples 171 of the die's 854 windows) | signoff run, runs/016 (cbcef04); runs/011 (83b2da8) | met |
+| Routing and LVS | no violation, no short | no router marker; LVS finds no short or open | 70 router markers left by the ECO route over the macro row (32 M6 shorts); LVS finds 20 shorts among them | signoff run, runs/016 (cbcef04); runs/011 (83b2da8) | met (A0); open (B0) |
 | Port registers at their pins | within 90 um (specification 9.2) | 5,079 registers, the farthest 85.1 um | 5,079 registers, the farthest 79.7 um | make layout-checks, runs/010 (8e68199); runs/011 (83b2da8) | met |
 | B0 outline | strip of at least 4% of the A0 height, width unchanged | -- | 5.94 um strip (4.37%), die 601.884 x 130.140 um, core 599.724 x 127.980 um (specification 9.4) | B0 floorplan, runs/011; runs/011 (83b2da8) | met |
 | B0 pins | west, east and south unchanged, north order and x kept | -- | pass: 580 west, 580 east, 121 south pins unchanged; 517 north pins at A0's x and order; fault run reports a pin moved by one track | make compare-pins, runs/011 (83b2da8) | met |
@@ -124,10 +121,13 @@ models at SS, TT and FF, netlists, SPEF at each corner, SDC by mode and pin map.
 The A0 flow runs synthesis, floorplan and power grid, global placement with the forward units and
 port registers held at their edges, placement, the clock tree with port-register balancing,
 global routing with setup repair, detailed routing, extraction in a session of its own, the ECO
-stage (hold, slew and setup
-repair on the extracted routed layout, then a new detailed route in a session of its own), the
-threshold-swap stage (cells on the paths and nets that still fail moved to their SLVT flavour,
-which has the same layout, so no wire moves; specification 11.3) and finishing.
+stage (hold, slew and setup repair on the extracted routed layout, then a new detailed route of
+every net in a session of its own), the threshold-swap stage (cells on the paths and nets that
+still fail moved to their SLVT flavour, which has the same layout, so no wire moves), the slew ECO
+(each net still over the slew limit split by a buffer halfway along its own routed corridor, with
+only the changed nets routed and every other net keeping its wires), the mend of any markers that
+route leaves, a second round of swaps and finishing (specification 11.3). B0 leaves out the ECO
+stage and its route of every net.
 Each stage saves its database in build/flow. The measured stage times on this machine are below,
 each from the run named in its row.
 
@@ -145,7 +145,11 @@ each from the run named in its row.
 | ECO repair | 8.7 min | 4.9 GB | 9.6 min | 5.4 GB | 012; 011 |
 | ECO detailed route | 91.0 min on 8 threads, shared (139.4 min with the unchanged wires kept, 29 markers left) | 21.5 GB (23.8 GB) | 144.6 min on 8 threads (12 iterations, 70 markers left) | 29.4 GB | 009 (012); 011 |
 | Threshold swaps | 3.3 min on 4 threads | 2.5 GB | 3.0 min | 3.4 GB | 010; 011 |
-| Finishing, GDS | 4.5 min, 0.5 min | 5.1 GB, 1.7 GB | about 5 min, 0.5 min | -- | 010; 011 |
+| Slew ECO (nets split on their own route) | 3.3 min on 8 threads | 4.8 GB | 6.3 min on 1 thread | 5.4 GB | 016 |
+| Slew ECO route (changed nets only) | 27.9 min on 14 threads | 27.7 GB | see runs/016 | -- | 016 |
+| Mend of the route's markers | 18.4 min on 14 threads (one pass) | 22.4 GB | see runs/016 | -- | 016 |
+| Second threshold swaps | 2.2 min on 8 threads | 2.5 GB | -- | -- | 016 |
+| Finishing, GDS | 3.8 min on 8 threads, 0.4 min | 5.1 GB, 1.7 GB | about 5 min, 0.5 min | -- | 016; 011 |
 | Whole sign-off command | 128 min on 7 threads, shared | about 10 GB (run 005) | not timed whole (run 011 stopped with the session) | -- | 010; 011 |
 
 Unless a row says otherwise, stages ran on 4 threads beside other runs. Two detailed routes cannot
