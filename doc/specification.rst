@@ -733,12 +733,13 @@ timing figure rests on the SRAM's typical-only Liberty view and is an estimate.
 Figure                             Value                            Run
 =================================  ===============================  =======================
 Cells at synthesis                 45,295 (15,331 flip-flops)       004_frozen_outline
-Cells on the final layout          61,087                           010_threshold_swaps
+Cells on the final layout          61,209                           016_slew_eco
 Core outline                       599.724 um x 133.920 um          010_threshold_swaps
 Utilization, final layout          41.4%                            010_threshold_swaps
 SLVT share, final layout           5.6%                             010_threshold_swaps
-func setup WNS at SS, extracted    +11.4 ps                         010_threshold_swaps
-func hold WNS at FF, extracted     +0.7 ps                          010_threshold_swaps
+func setup WNS at SS, extracted    +11.0 ps                         016_slew_eco
+func hold WNS at FF, extracted     +0.6 ps                          016_slew_eco
+Worst slew at SS, extracted        317.5 ps (limit 320 ps)          016_slew_eco
 Power, workload run                152.0 mW                         010_threshold_swaps
 Static IR drop, VDD and VSS        2.09% and 1.47%                  010_threshold_swaps
 B0 cells on the final layout       60,341                           011_b0_refit
@@ -751,7 +752,7 @@ Forward latency, uncontended       8 cycles                         testbench la
 =================================  ===============================  =======================
 
 SKID_DEPTH is 6. At the top of its range the design has 45,295 cells at synthesis by the flow's
-count (45,279 by the sign-off command's) and 61,087 on the final layout of run 010, of which the
+count (45,279 by the sign-off command's) and 61,209 on the final layout of run 016, of which the
 clock tree, the hold buffers and the repair buffers are about 16,000.
 
 13. Protocol models
