@@ -125,6 +125,18 @@ Worst slew at SS                       409 ps                 317.5 ps (place287
 Cells                                  61,087                 61,209
 =====================================  =====================  =====================
 
+The second whole run (signoff run signoff/ventspils_age.toml -D flow=build/flow21 -j 12 --record, on
+commit d82c173, whose pending list no longer holds A0's slew row) passed lock, rebuilt, size,
+structure, design, bench, equiv, coverage, mutants, rtl, gatesim, LVS, placement, DRC, power, grid,
+parasitics, electrical (19 of 19), slack (54 of 54), corners, crossings and IR drop within its
+first 45 minutes, with the figures below (the same as the first run's). Its remaining checks
+(the timing audits of the three modes, one session each of about 20 minutes, then macros, routing,
+clocks, sdc, constrained, exceptions, levels, goals, faults and the record) had not ended when the
+session had to close, so the run was stopped without a verdict and runs/signoff.csv still holds run
+010's record. In the first whole run, routing had passed as well. The own checks on the same
+layout passed: make layout-checks (utilization 41.5%, SLVT 5.6% of 61,209 cells, pin band, port
+registers) and make scan-shift (15,331 flip-flops shifted through 16 chains).
+
 A dash is a figure that run 010's record does not give. The worst slew is 2.5 ps under the limit,
 on the kept net whose driver the second round of swaps moved to SLVT.
 

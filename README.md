@@ -32,8 +32,10 @@ run passed every check but one, electrical, which failed only because nothing fa
 the pending row for A0's slew, and asked for the row to be removed: setup is met in every mode and
 corner (+11.0 ps at SS), hold is met (+0.6 ps at FF), no pin is over the slew limit (worst 317.5 ps
 against 320 ps), and the router and LVS find no short or open. The row is removed, so A0's pending
-list is empty; a whole sign-off run on the list as it now stands, which would give A0's verdict, has
-not been made. The best B0 layout is still run 011 (runs/011_b0_refit): its own checks all pass,
+list is empty. A second whole run on that list passed every check that it reached in 45 minutes
+(LVS, DRC, power, grid, IR drop, electrical, slack and the rest up to the timing audits), but was
+stopped without a verdict when the session closed, so A0 has no SIGNOFF PASS yet; its clock, level,
+goal and fault checks are the ones still to be seen on this layout. The best B0 layout is still run 011 (runs/011_b0_refit): its own checks all pass,
 its netlist is proved equal to A0's and setup is met, while hold at FF (-3.4 ps), 208 slew pins
 and 20 LVS shorts among the ECO route's markers are open, and its tree's port-register spread
 (66.6 ps) and clock-pin slew (75.8 ps) are met by the new tree of run 015.
