@@ -710,6 +710,14 @@ violations remain. A second round of threshold swaps (eco_vt.tcl, ECO_VT_ROUND=2
 SLVT the drivers of nets that the new wires beside them brought over the limit. Sign-off then
 extracts the same wires as the finishing stage did.
 
+A kept net can still be ripped up in a later iteration of these routes, and the router has then
+computed no access point for its pins: B0's first slew ECO route (run 016) stopped with DRT-1231
+on a register's D pin after its second iteration, with no new cell within 3 um of that register.
+Both route stages therefore catch DRT-1231, read the pin from the router's message, take the
+pin's net off its wires with the guides that it had before the slew ECO (or, lacking those, a
+guide over its pins' span), and start the route again, up to four routes in all
+(route_with_access_retry in flow/guides.tcl); any other router error still stops the stage.
+
 B0 leaves out the ECO stage and its route of every net (eco_vt_source in flow/b0/settings.tcl):
 its route stalled in run 015 at 563 markers on M6 over banks 2 and 3, where that stage's slew
 repair had put its wire repeaters. B0's threshold swaps start from the first route, and the slew

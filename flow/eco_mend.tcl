@@ -12,6 +12,7 @@
 
 source flow/setup.tcl
 source flow/report.tcl
+source flow/guides.tcl
 set target $::env(ECO_STAGE)
 load_stage $target
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -152,11 +153,12 @@ for {set pass 1} {$pass <= $mend_passes} {incr pass} {
     over their pins' span"
   if {$mended == 0} break
   set report $build/reports/${target}_mend${pass}_drc.rpt
-  detailed_route \
+  set retries [route_with_access_retry [list \
     -output_drc             $report \
     -droute_end_iter        $route_iterations \
     -drc_report_iter_step   5 \
-    -verbose                1
+    -verbose                1] $build/5_4_vt.odb 4]
+  if {$retries > 0} { puts "ECO-MEND pass $pass: $retries routes stopped on DRT-1231 and were started again" }
   puts "ECO-MEND pass $pass: [drt::detailed_route_num_drvs] violations after detailed routing"
 }
 

@@ -5,20 +5,25 @@
 # This runs in a session of its own. Started in the session of the repair, track assignment grew past 28 GB.
 source flow/setup.tcl
 source flow/report.tcl
+source flow/guides.tcl
 # ECO_STAGE names the stage whose unrouted database is routed (eco_slew.tcl); else the ECO round does.
+# A net that the router cannot reach (DRT-1231) gets its guides from the database before the repair.
 if {[info exists ::env(ECO_STAGE)] && $::env(ECO_STAGE) ne ""} {
   set target $::env(ECO_STAGE)
+  set guide_odb $build/5_4_vt.odb
 } else {
   set target [dict get {1 5_3_eco 2 5_4_eco} $::env(ECO_ROUND)]
+  set guide_odb $build/5_2_route.odb
 }
 load_stage ${target}_unrouted
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-detailed_route \
+set retries [route_with_access_retry [list \
   -output_drc             $build/reports/${target}_drc.rpt \
   -droute_end_iter        $route_iterations \
   -drc_report_iter_step   5 \
-  -verbose                1
+  -verbose                1] $guide_odb 4]
+puts "ECO      $retries routes stopped on DRT-1231 and were started again"
 
 check_antennas -report_file $build/reports/${target}_antenna.rpt
 puts "ECO      [drt::detailed_route_num_drvs] violations after detailed routing"
