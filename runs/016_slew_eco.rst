@@ -137,6 +137,20 @@ session had to close, so the run was stopped without a verdict and runs/signoff.
 layout passed: make layout-checks (utilization 41.5%, SLVT 5.6% of 61,209 cells, pin band, port
 registers) and make scan-shift (15,331 flip-flops shifted through 16 chains).
 
+A third whole run (signoff/ventspils_age.toml -D flow=build/flow21 --out build/signoff/full -j 8
+--record, on commit 283eb5c, whose sign-off configuration, constraints and pending list are those
+of d82c173; the flow change of 283eb5c touches only the kept-wire routes and not this layout) ended
+in SIGNOFF PASS: 29 checks passed, and frozen (the configuration freezes nothing), antenna (the kit
+has no antenna rules), levels (no hardened block), faults (none listed) and record (17 figures
+written to runs/signoff.csv) were not applicable. It took 127.4 minutes of wall time on 8 threads
+at a peak of 15.2 GB, beside B0's slew ECO route on 7 threads; the three timing audits and the
+checks after them (exceptions, clocks, constrained, sdc) ended 124 minutes in. Its figures are
+those above: setup +11.0 ps, hold +0.6 ps, power 152.07 mW, 920 gather cycles, 45,279 cells at
+synthesis; runs/signoff.csv holds them. The hand-off views of the same layout (make views-a0
+views-check-a0 views-faults-a0 FLOW_BUILD=build/flow21) built in 17.4 minutes, passed their check
+(three Liberty models of 1,798 pins, the LEF abstract and GDS at 601.884 x 136.080 um), their two
+fault runs were reported, and the built pin map equals the committed one.
+
 A dash is a figure that run 010's record does not give. The worst slew is 2.5 ps under the limit,
 on the kept net whose driver the second round of swaps moved to SLVT.
 
