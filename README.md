@@ -25,17 +25,17 @@ strip north of it is 5.94 um shorter than in A0.
 
 ## Status
 
-The design is not signed off, and release 1.0 is not made. The RTL and the A0 outline are frozen
-(specification, sections 8.1 and 9.1). The best A0 layout is run 016 (runs/016_slew_eco, flow and
-configuration of commit cbcef04, build from run 010's threshold-swap database). Its whole sign-off
-run passed every check but one, electrical, which failed only because nothing failed any more under
-the pending row for A0's slew, and asked for the row to be removed: setup is met in every mode and
-corner (+11.0 ps at SS), hold is met (+0.6 ps at FF), no pin is over the slew limit (worst 317.5 ps
-against 320 ps), and the router and LVS find no short or open. The row is removed, so A0's pending
-list is empty. A second whole run on that list passed every check that it reached in 45 minutes
-(LVS, DRC, power, grid, IR drop, electrical, slack and the rest up to the timing audits), but was
-stopped without a verdict when the session closed, so A0 has no SIGNOFF PASS yet; its clock, level,
-goal and fault checks are the ones still to be seen on this layout. The best B0 layout is still run 011 (runs/011_b0_refit): its own checks all pass,
+A0 is signed off; B0 is not, and release 1.0 is not made. The RTL and the A0 outline are frozen
+(specification, sections 8.1 and 9.1). The best A0 layout is run 016 (runs/016_slew_eco, flow of
+commit cbcef04, built from run 010's threshold-swap database in build/flow21). Its whole sign-off
+run on commit 283eb5c ended in SIGNOFF PASS with an empty pending list (29 checks passed; frozen,
+antenna, levels, faults and record not applicable, each with the command's reason), in 127 minutes
+on 8 threads, and runs/signoff.csv holds its record: setup +11.0 ps at SS, hold +0.6 ps at FF, no
+pin over the slew limit (worst 317.5 ps against 320 ps), port registers within 41.2 ps of the mean
+arrival at SS, LVS, DRC and IR drop (2.07% VDD) pass. Its own checks and views pass on the same
+layout. This layout comes from databases carried over from runs 009 and 010, not from one make
+signoff of a clean checkout, which has not been run for the present flow (see Sign-off below).
+The best B0 layout is still run 011 (runs/011_b0_refit): its own checks all pass,
 its netlist is proved equal to A0's and setup is met, while hold at FF (-3.4 ps), 208 slew pins
 and 20 LVS shorts among the ECO route's markers are open, and its tree's port-register spread
 (66.6 ps) and clock-pin slew (75.8 ps) are met by the new tree of run 015.
@@ -60,22 +60,22 @@ it ran on.
 | Eight-tile gather, 8 KB shards | at most 1,000 cycles | 920 (927 with neighbours 8 cycles late) | same RTL | bench, workload run (8810405) | met on RTL |
 | Same, eight RTL tiles, start skew 0 to 8 | at most 1,000 cycles | 934 to 937 at SKID_DEPTH 4 and 6 | same RTL | tests/ring (8810405) | met on RTL |
 | Forward latency, uncontended | at most 10 cycles | 8 | same RTL | bench (8810405) | met on RTL |
-| Bench, coverage, mutants | signoff bars | 15 of 15 bench items; 100% of lines and branches; 30 of 30 and 18 of 20 mutants caught (the two left cannot be seen at any port, design review row M4) | 15 of 15; 100%; mutants as A0 (same RTL) | signoff run, runs/016 (cbcef04); runs/011 (83b2da8) | met |
-| Gate simulation, equivalence, RTL match | signoff | pass on the synthesized and routed netlists | final netlist proved equal to A0's final netlist with scan_enable and test_mode at 0; gate simulation passes | signoff run, runs/016 (cbcef04); runs/011 (83b2da8) | met |
-| Size | about 50,000 cells | 45,279 cells at synthesis (signoff's count), 61,209 on the final layout with the clock tree, hold and repair buffers | 60,341 on the final layout | signoff run, runs/016 (cbcef04); runs/011 (83b2da8) | met (see below) |
-| core_clk 1.125 GHz at SS, 5% OCV | setup WNS at least 0 | +11.0 ps; +117.2 ps at TT, +165.3 ps at FF | +10.1 ps; +126.7 ps at TT, +164.7 ps at FF | signoff run, runs/016 (cbcef04); runs/011 (83b2da8) | met |
-| Hold at FF and SS | at least 0 | +0.6 ps at FF, +4.0 ps at SS, +6.9 ps at TT, every mode | -3.4 ps at FF on 2 endpoints (ring_cw_tx_credit into the CW forward credit count), every mode; +15.2 ps at SS, +11.1 ps at TT | signoff run, runs/016 (cbcef04); runs/011 (83b2da8) | met (A0), open (B0) |
-| Slew | Liberty and SDC limits | none over 320 ps in any mode or corner, worst 317.5 ps at SS (place28781/A; run 010: 83 pins, worst 409 ps) | 208 pins over 320 ps at SS, worst 520 ps (placement repeaters) | signoff run, runs/016 (cbcef04); runs/011 (83b2da8) | met (A0), open (B0) |
-| Shift and capture modes | setup and hold at least 0 | setup +7.50 ns at SS; hold as in func | setup +8.64 ns at SS; hold as in func | signoff run, runs/016 (cbcef04); runs/011 (83b2da8) | met (A0), open (B0 hold) |
-| Clock tree | port registers within 44.4 ps of the mean, clock-pin slew at most 60 ps at TT | 40.9 ps at SS, 21.0 ps at FF, none of 5,096 over; 37.5 ps, none over | 30.9 ps; clock-pin slew 40.3 ps (new tree, first route without the ECO stage; run 011's tree: 66.6 ps and 75.8 ps) | signoff run, runs/010 (8e68199); timing group, runs/015 (3eebca4) | met (A0); met on run 015's B0 tree, not on a signed-off B0 layout |
+| Bench, coverage, mutants | signoff bars | 15 of 15 bench items; 100% of lines and branches; 30 of 30 and 18 of 20 mutants caught (the two left cannot be seen at any port, design review row M4) | 15 of 15; 100%; mutants as A0 (same RTL) | signoff run, runs/016 (cbcef04; PASS on 283eb5c); runs/011 (83b2da8) | met |
+| Gate simulation, equivalence, RTL match | signoff | pass on the synthesized and routed netlists | final netlist proved equal to A0's final netlist with scan_enable and test_mode at 0; gate simulation passes | signoff run, runs/016 (cbcef04; PASS on 283eb5c); runs/011 (83b2da8) | met |
+| Size | about 50,000 cells | 45,279 cells at synthesis (signoff's count), 61,209 on the final layout with the clock tree, hold and repair buffers | 60,341 on the final layout | signoff run, runs/016 (cbcef04; PASS on 283eb5c); runs/011 (83b2da8) | met (see below) |
+| core_clk 1.125 GHz at SS, 5% OCV | setup WNS at least 0 | +11.0 ps; +117.2 ps at TT, +165.3 ps at FF | +10.1 ps; +126.7 ps at TT, +164.7 ps at FF | signoff run, runs/016 (cbcef04; PASS on 283eb5c); runs/011 (83b2da8) | met |
+| Hold at FF and SS | at least 0 | +0.6 ps at FF, +4.0 ps at SS, +6.9 ps at TT, every mode | -3.4 ps at FF on 2 endpoints (ring_cw_tx_credit into the CW forward credit count), every mode; +15.2 ps at SS, +11.1 ps at TT | signoff run, runs/016 (cbcef04; PASS on 283eb5c); runs/011 (83b2da8) | met (A0), open (B0) |
+| Slew | Liberty and SDC limits | none over 320 ps in any mode or corner, worst 317.5 ps at SS (place28781/A; run 010: 83 pins, worst 409 ps) | 208 pins over 320 ps at SS, worst 520 ps (placement repeaters) | signoff run, runs/016 (cbcef04; PASS on 283eb5c); runs/011 (83b2da8) | met (A0), open (B0) |
+| Shift and capture modes | setup and hold at least 0 | setup +7.50 ns at SS; hold as in func | setup +8.64 ns at SS; hold as in func | signoff run, runs/016 (cbcef04; PASS on 283eb5c); runs/011 (83b2da8) | met (A0), open (B0 hold) |
+| Clock tree | port registers within 44.4 ps of the mean, clock-pin slew at most 60 ps at TT | 41.2 ps at SS, 27.4 ps at TT, 20.9 ps at FF, none of 5,096 over; 37.5 ps, none of 15,331 over | 30.9 ps; clock-pin slew 40.3 ps (new tree, first route without the ECO stage; run 011's tree: 66.6 ps and 75.8 ps) | signoff run, runs/016 (283eb5c); timing group, runs/015 (3eebca4) | met (A0); met on run 015's B0 tree, not on a signed-off B0 layout |
 | Utilization | 42% (A0), at most 48% (B0) | 41.4% | 43.3% | make layout-checks, runs/010 (8e68199); runs/011 (83b2da8) | met |
 | SLVT share | at most 32% of cells | 5.6% | 5.8% | make layout-checks, runs/010 (8e68199); runs/011 (83b2da8) | met |
 | West and east pin band | southern 80% | 5% to 76% of the height | as A0 (pins unchanged), within the southern 80% of the B0 edge | make layout-checks, runs/010 (8e68199); runs/011 (83b2da8) | met |
 | Scan | 16 chains, one domain each, full scan | 15,331 flip-flops on 16 chains, every chain shifts a flush and a random pattern | 15,331 flip-flops on 16 restitched chains, every chain shifts | make scan-shift, runs/010 (8e68199); runs/011 (83b2da8) | met |
 | Four-state reset check | no control output unknown after reset | 12 runs pass | same RTL | make xcheck, runs/010 (8e68199) | met |
-| Power and static IR drop | at most 3% per rail | 152.0 mW; 2.09% VDD (14.6 mV), 1.47% VSS | not yet reported (run 011's sign-off run was still running when this page was written) | signoff run, runs/010 (8e68199); runs/011 (83b2da8) | met (A0); B0 not judged yet |
-| DRC | signoff deck | pass | pass (the deck samples 171 of the die's 854 windows) | signoff run, runs/016 (cbcef04); runs/011 (83b2da8) | met |
-| Routing and LVS | no violation, no short | no router marker; LVS finds no short or open | 70 router markers left by the ECO route over the macro row (32 M6 shorts); LVS finds 20 shorts among them | signoff run, runs/016 (cbcef04); runs/011 (83b2da8) | met (A0); open (B0) |
+| Power and static IR drop | at most 3% per rail | 152.1 mW; 2.07% VDD (14.5 mV), 1.41% VSS | not yet reported (run 011's sign-off run was still running when this page was written) | signoff run, runs/016 (283eb5c); runs/011 (83b2da8) | met (A0); B0 not judged yet |
+| DRC | signoff deck | pass | pass (the deck samples 171 of the die's 854 windows) | signoff run, runs/016 (cbcef04; PASS on 283eb5c); runs/011 (83b2da8) | met |
+| Routing and LVS | no violation, no short | no router marker; LVS finds no short or open | 70 router markers left by the ECO route over the macro row (32 M6 shorts); LVS finds 20 shorts among them | signoff run, runs/016 (cbcef04; PASS on 283eb5c); runs/011 (83b2da8) | met (A0); open (B0) |
 | Port registers at their pins | within 90 um (specification 9.2) | 5,079 registers, the farthest 85.1 um | 5,079 registers, the farthest 79.7 um | make layout-checks, runs/010 (8e68199); runs/011 (83b2da8) | met |
 | B0 outline | strip of at least 4% of the A0 height, width unchanged | -- | 5.94 um strip (4.37%), die 601.884 x 130.140 um, core 599.724 x 127.980 um (specification 9.4) | B0 floorplan, runs/011; runs/011 (83b2da8) | met |
 | B0 pins | west, east and south unchanged, north order and x kept | -- | pass: 580 west, 580 east, 121 south pins unchanged; 517 north pins at A0's x and order; fault run reports a pin moved by one track | make compare-pins, runs/011 (83b2da8) | met |
@@ -152,7 +152,7 @@ each from the run named in its row.
 | Mend of the route's markers | 18.4 min on 14 threads (one pass) | 22.4 GB | see runs/016 | -- | 016 |
 | Second threshold swaps | 2.2 min on 8 threads | 2.5 GB | -- | -- | 016 |
 | Finishing, GDS | 3.8 min on 8 threads, 0.4 min | 5.1 GB, 1.7 GB | about 5 min, 0.5 min | -- | 016; 011 |
-| Whole sign-off command | 128 min on 7 threads, shared | about 10 GB (run 005) | not timed whole (run 011 stopped with the session) | -- | 010; 011 |
+| Whole sign-off command | 127.4 min on 8 threads, beside B0's route | 15.2 GB | not timed whole (run 011 stopped with the session) | -- | 016; 011 |
 
 Unless a row says otherwise, stages ran on 4 threads beside other runs. Two detailed routes cannot
 share the machine (47 GB): each peaks at 22 to 27 GB, and B0's ECO route reached 29.4 GB. A0's
