@@ -14,7 +14,13 @@ source flow/setup.tcl
 source flow/report.tcl
 source flow/guides.tcl
 set target $::env(ECO_STAGE)
-load_stage $target
+# ECO_MEND_FROM names a database to start from (default: the route of ECO_STAGE) and ECO_MEND_REPORT the router's
+# report on it; ECO_MEND_PREVIOUS, a report of an earlier pass, so that a marker found in both counts as recurring.
+set source   [expr {[info exists ::env(ECO_MEND_FROM)] ? $::env(ECO_MEND_FROM) : $target}]
+set report   [expr {[info exists ::env(ECO_MEND_REPORT)] ? $::env(ECO_MEND_REPORT) : "$build/reports/${target}_drc.rpt"}]
+set tag      [expr {[info exists ::env(ECO_MEND_TAG)] ? $::env(ECO_MEND_TAG) : "mend"}]
+set previous [expr {[info exists ::env(ECO_MEND_PREVIOUS)] ? $::env(ECO_MEND_PREVIOUS) : ""}]
+load_stage $source
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set block [ord::get_db_block]
@@ -34,6 +40,51 @@ proc report_nets {report} {
     }
   }
   close $file
+  return [dict keys $names]
+}
+
+# Marker boxes of a report, in microns as the report writes them
+proc marker_boxes {report} {
+  set boxes {}
+  if {$report eq "" || ![file exists $report]} { return $boxes }
+  set file [open $report r]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\) on Layer (\S+)} $line -> x0 y0 x1 y1 layer]} {
+      lappend boxes [list $x0 $y0 $x1 $y1 $layer]
+    }
+  }
+  close $file
+  return $boxes
+}
+
+# A marker that the pass before left at the same place and layer recurs: the nets named in it cannot pass each
+# other where the cells stand, so every signal net with a pin on a cell within widen_um of the marker (clock nets excepted) loses its
+# wires as well and is routed again with them (B0, run 017: one M2 short between two nets beside a slew buffer in
+# the allocator's logic came back after each of two passes that routed only its own two nets).
+set widen_um 2.0
+proc recurring_nets {block report previous} {
+  set before [marker_boxes $previous]
+  set names {}
+  set dbu [$block getDbUnitsPerMicron]
+  foreach box [marker_boxes $report] {
+    if {[lsearch -exact $before $box] < 0} continue
+    lassign $box x0 y0 x1 y1
+    set wx0 [expr {int(($x0 - $::widen_um) * $dbu)}]
+    set wy0 [expr {int(($y0 - $::widen_um) * $dbu)}]
+    set wx1 [expr {int(($x1 + $::widen_um) * $dbu)}]
+    set wy1 [expr {int(($y1 + $::widen_um) * $dbu)}]
+    foreach inst [$block getInsts] {
+      set bb [$inst getBBox]
+      if {[$bb xMax] < $wx0 || [$bb xMin] > $wx1 || [$bb yMax] < $wy0 || [$bb yMin] > $wy1} continue
+      if {[[$inst getMaster] isBlock]} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+        if {[string match "clknet*" [$net getName]]} continue
+        dict set names [$net getName] 1
+      }
+    }
+  }
   return [dict keys $names]
 }
 
@@ -86,15 +137,22 @@ proc put_guides {net saved} {
     $copy setIsJumper $jumper
   }
 }
+# A mend that starts from an earlier mend's database reads these guides from the route of ECO_STAGE, since each
+# pass keeps guides only on the nets that it routed.
+set changed_block $block
+if {$source ne $target} {
+  set changed_db [odb::dbDatabase_create]
+  odb::read_db $changed_db $build/$target.odb
+  set changed_block [[$changed_db getChip] getBlock]
+}
 set changed_guides [dict create]
-foreach net [$block getNets] {
+foreach net [$changed_block getNets] {
   if {[$net isSpecial] || [llength [$net getGuides]] == 0} continue
   dict set changed_guides [$net getName] [guide_list $net]
 }
 puts "ECO-MEND [dict size $changed_guides] nets with guides from the slew ECO"
 
 set core [$block getCoreArea]
-set report $build/reports/${target}_drc.rpt
 set dbu [$block getDbUnitsPerMicron]
 
 for {set pass 1} {$pass <= $mend_passes} {incr pass} {
@@ -107,7 +165,11 @@ for {set pass 1} {$pass <= $mend_passes} {incr pass} {
   foreach net [$block getNets] {
     if {![$net isSpecial]} { foreach guide [$net getGuides] { odb::dbGuide_destroy $guide } }
   }
-  foreach name [report_nets $report] {
+  set widened [recurring_nets $block $report $previous]
+  if {[llength $widened] > 0} {
+    puts "ECO-MEND pass $pass: recurring markers; [llength $widened] nets with a pin within $widen_um um of them join"
+  }
+  foreach name [lsort -unique [concat [report_nets $report] $widened]] {
     # the report escapes brackets
     set net [$block findNet [string map {\\ ""} $name]]
     if {$net eq "NULL"} { set net [$block findNet $name] }
@@ -152,7 +214,8 @@ for {set pass 1} {$pass <= $mend_passes} {incr pass} {
   puts "ECO-MEND pass $pass: $mended nets lose their wires, $restored get their old guides back, $spanned get guides\
     over their pins' span"
   if {$mended == 0} break
-  set report $build/reports/${target}_mend${pass}_drc.rpt
+  set previous $report
+  set report $build/reports/${target}_${tag}${pass}_drc.rpt
   set retries [route_with_access_retry [list \
     -output_drc             $report \
     -droute_end_iter        $route_iterations \
@@ -160,6 +223,8 @@ for {set pass 1} {$pass <= $mend_passes} {incr pass} {
     -verbose                1] $build/5_4_vt.odb 4]
   if {$retries > 0} { puts "ECO-MEND pass $pass: $retries routes stopped on DRT-1231 and were started again" }
   puts "ECO-MEND pass $pass: [drt::detailed_route_num_drvs] violations after detailed routing"
+  # Each pass is saved, so that a stopped stage keeps the passes that ended.
+  write_db $build/5_6_mend.odb
 }
 
 check_antennas -report_file $build/reports/5_6_mend_antenna.rpt
