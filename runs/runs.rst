@@ -30,6 +30,7 @@ Run                   Commit   Stage       WNS     TNS     Hold    Overflow  DRC
 014_long_wire_split   3eebca4  det. rte.   -90.3   -10.9k  -22.7   0         0     64,233   --
 015_b0_two_way_tree   3eebca4  sign-off    -7.4    -16     -12.3   0         0     59,723   --
 016_slew_eco          cbcef04  sign-off    +11.0   0       +0.6    --        0     61,209   10,428
+017_b0_slew_eco       fe1948c  finishing   -1.5    -1.5    +2.5    --        0     60,168   --
 ====================  =======  ==========  ======  ======  ======  ========  ====  =======  ======
 
 Run 003 stopped in detailed routing. Its timing is as the route stage's gate read it, and its DRC
@@ -72,6 +73,13 @@ Run 016 is the slew ECO on run 010's threshold-swap database (build/flow21), so 
 mend stage's router report, and its area the standard-cell area of finishing's report less
 run 010's macro and tap area. Its B0 build reached the slew ECO's route and stopped there (its
 record).
+
+Run 016's sign-off figures are those of its third whole sign-off run (commit 283eb5c), which ended
+in SIGNOFF PASS.
+
+Run 017 is B0 from run 016's slew ECO database (build/b0y), so its overflow is run 015's; its timing
+is the finishing stage's own extraction (hold at FF), and its DRC count the widened mend's router
+report. It was not signed off.
 
 runs/signoff.csv holds the figures of the latest sign-off run made with --record. It is written by
 the signoff command and not edited by hand.

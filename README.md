@@ -19,8 +19,8 @@ is generated from the final DEF by scripts/layout_picture.py.
 
 ![Routed B0 layout](doc/images/routed_b0.png)
 
-Routed B0 layout, 599.7 um x 128.0 um core, from run 011_b0_refit (commit 83b2da8 for its
-sign-off), drawn the same way: the macro row keeps its A0 height above the south edge, and the
+Routed B0 layout, 599.7 um x 128.0 um core, from run 017_b0_slew_eco (flow of commit fe1948c, not
+signed off), drawn the same way: the macro row keeps its A0 height above the south edge, and the
 strip north of it is 5.94 um shorter than in A0.
 
 ## Status
@@ -35,7 +35,12 @@ pin over the slew limit (worst 317.5 ps against 320 ps), port registers within 4
 arrival at SS, LVS, DRC and IR drop (2.07% VDD) pass. Its own checks and views pass on the same
 layout. This layout comes from databases carried over from runs 009 and 010, not from one make
 signoff of a clean checkout, which has not been run for the present flow (see Sign-off below).
-The best B0 layout is still run 011 (runs/011_b0_refit): its own checks all pass,
+B0's newest layout is run 017 (runs/017_b0_slew_eco, build/b0y, flow of commits 283eb5c and
+fe1948c): the slew ECO route now restarts past DRT-1231, and the mend, widened around a recurring
+short, ends with no router marker; on the flow's own extraction setup is -1.5 ps at SS on one
+endpoint, hold +2.5 ps at FF and 19 pins are within 16 ps over the slew limit, and its own checks
+and the pin comparison pass. It has not been through a sign-off run; signoff/pending carries these
+figures. The last signed-off B0 layout is still run 011 (runs/011_b0_refit): its own checks all pass,
 its netlist is proved equal to A0's and setup is met, while hold at FF (-3.4 ps), 208 slew pins
 and 20 LVS shorts among the ECO route's markers are open, and its tree's port-register spread
 (66.6 ps) and clock-pin slew (75.8 ps) are met by the new tree of run 015.
