@@ -153,9 +153,9 @@ each from the run named in its row.
 | ECO detailed route | 91.0 min on 8 threads, shared (139.4 min with the unchanged wires kept, 29 markers left) | 21.5 GB (23.8 GB) | 144.6 min on 8 threads (12 iterations, 70 markers left) | 29.4 GB | 009 (012); 011 |
 | Threshold swaps | 3.3 min on 4 threads | 2.5 GB | 3.0 min | 3.4 GB | 010; 011 |
 | Slew ECO (nets split on their own route) | 3.3 min on 8 threads | 4.8 GB | 6.3 min on 1 thread | 5.4 GB | 016 |
-| Slew ECO route (changed nets only) | 27.9 min on 14 threads | 27.7 GB | see runs/016 | -- | 016 |
-| Mend of the route's markers | 18.4 min on 14 threads (one pass) | 22.4 GB | see runs/016 | -- | 016 |
-| Second threshold swaps | 2.2 min on 8 threads | 2.5 GB | -- | -- | 016 |
+| Slew ECO route (changed nets only) | 27.9 min on 14 threads | 27.7 GB | 104.3 min on 7 threads (two routes, restarted past DRT-1231) | 21.8 GB | 016; 017 |
+| Mend of the route's markers | 18.4 min on 14 threads (one pass) | 22.4 GB | 125 min on 7 threads (three passes), then 24.2 min on 14 (widened pass) | 22.1 GB, 24.8 GB | 016; 017 |
+| Second threshold swaps | 2.2 min on 8 threads | 2.5 GB | 3.1 min on 14 threads | 3.4 GB | 016; 017 |
 | Finishing, GDS | 3.8 min on 8 threads, 0.4 min | 5.1 GB, 1.7 GB | about 5 min, 0.5 min | -- | 016; 011 |
 | Whole sign-off command | 127.4 min on 8 threads, beside B0's route | 15.2 GB | not timed whole (run 011 stopped with the session) | -- | 016; 011 |
 
