@@ -20,6 +20,13 @@ set source   [expr {[info exists ::env(ECO_MEND_FROM)] ? $::env(ECO_MEND_FROM) :
 set report   [expr {[info exists ::env(ECO_MEND_REPORT)] ? $::env(ECO_MEND_REPORT) : "$build/reports/${target}_drc.rpt"}]
 set tag      [expr {[info exists ::env(ECO_MEND_TAG)] ? $::env(ECO_MEND_TAG) : "mend"}]
 set previous [expr {[info exists ::env(ECO_MEND_PREVIOUS)] ? $::env(ECO_MEND_PREVIOUS) : ""}]
+# The database that the mend writes: that of ECO_STAGE's slew ECO round
+set mend_name ""
+foreach round {1 2} {
+  lassign [slew_stages $round] - route mend
+  if {$route eq $target} { set mend_name $mend }
+}
+if {$mend_name eq ""} { error "ECO-MEND $target is no slew ECO round's route" }
 load_stage $source
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -224,9 +231,9 @@ for {set pass 1} {$pass <= $mend_passes} {incr pass} {
   if {$retries > 0} { puts "ECO-MEND pass $pass: $retries routes stopped on DRT-1231 and were started again" }
   puts "ECO-MEND pass $pass: [drt::detailed_route_num_drvs] violations after detailed routing"
   # Each pass is saved, so that a stopped stage keeps the passes that ended.
-  write_db $build/5_6_mend.odb
+  write_db $build/$mend_name.odb
 }
 
-check_antennas -report_file $build/reports/5_6_mend_antenna.rpt
+check_antennas -report_file $build/reports/${mend_name}_antenna.rpt
 report_design_area
-write_db $build/5_6_mend.odb
+write_db $build/$mend_name.odb

@@ -7,7 +7,8 @@ source flow/setup.tcl
 source flow/report.tcl
 source flow/guides.tcl
 # ECO_STAGE names the stage whose unrouted database is routed (eco_slew.tcl); else the ECO round does.
-# A net that the router cannot reach (DRT-1231) gets its guides from the database before the repair.
+# A net that the router cannot reach (DRT-1231) gets its guides from the database before the repair (for a slew
+# ECO round, the first route's swaps, 5_4_vt, whose nets all have guides).
 if {[info exists ::env(ECO_STAGE)] && $::env(ECO_STAGE) ne ""} {
   set target $::env(ECO_STAGE)
   set guide_odb $build/5_4_vt.odb
@@ -18,12 +19,20 @@ if {[info exists ::env(ECO_STAGE)] && $::env(ECO_STAGE) ne ""} {
 load_stage ${target}_unrouted
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-set retries [route_with_access_retry [list \
-  -output_drc             $build/reports/${target}_drc.rpt \
-  -droute_end_iter        $route_iterations \
-  -drc_report_iter_step   5 \
-  -verbose                1] $guide_odb 4]
-puts "ECO      $retries routes stopped on DRT-1231 and were started again"
+# Only the changed nets have guides. A round that changed none is not routed: its router report is left empty.
+set guided 0
+foreach net [[ord::get_db_block] getNets] { if {[llength [$net getGuides]] > 0} { incr guided } }
+if {$guided == 0} {
+  puts "ECO      no net has guides: nothing to route"
+  close [open $build/reports/${target}_drc.rpt w]
+} else {
+  set retries [route_with_access_retry [list \
+    -output_drc             $build/reports/${target}_drc.rpt \
+    -droute_end_iter        $route_iterations \
+    -drc_report_iter_step   5 \
+    -verbose                1] $guide_odb 4]
+  puts "ECO      $retries routes stopped on DRT-1231 and were started again"
+}
 
 check_antennas -report_file $build/reports/${target}_antenna.rpt
 puts "ECO      [drt::detailed_route_num_drvs] violations after detailed routing"

@@ -11,12 +11,17 @@
 #
 # The threshold-swap stage's SPEF (5_4_vt_before.spef) is the extraction of the same wires, since a swap moves no
 # wire. The router's session of its own (eco_route.tcl with ECO_STAGE=5_5_slew) routes the changed nets.
+#
+# A second round (ECO_SLEW_ROUND=2, where slew_rounds is 2) starts from the swaps after the first round's mend
+# (5_7_vt) and writes 5_8_slew_unrouted; it splits the nets that the first round's route and mend left over the
+# limit (B0, run 017: 19 pins within 16 ps of it) and repairs the setup that they left.
 
 source flow/setup.tcl
 source flow/report.tcl
 source flow/guides.tcl
 
-load_stage 5_4_vt
+lassign [slew_stages [slew_round]] source target
+load_stage $source
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
@@ -25,10 +30,10 @@ set block [ord::get_db_block]
 set snapshot [snapshot_layout $block]
 
 # Nets that the repair adds or changes are timed from placement estimates, every other net from the extraction.
-set spef $build/5_4_vt_before.spef
+set spef $build/${source}_before.spef
 estimate_parasitics -placement
 foreach corner {slow fast} { read_spef -corner $corner $spef }
-report_stage 5_5_slew_before
+report_stage ${target}_before
 
 #------------------------------------------------------------------------------
 # Repair
@@ -89,6 +94,33 @@ foreach name [lsort -unique $over] {
 puts "ECO-SLEW [llength [lsort -unique $over]] pins over [format %.1f $electrical_margin]% under the limit of\
   [expr {$limit eq "" ? "(none)" : $limit}], on [dict size $sinks] nets"
 
+# The split follows a net's guides. A net that the first round left alone has none in a later round's database,
+# since the first round's route kept its wires without guides: it gets those of the first round's route (a net that
+# that round changed) or of the first route (5_4_vt), which hold its wires (the mend routes a kept net inside the
+# latter).
+if {$source ne "5_4_vt"} {
+  set restored 0
+  foreach from [list [lindex [slew_stages 1] 1] 5_4_vt] {
+    set old_db [odb::dbDatabase_create]
+    odb::read_db $old_db $build/$from.odb
+    set old_block [[$old_db getChip] getBlock]
+    foreach name [dict keys $sinks] {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [llength [$net getGuides]] > 0} continue
+      set old [$old_block findNet $name]
+      if {$old eq "NULL"} continue
+      foreach guide [$old getGuides] {
+        set layer [[[ord::get_db] getTech] findLayer [[$guide getLayer] getName]]
+        set box [$guide getBox]
+        odb::dbGuide_create $net $layer $layer [odb::Rect x [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 0
+      }
+      if {[llength [$net getGuides]] > 0} { incr restored }
+    }
+    odb::dbDatabase_destroy $old_db
+  }
+  puts "ECO-SLEW $restored nets get guides from earlier databases"
+}
+
 set splits {}
 set index 0
 dict for {name list} $sinks {
@@ -97,7 +129,8 @@ dict for {name list} $sinks {
     puts "ECO-SLEW $name not split: the net is gone"
     continue
   }
-  set split [corridor_split $net $list $buffer_cell $index]
+  # a later round's buffers are named apart from the first round's (corridor_buf_2_0, ...)
+  set split [corridor_split $net $list $buffer_cell [expr {[slew_round] > 1 ? "[slew_round]_$index" : $index}]]
   if {$split eq ""} {
     puts "ECO-SLEW $name not split: $::corridor_reason"
     continue
@@ -117,7 +150,7 @@ foreach net [changed_nets $block $snapshot] {
   if {$sta_net eq ""} { error "ECO-SLEW changed net [$net getName] not found in the timing graph" }
   est::estimate_parasitic_net $sta_net
 }
-report_stage 5_5_slew_split
+report_stage ${target}_split
 
 # Setup that the threshold swaps left (B0's run 015: -7.4 ps on 4 endpoints) is repaired to this margin (ps), which
 # covers the changed nets' estimate until they are routed.
@@ -131,7 +164,7 @@ repair_timing -hold -hold_margin $hold_margin
 puts "ECO-SLEW [legalize_changed $block $snapshot] cells held in place during legalization"
 
 # Changed nets keep the estimates of the repair, the others their extracted parasitics.
-report_stage 5_5_slew_repaired
+report_stage ${target}_repaired
 
 #------------------------------------------------------------------------------
 # Guides and wires
@@ -158,4 +191,4 @@ foreach net [$block getNets] {
 }
 puts "ECO-SLEW $changed nets changed with new guides, $kept nets keep their wires"
 
-write_db $build/5_5_slew_unrouted.odb
+write_db $build/${target}_unrouted.odb

@@ -18,9 +18,9 @@ source flow/report.tcl
 # Round 1 follows the route (or the ECO stage's route); round 2 (ECO_VT_ROUND=2) follows the slew ECO and its mend,
 # whose new wires pass beside kept nets and load them a little more (run 016: one kept net went from under 310 ps to
 # 327 ps).
-if {[info exists ::env(ECO_VT_ROUND)] && $::env(ECO_VT_ROUND) == 2} {
-  set vt_source 5_6_mend
-  set vt_target 5_7_vt
+# Round 3 follows the second slew ECO round.
+if {[info exists ::env(ECO_VT_ROUND)] && $::env(ECO_VT_ROUND) >= 2} {
+  lassign [slew_stages [expr {$::env(ECO_VT_ROUND) - 1}]] - - vt_source vt_target
 } else {
   set vt_source $eco_vt_source
   set vt_target 5_4_vt

@@ -4,7 +4,8 @@
 
 source flow/setup.tcl
 source flow/report.tcl
-load_stage 5_7_vt
+# The threshold swaps of the last slew ECO round
+load_stage [lindex [slew_stages $slew_rounds] 3]
 
 #------------------------------------------------------------------------------
 # Fill

@@ -26,6 +26,8 @@ set route_iterations   12
 # The routed layout that the threshold swaps (eco_vt.tcl) start from: 5_3_eco, after the ECO stage and its route of
 # every net, or 5_2_route, the first route, where the ECO stage is left out. mk/flow.mk and mk/b0.mk name the same.
 set eco_vt_source      5_3_eco
+# Rounds of the slew ECO (eco_slew.tcl and the route, mend and swaps after it); finish.tcl starts from the last.
+set slew_rounds        1
 # Share of nets, by slack, that the global router routes first and on low-resistance layers (with the clock nets).
 set critical_nets      10
 

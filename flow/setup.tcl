@@ -30,6 +30,18 @@ foreach library $::env(FAST_LIB_FILES) { read_liberty -corner fast $library }
 # Stage helpers
 #------------------------------------------------------------------------------
 
+# The slew ECO runs in rounds (settings: slew_rounds). Each round starts from the threshold swaps before it, splits
+# the nets over the slew limit, routes the nets that it changes, mends the router's markers and swaps thresholds
+# again. ECO_SLEW_ROUND names the round that a stage belongs to (default 1).
+proc slew_round {} {
+  if {[info exists ::env(ECO_SLEW_ROUND)] && $::env(ECO_SLEW_ROUND) ne ""} { return $::env(ECO_SLEW_ROUND) }
+  return 1
+}
+# Stage names of a round: the swaps that it starts from, its route, its mend and its swaps
+proc slew_stages {round} {
+  return [dict get {1 {5_4_vt 5_5_slew 5_6_mend 5_7_vt} 2 {5_7_vt 5_8_slew 5_9_mend 5_10_vt}} $round]
+}
+
 proc load_stage {name} {
   read_db $::build/$name.odb
   source $::env(PLATFORM_DIR)/setRC.tcl

@@ -68,7 +68,20 @@ $(B0_BUILD)/5_6_mend.odb: $(B0_BUILD)/5_5_slew.odb flow/eco_mend.tcl
 $(B0_BUILD)/5_7_vt.odb: $(B0_BUILD)/5_6_mend.odb flow/eco_vt.tcl flow/report.tcl
 	export ECO_VT_ROUND=2 && $(call B0_RUN,eco_vt2,flow/eco_vt.tcl)
 
-$(B0_BUILD)/6_final.odb: $(B0_BUILD)/5_7_vt.odb flow/finish.tcl
+# A second slew ECO round (slew_rounds in flow/b0/settings.tcl) on the first round's swaps (run 018).
+$(B0_BUILD)/5_8_slew_unrouted.odb: $(B0_BUILD)/5_7_vt.odb flow/eco_slew.tcl flow/guides.tcl flow/corridor.tcl flow/report.tcl
+	export ECO_SLEW_ROUND=2 && $(call B0_RUN,eco_slew2,flow/eco_slew.tcl)
+
+$(B0_BUILD)/5_8_slew.odb: $(B0_BUILD)/5_8_slew_unrouted.odb flow/eco_route.tcl
+	export ECO_STAGE=5_8_slew && $(call B0_RUN,eco_slew2_route,flow/eco_route.tcl,$(B0_ROUTE_THREADS))
+
+$(B0_BUILD)/5_9_mend.odb: $(B0_BUILD)/5_8_slew.odb flow/eco_mend.tcl
+	export ECO_STAGE=5_8_slew && $(call B0_RUN,eco_mend2,flow/eco_mend.tcl,$(B0_ROUTE_THREADS))
+
+$(B0_BUILD)/5_10_vt.odb: $(B0_BUILD)/5_9_mend.odb flow/eco_vt.tcl flow/report.tcl
+	export ECO_VT_ROUND=3 && $(call B0_RUN,eco_vt3,flow/eco_vt.tcl)
+
+$(B0_BUILD)/6_final.odb: $(B0_BUILD)/5_10_vt.odb flow/finish.tcl
 	$(call B0_RUN,finish,flow/finish.tcl)
 
 $(B0_BUILD)/6_final.def $(B0_BUILD)/6_final.v: $(B0_BUILD)/6_final.odb
@@ -101,7 +114,7 @@ b0-place:     $(B0_BUILD)/4_place.odb
 b0-cts:       $(B0_BUILD)/5_1_cts.odb
 b0-grt:       $(B0_BUILD)/5_1_grt.odb
 b0-route:     $(B0_BUILD)/5_2_route.odb
-b0-eco:       $(B0_BUILD)/5_6_mend.odb
+b0-eco:       $(B0_BUILD)/5_9_mend.odb
 b0-final:     $(B0_BUILD)/6_final.odb $(B0_BUILD)/6_final.gds
 b0-flow:      b0-final
 

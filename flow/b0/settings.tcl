@@ -27,3 +27,7 @@ set ring_band          {0.05 0.80}
 # banks 2 and 3, where the stage's slew repair had put its wire repeaters. The threshold swaps start from the first
 # route, and the slew ECO (eco_slew.tcl) routes only the nets that it changes.
 set eco_vt_source      5_2_route
+
+# Slew ECO rounds. B0's first round leaves pins over the limit on nets that its route and mend loaded again (run
+# 017: 19 pins within 16 ps of the limit, and one setup endpoint at -1.5 ps), so a second round follows.
+set slew_rounds        2
