@@ -727,6 +727,15 @@ its route stalled in run 015 at 563 markers on M6 over banks 2 and 3, where that
 repair had put its wire repeaters. B0's threshold swaps start from the first route, and the slew
 ECO stage repairs what they leave.
 
+The slew ECO, its route, its mend and its swaps form a round, and slew_rounds (flow/settings.tcl,
+flow/b0/settings.tcl) sets how many run. A second round (ECO_SLEW_ROUND=2) starts from the first
+round's swaps (5_7_vt) and writes 5_8_slew, 5_9_mend and 5_10_vt, from which the finishing stage
+then starts. Nets that the first round left alone have no guides in its database, since its route
+kept their wires without guides; a net to split gets those of the first round's route, or failing
+that of the first route, which hold its wires. A round that changes no net is not routed. B0 runs
+two rounds: its first round's route and mend loaded 19 pins over the limit by up to 16 ps and left
+one setup endpoint at -1.5 ps at SS (run 017), which the second round takes (run 018). A0 runs one.
+
 11.4 Scan
 ---------
 
