@@ -167,10 +167,10 @@ proc corridor_setup {block halo} {
   }
 }
 
-# Splits a net with one buffer halfway along its route to the farthest of the given sink pins (ITerms), and returns
-# {buffer_name net_name old_guides} or {} with a reason in ::corridor_reason. The buffer drives every sink whose
-# route from the driver passes the cut.
-proc corridor_split {net sinks buffer_cell index} {
+# Splits a net with one buffer at the given share of its route (halfway by default) to the farthest of the given sink
+# pins (ITerms), and returns {buffer_name net_name old_guides} or {} with a reason in ::corridor_reason. The buffer
+# drives every sink whose route from the driver passes the cut.
+proc corridor_split {net sinks buffer_cell index {share 0.5}} {
   set boxes [guide_boxes $net]
   if {[llength $boxes] == 0} { set ::corridor_reason "no guides"; return {} }
   set driver ""
@@ -193,7 +193,7 @@ proc corridor_split {net sinks buffer_cell index} {
   }
   if {$target < 0} { set ::corridor_reason "sinks outside the guides"; return {} }
   set path [box_path $prev $target]
-  set point [point_along [path_points $boxes $path] 0.5]
+  set point [point_along [path_points $boxes $path] $share]
   if {$point eq ""} { set ::corridor_reason "route over the macros only"; return {} }
   lassign $point bx by total
   # the box of the cut: the path's box nearest to the point

@@ -129,15 +129,23 @@ dict for {name list} $sinks {
     puts "ECO-SLEW $name not split: the net is gone"
     continue
   }
+  # A register drives its net with an x1 output stage, which the threshold swaps leave alone, so half the route is
+  # still too long for it (B0, run 018: bank[1].u_bank.read_cw_pending drove three pins over the limit, up to 327.7
+  # ps, after a split halfway along its 75 um route). Such a net gets its buffer a tenth of the way along, and the
+  # buffer drives every sink.
+  set share 0.5
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isSequential]} { set share 0.1 }
+  }
   # a later round's buffers are named apart from the first round's (corridor_buf_2_0, ...)
-  set split [corridor_split $net $list $buffer_cell [expr {[slew_round] > 1 ? "[slew_round]_$index" : $index}]]
+  set split [corridor_split $net $list $buffer_cell [expr {[slew_round] > 1 ? "[slew_round]_$index" : $index}] $share]
   if {$split eq ""} {
     puts "ECO-SLEW $name not split: $::corridor_reason"
     continue
   }
   lassign $split buffer_name net_name driver_net old_guides bx by loads length
-  puts [format "ECO-SLEW %s split by %s at (%.1f, %.1f) um, %d loads beyond, route %.0f um" $name $buffer_name \
-    [ord::dbu_to_microns $bx] [ord::dbu_to_microns $by] $loads $length]
+  puts [format "ECO-SLEW %s split by %s at (%.1f, %.1f) um, %.1f of the way, %d loads beyond, route %.0f um" $name \
+    $buffer_name [ord::dbu_to_microns $bx] [ord::dbu_to_microns $by] $share $loads $length]
   lappend splits [list $driver_net $buffer_name $net_name $old_guides $bx $by]
   incr index
 }
