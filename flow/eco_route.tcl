@@ -19,9 +19,21 @@ if {[info exists ::env(ECO_STAGE)] && $::env(ECO_STAGE) ne ""} {
 load_stage ${target}_unrouted
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Only the changed nets have guides. A round that changed none is not routed: its router report is left empty.
+# Only the changed nets have guides. A round that changed none is not routed: its router report is left empty. A net
+# of two pins or more with neither wires nor guides would stay unrouted, and LVS would find it open (run 018), so
+# the stage stops on one.
 set guided 0
-foreach net [[ord::get_db_block] getNets] { if {[llength [$net getGuides]] > 0} { incr guided } }
+set unrouted {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial]} continue
+  if {[llength [$net getGuides]] > 0} { incr guided; continue }
+  if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted] > 0} {
+  error "ECO      [llength $unrouted] nets have neither wires nor guides: [lrange $unrouted 0 19]"
+}
 if {$guided == 0} {
   puts "ECO      no net has guides: nothing to route"
   close [open $build/reports/${target}_drc.rpt w]

@@ -78,26 +78,41 @@ proc legalize_changed {block snapshot} {
 
 # The incremental global route stops on a routed database once a net has changed (GRT-0703), so the guides of the
 # changed nets come from a fresh global route, with the global-route stage's settings, and every other net gets its
-# old guides back. A changed net loses its wires; an unchanged one keeps them only if keep_wires is set.
+# old guides back. A changed net loses its wires; an unchanged one keeps them only if keep_wires is set. The wires go
+# before the global route: it gives no guides to a net that still has its detailed wires, and B0's second slew round
+# (run 018) left the three nets of a resized cell without wires or guides, so unrouted, which LVS found open. Every
+# changed net with two pins or more must have guides at the end, or the stage stops.
 proc route_changed {block snapshot keep_wires} {
   foreach {layer adjustment} {M2 0.15 M3 0.15 M4 0.05 M5 0.15 M6 0.05 M7 0.15} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
   foreach net [$block getNets] { if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL } }
-  global_route -congestion_iterations 50 -critical_nets_percentage $::critical_nets -resistance_aware
 
   set before    [dict get $snapshot nets]
   set guides    [dict get $snapshot guides]
-  set changed   0
-  set unchanged 0
+  set same_nets {}
   foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set name [$net getName]
     set wire [$net getWire]
     set same [expr {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]}]
     if {$wire ne "NULL" && !($keep_wires && $same)} { odb::dbWire_destroy $wire }
-    if {!$same} {
+    dict set same_nets $name $same
+  }
+
+  global_route -congestion_iterations 50 -critical_nets_percentage $::critical_nets -resistance_aware
+
+  set changed   0
+  set unchanged 0
+  set missing   {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict get $same_nets $name]} {
       incr changed
+      if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend missing $name
+      }
       continue
     }
     foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
@@ -108,6 +123,9 @@ proc route_changed {block snapshot keep_wires} {
       $guide setIsJumper $jumper
     }
     incr unchanged
+  }
+  if {[llength $missing] > 0} {
+    error "ROUTE-CHANGED [llength $missing] changed nets have no guides after the global route: [lrange $missing 0 19]"
   }
   return [list $changed $unchanged]
 }
