@@ -736,6 +736,15 @@ that of the first route, which hold its wires. A round that changes no net is no
 two rounds: its first round's route and mend loaded 19 pins over the limit by up to 16 ps and left
 one setup endpoint at -1.5 ps at SS (run 017), which the second round takes (run 018). A0 runs one.
 
+A net driven by a register gets its corridor buffer a tenth of the way along its route instead of
+halfway, and the buffer drives every sink: the register's x1 output stage cannot drive half of a
+long route, and the swaps leave registers alone (run 018: three pins of one register's net stayed
+up to 327.7 ps after a halfway split). A changed net loses its wires before the global route that
+gives it guides, since that route gives none to a net that still has its wires: in run 018 the
+three nets of a cell that the setup repair resized were left with neither, went unrouted and were
+open in LVS. The stage now stops if a changed net has no guides after the global route, and the
+route stage stops on any net with neither wires nor guides.
+
 11.4 Scan
 ---------
 
