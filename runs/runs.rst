@@ -31,6 +31,8 @@ Run                   Commit   Stage       WNS     TNS     Hold    Overflow  DRC
 015_b0_two_way_tree   3eebca4  sign-off    -7.4    -16     -12.3   0         0     59,723   --
 016_slew_eco          cbcef04  sign-off    +11.0   0       +0.6    --        0     61,209   10,428
 017_b0_slew_eco       fe1948c  finishing   -1.5    -1.5    +2.5    --        0     60,168   --
+018_b0_second_slew_r  781d7c2  sign-off    +7.7    0       +0.1    --        0     60,202   10,340
+019_a0_without_eco    b4e3f14  finishing   +7.7    0       0.0     0         0     60,836   --
 ====================  =======  ==========  ======  ======  ======  ========  ====  =======  ======
 
 Run 003 stopped in detailed routing. Its timing is as the route stage's gate read it, and its DRC
@@ -81,5 +83,18 @@ Run 017 is B0 from run 016's slew ECO database (build/b0y), so its overflow is r
 is the finishing stage's own extraction (hold at FF), and its DRC count the widened mend's router
 report. It was not signed off.
 
-runs/signoff.csv holds the figures of the latest sign-off run made with --record. It is written by
-the signoff command and not edited by hand.
+Run 018 is B0's second slew ECO round on a copy of run 017's databases (build/b0z), so its overflow
+is run 015's; its timing is the sign-off run's (hold the worst of all modes and corners), its DRC
+count the mend's router report and its area the sign-off run's cell area. That run ended in SIGNOFF
+FAIL on three open nets (runs/018_b0_second_slew_round.rst). Its first column is cut to fit the
+table: the record is 018_b0_second_slew_round.
+
+Run 019 is A0 built in an empty folder (build/a0n) without the ECO stage: its overflow is its own
+global route's, its timing the finishing stage's extraction (hold at FF), its DRC count the widened
+mend's router report. Its stages up to the mend's second pass ran on commit b4e3f14 and the rest on
+3ddd96e, whose changes leave A0's single slew round as it was. It was not signed off. Its first
+column is cut to fit: the record is 019_a0_without_eco_stage.
+
+runs/signoff.csv holds the figures of the latest sign-off run made with --record for each
+configuration: A0's from run 016 (SIGNOFF PASS) and B0's (ventspils_age_b0 rows) from run 018
+(SIGNOFF FAIL). It is written by the signoff command and not edited by hand.

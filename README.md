@@ -35,15 +35,24 @@ pin over the slew limit (worst 317.5 ps against 320 ps), port registers within 4
 arrival at SS, LVS, DRC and IR drop (2.07% VDD) pass. Its own checks and views pass on the same
 layout. This layout comes from databases carried over from runs 009 and 010, not from one make
 signoff of a clean checkout, which has not been run for the present flow (see Sign-off below).
-B0's newest layout is run 017 (runs/017_b0_slew_eco, build/b0y, flow of commits 283eb5c and
-fe1948c): the slew ECO route now restarts past DRT-1231, and the mend, widened around a recurring
-short, ends with no router marker; on the flow's own extraction setup is -1.5 ps at SS on one
-endpoint, hold +2.5 ps at FF and 19 pins are within 16 ps over the slew limit, and its own checks
-and the pin comparison pass. It has not been through a sign-off run; signoff/pending carries these
-figures. The last signed-off B0 layout is still run 011 (runs/011_b0_refit): its own checks all pass,
-its netlist is proved equal to A0's and setup is met, while hold at FF (-3.4 ps), 208 slew pins
-and 20 LVS shorts among the ECO route's markers are open, and its tree's port-register spread
-(66.6 ps) and clock-pin slew (75.8 ps) are met by the new tree of run 015.
+B0's newest sign-off run is run 018 (runs/018_b0_second_slew_round, build/b0z, flow of commit
+781d7c2, pending list of 16c7b51): a second slew ECO round on run 017's layout took its setup
+endpoint and 16 of its 19 slew pins. Its whole sign-off run ended in SIGNOFF FAIL: setup (+7.7 ps
+at SS), hold (+0.1 ps at FF, every mode), the clock tree (port registers 31.0 ps from the mean,
+clock-pin slew 40.3 ps), IR drop (1.74%), power, DRC and equivalence with A0's netlist passed, but
+LVS, routing and parasitics found three nets open. The round's setup repair had resized a cell,
+and its three nets lost their wires after the global route that should have given them guides, so
+they were never routed (fixed in commit 8475c43, with two stops that fail on such a database).
+Three slew pins on one register-driven net stay open on their pending row (worst 327.7 ps); a
+register-driven net is now split a tenth of the way along its route (commit ddf99aa). The round
+run again with both fixes (build/b0z2) had not been signed off at landing (runs/018). The last
+B0 layout without router markers and with its own checks passing is run 018's; the frozen logic
+item stays on its 'tool:' row (see Sign-off below).
+
+A0 built in an empty folder without the ECO stage (run 019, build/a0n) reached a routed layout
+without markers, with setup +7.7 ps and hold 0.0 ps at FF on the flow's extraction and 20 slew pins
+over the limit, mostly on register-driven nets, so A0 without that stage needs a second slew round
+as B0 does; the flow of record keeps the ECO stage (runs/019).
 
 The slew misses of both revisions were bus nets across the macro row, where M6 is the only
 horizontal layer and is full, so the router sends some of them round the row on M2 to M4, and
@@ -53,10 +62,10 @@ along its own routed corridor, read from its global-route guides, and routes onl
 every other net keeping its wires and so its parasitics. On run 010's layout it split 122 nets,
 the route of the 244 changed nets left 6 M2 shorts beside new buffers, and the mend stage, which
 routes the reported nets again with their old guides, left none. B0 now leaves out the ECO stage's
-route of every net, which stalled over banks 2 and 3 in run 015; its first slew ECO split 410 nets,
-and its route stopped with DRT-1231 on a kept register pin (run 016), so B0 is not yet through the
-new stages. B0's new tree (two-way balancing) met the port-register spread (30.9 ps) and clock-pin
-slew (40.3 ps) at the sign-off command's timing group (run 015). The table gives each target of the
+route of every net, which stalled over banks 2 and 3 in run 015; its first slew ECO round split 410
+nets (runs 016 and 017, where its route restarted past DRT-1231 and the mend ended with no marker),
+and its second round 33 (run 018). B0's tree (two-way balancing, run 015) met the port-register
+spread (31.0 ps) and clock-pin slew (40.3 ps) in run 018's sign-off run. The table gives each target of the
 requirements against the best measured figure, with the run or check that made it and the commit
 it ran on.
 
@@ -65,23 +74,23 @@ it ran on.
 | Eight-tile gather, 8 KB shards | at most 1,000 cycles | 920 (927 with neighbours 8 cycles late) | same RTL | bench, workload run (8810405) | met on RTL |
 | Same, eight RTL tiles, start skew 0 to 8 | at most 1,000 cycles | 934 to 937 at SKID_DEPTH 4 and 6 | same RTL | tests/ring (8810405) | met on RTL |
 | Forward latency, uncontended | at most 10 cycles | 8 | same RTL | bench (8810405) | met on RTL |
-| Bench, coverage, mutants | signoff bars | 15 of 15 bench items; 100% of lines and branches; 30 of 30 and 18 of 20 mutants caught (the two left cannot be seen at any port, design review row M4) | 15 of 15; 100%; mutants as A0 (same RTL) | signoff run, runs/016 (cbcef04; PASS on 283eb5c); runs/011 (83b2da8) | met |
-| Gate simulation, equivalence, RTL match | signoff | pass on the synthesized and routed netlists | final netlist proved equal to A0's final netlist with scan_enable and test_mode at 0; gate simulation passes | signoff run, runs/016 (cbcef04; PASS on 283eb5c); runs/011 (83b2da8) | met |
-| Size | about 50,000 cells | 45,279 cells at synthesis (signoff's count), 61,209 on the final layout with the clock tree, hold and repair buffers | 60,341 on the final layout | signoff run, runs/016 (cbcef04; PASS on 283eb5c); runs/011 (83b2da8) | met (see below) |
-| core_clk 1.125 GHz at SS, 5% OCV | setup WNS at least 0 | +11.0 ps; +117.2 ps at TT, +165.3 ps at FF | +10.1 ps; +126.7 ps at TT, +164.7 ps at FF | signoff run, runs/016 (cbcef04; PASS on 283eb5c); runs/011 (83b2da8) | met |
-| Hold at FF and SS | at least 0 | +0.6 ps at FF, +4.0 ps at SS, +6.9 ps at TT, every mode | -3.4 ps at FF on 2 endpoints (ring_cw_tx_credit into the CW forward credit count), every mode; +15.2 ps at SS, +11.1 ps at TT | signoff run, runs/016 (cbcef04; PASS on 283eb5c); runs/011 (83b2da8) | met (A0), open (B0) |
-| Slew | Liberty and SDC limits | none over 320 ps in any mode or corner, worst 317.5 ps at SS (place28781/A; run 010: 83 pins, worst 409 ps) | 208 pins over 320 ps at SS, worst 520 ps (placement repeaters) | signoff run, runs/016 (cbcef04; PASS on 283eb5c); runs/011 (83b2da8) | met (A0), open (B0) |
-| Shift and capture modes | setup and hold at least 0 | setup +7.50 ns at SS; hold as in func | setup +8.64 ns at SS; hold as in func | signoff run, runs/016 (cbcef04; PASS on 283eb5c); runs/011 (83b2da8) | met (A0), open (B0 hold) |
-| Clock tree | port registers within 44.4 ps of the mean, clock-pin slew at most 60 ps at TT | 41.2 ps at SS, 27.4 ps at TT, 20.9 ps at FF, none of 5,096 over; 37.5 ps, none of 15,331 over | 30.9 ps; clock-pin slew 40.3 ps (new tree, first route without the ECO stage; run 011's tree: 66.6 ps and 75.8 ps) | signoff run, runs/016 (283eb5c); timing group, runs/015 (3eebca4) | met (A0); met on run 015's B0 tree, not on a signed-off B0 layout |
-| Utilization | 42% (A0), at most 48% (B0) | 41.4% | 43.3% | make layout-checks, runs/010 (8e68199); runs/011 (83b2da8) | met |
-| SLVT share | at most 32% of cells | 5.6% | 5.8% | make layout-checks, runs/010 (8e68199); runs/011 (83b2da8) | met |
+| Bench, coverage, mutants | signoff bars | 15 of 15 bench items; 100% of lines and branches; 30 of 30 and 18 of 20 mutants caught (the two left cannot be seen at any port, design review row M4) | 15 of 15; 100%; mutants as A0 (same RTL) | signoff run, runs/016 (cbcef04; PASS on 283eb5c); runs/018 (781d7c2) | met |
+| Gate simulation, equivalence, RTL match | signoff | pass on the synthesized and routed netlists | final netlist proved equal to A0's final netlist with scan_enable and test_mode at 0; gate simulation passes | signoff run, runs/016 (cbcef04; PASS on 283eb5c); runs/018 (781d7c2) | met |
+| Size | about 50,000 cells | 45,279 cells at synthesis (signoff's count), 61,209 on the final layout with the clock tree, hold and repair buffers | 60,202 on the final layout | signoff run, runs/016 (cbcef04; PASS on 283eb5c); runs/018 (781d7c2) | met (see below) |
+| core_clk 1.125 GHz at SS, 5% OCV | setup WNS at least 0 | +11.0 ps; +117.2 ps at TT, +165.3 ps at FF | +7.7 ps; +135.8 ps at TT, +184.3 ps at FF | signoff run, runs/016 (cbcef04; PASS on 283eb5c); runs/018 (781d7c2, SIGNOFF FAIL on open nets) | met |
+| Hold at FF and SS | at least 0 | +0.6 ps at FF, +4.0 ps at SS, +6.9 ps at TT, every mode | +0.1 ps at FF, +12.9 ps at SS, +5.7 ps at TT, every mode (run 011: -3.4 ps at FF) | signoff run, runs/016 (cbcef04; PASS on 283eb5c); runs/018 (781d7c2) | met (A0); met on run 018's layout, whose run failed on open nets (B0) |
+| Slew | Liberty and SDC limits | none over 320 ps in any mode or corner, worst 317.5 ps at SS (place28781/A; run 010: 83 pins, worst 409 ps) | 3 pins over 320 ps at SS on one register-driven net, worst 327.7 ps (run 011: 208 pins, worst 520 ps) | signoff run, runs/016 (cbcef04; PASS on 283eb5c); runs/018 (781d7c2) | met (A0), open (B0; register rule of ddf99aa not yet signed off) |
+| Shift and capture modes | setup and hold at least 0 | setup +7.50 ns at SS; hold as in func | setup +7.45 ns at SS; hold as in func | signoff run, runs/016 (cbcef04; PASS on 283eb5c); runs/018 (781d7c2) | met |
+| Clock tree | port registers within 44.4 ps of the mean, clock-pin slew at most 60 ps at TT | 41.2 ps at SS, 27.4 ps at TT, 20.9 ps at FF, none of 5,096 over; 37.5 ps, none of 15,331 over | 31.0 ps; clock-pin slew 40.3 ps (run 011's tree: 66.6 ps and 75.8 ps) | signoff run, runs/016 (283eb5c); runs/018 (781d7c2) | met (A0); met on run 018's layout (B0) |
+| Utilization | 42% (A0), at most 48% (B0) | 41.4% | 43.3% | make layout-checks, runs/010 (8e68199); runs/018 (781d7c2) | met |
+| SLVT share | at most 32% of cells | 5.6% | 7.2% | make layout-checks, runs/010 (8e68199); runs/018 (781d7c2) | met |
 | West and east pin band | southern 80% | 5% to 76% of the height | as A0 (pins unchanged), within the southern 80% of the B0 edge | make layout-checks, runs/010 (8e68199); runs/011 (83b2da8) | met |
 | Scan | 16 chains, one domain each, full scan | 15,331 flip-flops on 16 chains, every chain shifts a flush and a random pattern | 15,331 flip-flops on 16 restitched chains, every chain shifts | make scan-shift, runs/010 (8e68199); runs/011 (83b2da8) | met |
 | Four-state reset check | no control output unknown after reset | 12 runs pass | same RTL | make xcheck, runs/010 (8e68199) | met |
-| Power and static IR drop | at most 3% per rail | 152.1 mW; 2.07% VDD (14.5 mV), 1.41% VSS | not yet reported (run 011's sign-off run was still running when this page was written) | signoff run, runs/016 (283eb5c); runs/011 (83b2da8) | met (A0); B0 not judged yet |
+| Power and static IR drop | at most 3% per rail | 152.1 mW; 2.07% VDD (14.5 mV), 1.41% VSS | 153.3 mW; 1.74% (12.2 mV) | signoff run, runs/016 (283eb5c); runs/018 (781d7c2) | met |
 | DRC | signoff deck | pass | pass (the deck samples 171 of the die's 854 windows) | signoff run, runs/016 (cbcef04; PASS on 283eb5c); runs/011 (83b2da8) | met |
-| Routing and LVS | no violation, no short | no router marker; LVS finds no short or open | 70 router markers left by the ECO route over the macro row (32 M6 shorts); LVS finds 20 shorts among them | signoff run, runs/016 (cbcef04; PASS on 283eb5c); runs/011 (83b2da8) | met (A0); open (B0) |
-| Port registers at their pins | within 90 um (specification 9.2) | 5,079 registers, the farthest 85.1 um | 5,079 registers, the farthest 79.7 um | make layout-checks, runs/010 (8e68199); runs/011 (83b2da8) | met |
+| Routing and LVS | no violation, no short | no router marker; LVS finds no short or open | no router marker and no short; LVS, routing and parasitics find 3 nets open that the second slew round left unrouted (fixed in 8475c43, not yet signed off; run 011: 20 shorts) | signoff run, runs/016 (cbcef04; PASS on 283eb5c); runs/018 (781d7c2) | met (A0); open (B0) |
+| Port registers at their pins | within 90 um (specification 9.2) | 5,079 registers, the farthest 85.1 um | 5,079 registers, the farthest 79.1 um | make layout-checks, runs/010 (8e68199); runs/018 (781d7c2) | met |
 | B0 outline | strip of at least 4% of the A0 height, width unchanged | -- | 5.94 um strip (4.37%), die 601.884 x 130.140 um, core 599.724 x 127.980 um (specification 9.4) | B0 floorplan, runs/011; runs/011 (83b2da8) | met |
 | B0 pins | west, east and south unchanged, north order and x kept | -- | pass: 580 west, 580 east, 121 south pins unchanged; 517 north pins at A0's x and order; fault run reports a pin moved by one track | make compare-pins, runs/011 (83b2da8) | met |
 
@@ -134,7 +143,16 @@ still fail moved to their SLVT flavour, which has the same layout, so no wire mo
 (each net still over the slew limit split by a buffer halfway along its own routed corridor, with
 only the changed nets routed and every other net keeping its wires), the mend of any markers that
 route leaves, a second round of swaps and finishing (specification 11.3). B0 leaves out the ECO
-stage and its route of every net.
+stage and its route of every net, and runs a second slew ECO round with its route, mend and swaps.
+
+B0's configuration (signoff/ventspils_age_b0.toml) keeps A0's logic by its [frozen] table. The
+command's frozen logic item lists every register whose scan input the B0 restitch moved (14,619 on
+run 018's layout), and frozen.except can only name whole registers, so scan reordering, which the
+requirements allow, cannot be excepted without exempting every register. That item therefore stays
+open on a pending row whose reason starts with 'tool:', B0's best verdict is SIGNOFF OPEN, and two
+checks stand in for it: the command's equivalence of B0's final netlist with A0's, with scan_enable
+and test_mode held at 0 (passed in run 018), and the scan shift simulation of the reordered chains
+(make b0-scan-shift).
 Each stage saves its database in build/flow. The measured stage times on this machine are below,
 each from the run named in its row.
 
@@ -156,6 +174,7 @@ each from the run named in its row.
 | Slew ECO route (changed nets only) | 27.9 min on 14 threads | 27.7 GB | 104.3 min on 7 threads (two routes, restarted past DRT-1231) | 21.8 GB | 016; 017 |
 | Mend of the route's markers | 18.4 min on 14 threads (one pass) | 22.4 GB | 125 min on 7 threads (three passes), then 24.2 min on 14 (widened pass) | 22.1 GB, 24.8 GB | 016; 017 |
 | Second threshold swaps | 2.2 min on 8 threads | 2.5 GB | 3.1 min on 14 threads | 3.4 GB | 016; 017 |
+| Second slew ECO round: split, route of the changed nets, mend, third swaps (B0 only) | -- | -- | 4.4 min on 4 threads; 23.1 min on 14 threads; 21.2 min on 14 threads (one pass); 2.2 min | 4.1 GB; 23.6 GB; 23.7 GB; 3.4 GB | 018 |
 | Finishing, GDS | 3.8 min on 8 threads, 0.4 min | 5.1 GB, 1.7 GB | about 5 min, 0.5 min | -- | 016; 011 |
 | Whole sign-off command | 127.4 min on 8 threads, beside B0's route | 15.2 GB | not timed whole (run 011 stopped with the session) | -- | 016; 011 |
 
@@ -172,8 +191,13 @@ kept, took longer than a whole route and did not end clean (run 012), and repair
 first route did not spare the ECO route (run 013), so the six-hour aim is not met. Run 016 adds
 about 55 minutes to the A0 flow (the slew ECO, its route of the changed nets, the mend and the
 second swaps) and takes the ECO stage's route of every net (144.6 minutes in run 011) out of the B0
-flow; B0's own slew ECO route has not yet run to its end (runs/016), so the sum above is not
-updated.
+flow. B0's first slew round took 104 minutes to route and 149 minutes to mend on 7 threads (run
+017), and its second round about 50 minutes on 14 threads (run 018), so the B0 figure above stays
+about 5 hours. A0 without the ECO stage (run 019, from an empty folder) ended its first detailed route
+after about 2 hours on shared cores and reached a marker-free layout about 2.3 hours later, with 20 slew pins
+left for a second round, which would cost about as much as the ECO stage that it replaces. The
+mend's passes, each of which iterates over the whole die however few nets it routes (about 20
+minutes on 14 threads), are now the largest cost that no change has yet removed.
 
 ## Other targets
 
