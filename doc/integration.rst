@@ -17,9 +17,10 @@ east edges, to the compute cluster through the tile stream on the north edge, an
 through the AHB-Lite register port on the south edge. Two revisions are delivered: A0 with the full
 outline and B0, whose north edge is lowered to give the compute cluster a strip.
 
-The design is not signed off. The figures below are those of A0's best routed layout, run
-010_threshold_swaps, and of B0's first routed layout, run 011_b0_refit, unless another run is
-named (records in runs/). What a port or register does
+A0 is signed off: the whole sign-off run of its run 016_slew_eco layout ended in SIGNOFF PASS.
+B0 is not: the sign-off run of its newest layout, run 018_b0_second_slew_round, failed on three
+open nets (section 9.2). The figures below are those of these two runs unless another run is named
+(records in runs/). What a port or register does
 cycle by cycle is specified in the interface document (doc/interface.rst) and is not repeated here.
 
 The main figures of A0 are listed below.
@@ -31,12 +32,12 @@ Die                                601.884 um x 136.080 um             Specifica
 Core                               599.724 um x 133.920 um             Specification, section 9.1
 Core clock                         1.125 GHz (888.8 ps)                Specification, section 7.1
 Fabric clock                       400 MHz (2.5 ns)                    Specification, section 7.1
-Cells on the final layout          61,087                              010_threshold_swaps
-Utilization                        41.4%                               010_threshold_swaps
+Cells on the final layout          61,209                              016_slew_eco
+Utilization                        41.5%                               016_slew_eco
 Eight-tile gather, 8 KB shards     920 cycles (limit 1,000)            Testbench workload run
 Forward latency                    8 cycles (limit 10)                 Testbench latency check
-Power, workload run                152.0 mW (estimate)                 010_threshold_swaps
-Static IR drop                     2.09%, 14.6 mV (estimate)           010_threshold_swaps
+Power, workload run                152.1 mW (estimate)                 016_slew_eco
+Static IR drop                     2.07%, 14.5 mV (estimate)           016_slew_eco
 =================================  ==================================  =================================
 
 2. Pins and budgets
@@ -256,19 +257,20 @@ each strap at 15 points, 40 um apart from x = 21.08 um, which gives 90 points on
 --------------------------------
 
 The block's limit is a static drop of 3% of the supply on each rail, measured from its feed points
-with each SRAM taken as 3 mW. A0 drops 2.09% (14.6 mV) on VDD and 1.47% on VSS at the workload
-run's power of 152.0 mW (run 010_threshold_swaps). The drop of the parent's grid up
+with each SRAM taken as 3 mW. A0 drops 2.07% (14.5 mV) on VDD and 1.41% on VSS at the workload
+run's power of 152.1 mW (run 016_slew_eco), and B0 1.73% on VDD and 1.74% (12.2 mV) on VSS at
+153.3 mW (run 018_b0_second_slew_round). The drop of the parent's grid up
 to the feed points adds to the block's, so the parent must hold its own drop to the feed points within
-the chip's static budget less the block's 3%. The measured figure leaves 0.91 points of the block's share
-unused, but it is an estimate on a layout that is not signed off, and B0's drop was not reported when this was written, so the parent
-should plan with the full 3%.
+the chip's static budget less the block's 3%. The measured figures leave about 0.9 points of the block's share
+unused, but they rest on the SRAM's estimated power (section 9.1), so the parent should plan with
+the full 3%.
 
 6. Scan
 =======
 
 The block is full scan with 16 chains, scan_in[15:0] to scan_out[15:0]. Chains 0 to 14 hold the
 core_clk registers and are stitched by location, and chain 15 holds the hclk registers, so no chain
-mixes clock domains. Run 010_threshold_swaps has 15,331 scan flip-flops, every one on a chain, and the
+mixes clock domains. Both revisions have 15,331 scan flip-flops, every one on a chain, and the
 scan shift simulation shifts a flush and a pseudo-random pattern through every chain. The ASAP7
 scan flip-flop has only an inverted output, so the data inverts at every stage of a chain. Clock
 gates pass the clock while scan_enable is 1. The chain lengths and order are those of the final
@@ -283,34 +285,35 @@ strip is 5.940 um, 11 row pairs and 4.37% of the A0 die height, against the 4% r
 from A0's final layout, whose buffers, clock tree, taps and fill are removed, and is placed,
 clock-tree synthesized and routed again. Only the scan order, buffers, cell sizes and clock-tree
 cells differ. B0's sign-off configuration proves its functional logic equivalent to A0's final
-netlist (run 011_b0_refit, which started from run 009's final layout). The outlines and the
+netlist (runs 011_b0_refit and 018_b0_second_slew_round, which started from the final layouts of
+runs 009 and 010). The outlines and the
 measured figures are compared below (specification, section 9.4, and flow/b0/settings.tcl).
 
 =============================  ==========================  ==============================
-Figure                         A0 (run 010)                B0 (run 011)
+Figure                         A0 (run 016)                B0 (run 018)
 =============================  ==========================  ==============================
 Die (um)                       601.884 x 136.080           601.884 x 130.140
 Core (um)                      599.724 x 133.920           599.724 x 127.980
 Rows                           496                         474
 North strip (um)               none                        5.940
 North pins, y (um)             135.840                     129.900
-Cells on the final layout      61,087                      60,341
-Utilization                    41.4%                       43.3% (limit 48%)
-SLVT share                     5.6%                        5.8%
-Port registers from pins       at most 85.1 um             at most 79.7 um
-Setup WNS at SS, func          +11.4 ps                    +10.1 ps
-Hold WNS at FF                 +0.7 ps                     -3.4 ps (2 endpoints)
-Slew pins over 320 ps at SS    83                          208
-Power, workload run            152.0 mW                    not reported yet
-Static drop VDD; VSS           2.09%; 1.47%                not reported yet
+Cells on the final layout      61,209                      60,202
+Utilization                    41.5%                       43.3% (limit 48%)
+SLVT share                     5.6%                        7.2%
+Port registers from pins       at most 85.1 um             at most 79.1 um
+Setup WNS at SS, func          +11.0 ps                    +7.7 ps
+Hold WNS at FF                 +0.6 ps                     +0.1 ps
+Slew pins over 320 ps at SS    0                           3 (one net)
+Power, workload run            152.1 mW                    153.3 mW
+Static drop VDD; VSS           2.07%; 1.41%                1.73%; 1.74%
 M8 straps and feed points      section 5.1                 unchanged
 =============================  ==========================  ==============================
 
 The die width, the core origin and every west, east and south pin are unchanged in location, layer
 and size. The north pins move down with the edge by 5.940 um and keep their x positions, layer,
 size and order. The highest ring pin reaches 103.22 um, inside the southern 80% of the B0 edge
-(104.11 um). The pin comparison against A0's final layout (scripts/compare_pins.py) passed on run
-011: 580 west, 580 east and 121 south pins unchanged, and 517 north pins at A0's x and order. B0
+(104.11 um). The pin comparison against A0's final layout (scripts/compare_pins.py) passed on runs
+011 and 017: 580 west, 580 east and 121 south pins unchanged, and 517 north pins at A0's x and order. B0
 has its own timing models, SPEF and pin map (doc/views/ventspils_age_b0_pins.csv), built from its
 own layout, and its scan chains are stitched again, so its scan patterns are its own.
 
@@ -345,8 +348,9 @@ just built. The Liberty models need no
 block constraints. The written SDC names, for each port delay, the clock pin of the register
 nearest the mean clock arrival, so it applies to the block's netlist timed flat within the tile.
 
-Until the design is signed off, hand-off goes on from the best routed database of each revision:
-run 010_threshold_swaps for A0 and run 011_b0_refit for B0.
+A0's views are those of run 016_slew_eco, its signed-off layout. Until B0 is signed off, its
+hand-off goes on from its newest routed database, run 018_b0_second_slew_round, whose three open
+nets (section 9.2) make its netlist and GDS unfit for tape-out.
 
 9. Estimates and open items
 ===========================
@@ -359,7 +363,8 @@ estimates.
 
 * Every timing figure of the block, at every corner, and every arc of the three Liberty models that
   passes through an SRAM. Each model's header says so. The SRAM delays carry a 10% derate for this.
-* The power of 152.0 mW and the static drop of 2.09%, in which each SRAM is taken as 3 mW.
+* The power of 152.1 mW (B0 153.3 mW) and the static drops of section 5.2, in which each SRAM is
+  taken as 3 mW.
 * DRC and LVS of the GDS, which take each SRAM as its LEF pins. The chip must merge the SRAM's
   own layout.
 
@@ -369,30 +374,23 @@ SRAM's timing.
 9.2 Open items
 --------------
 
-Neither revision is signed off. The sign-off run of A0's run 010_threshold_swaps passed 27 checks
-and left one target open; that of B0's run 011_b0_refit had not ended when this was written. The open items stand in
-signoff/pending and are listed below.
+A0 is signed off (run 016_slew_eco, SIGNOFF PASS with an empty pending list). The sign-off run of
+B0's run 018_b0_second_slew_round ended in SIGNOFF FAIL; its open items are below, and those with a
+pending row stand in signoff/pending.
 
 =========  ======================  ===================================================================
 Revision   Check                   Figure
 =========  ======================  ===================================================================
-A0         Slew                    83 pins over 320 ps at SS, worst 409 ps: a scan-enable branch to a
-                                   clock gate's test-enable pin, and placement repeaters on 122 to 130
-                                   um nets
-B0         Slew                    208 pins over 320 ps at SS, worst 520 ps, placement repeaters
-B0         Hold                    -3.4 ps at FF on 2 endpoints, from the ring_cw_tx_credit pin into
-                                   the CW forward unit's credit count
-B0         Clock tree              port registers of the CW forward credit count up to 66.6 ps from
-                                   the mean clock arrival at SS (limit 44.4 ps); 75.8 ps clock-pin
-                                   slew at TT on 2 pins (limit 60 ps)
-B0         Routing and LVS         70 router markers over the macro row (32 M6 shorts); LVS finds 20
-                                   shorts among them
+B0         Routing, LVS,           3 nets open (_02551_, _39097_, _39098_), left unrouted by the second
+           parasitics              slew ECO round after a setup resize; the flow is fixed (commit
+                                   8475c43) and the round has been run again, not yet signed off
+B0         Slew                    3 pins over 320 ps at SS on one register-driven net, worst 327.7 ps
 B0         Frozen logic            the sign-off command cannot except the scan reordering that the
                                    requirements allow; equivalence and the scan shift simulation
                                    stand in
 =========  ======================  ===================================================================
 
-A0's setup, hold, clock and port-register figures are met in every mode and corner, so the port
-budgets of section 2.2 hold inside A0. B0's hold miss is at an input of the ring port, whose
-minimum input delay is 0 ps: until it is mended, the parent should not drive ring_cw_tx_credit
-with less than 4 ps of hold margin at FF into a B0 block.
+A0's setup, hold, clock and port-register figures are met in every mode and corner, and so are
+B0's on run 018's layout, so the port budgets of section 2.2 hold inside both revisions. B0's hold
+margin at FF is +0.1 ps, at the scan input of an allocator register inside the block, not at a
+port.
