@@ -105,7 +105,13 @@ DRC; router markers                             pass; 0
 Utilization; cells; cell area                   43.3%; 60,202; 10,340.4 um^2
 ==============================================  ==============================================
 
-The own checks of make b0-signoff-checks ran after it: OWNCHECKS-PLACEHOLDER
+The own checks of make b0-signoff-checks ran after it: b0-layout-checks (utilization
+43.3%, SLVT 7.2% of 60,202 cells, 16 chains, port registers within 79.1 um of their pins),
+b0-scan-shift (15,331 flip-flops through the 16 restitched chains), b0-xcheck, compare-pins (580
+west, 580 east and 121 south pins unchanged, 517 north pins at A0's x and order), and the fault
+runs of the pin comparison and scan shift passed; views-b0 built the views, and views-check-b0
+failed, as it should on this layout: each of the three SPEF files "leaves 3 loaded drivers without
+parasitics", the three open nets. make b0-signoff-checks took 114.5 minutes at a peak of 12.3 GB.
 
 Fix for the register-driven net
 ===============================

@@ -45,9 +45,9 @@ and its three nets lost their wires after the global route that should have give
 they were never routed (fixed in commit 8475c43, with two stops that fail on such a database).
 Three slew pins on one register-driven net stay open on their pending row (worst 327.7 ps); a
 register-driven net is now split a tenth of the way along its route (commit ddf99aa). The round
-run again with both fixes (build/b0z2) had not been signed off at landing (runs/018). The last
-B0 layout without router markers and with its own checks passing is run 018's; the frozen logic
-item stays on its 'tool:' row (see Sign-off below).
+run again with both fixes (build/b0z2) had not been signed off at landing (runs/018). Run 018's
+layout has no router marker, and its own checks pass except the views check, which finds the same
+three nets without parasitics; the frozen logic item stays on its 'tool:' row (see Sign-off below).
 
 A0 built in an empty folder without the ECO stage (run 019, build/a0n) reached a routed layout
 without markers, with setup +7.7 ps and hold 0.0 ps at FF on the flow's extraction and 20 slew pins
