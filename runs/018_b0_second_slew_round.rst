@@ -118,9 +118,28 @@ Fix for the register-driven net
 
 A net whose driver is a register now gets its corridor buffer a tenth of the way along its route,
 so that the buffer drives every sink (commit ddf99aa). build/b0z2 repeats the second round from
-the same 5_7_vt with this rule: _02439_ is split at (238.3, 70.6) um with all three loads beyond
+the same 5_7_vt with this rule and the fix above: _02439_ is split at (238.3, 70.6) um with all three loads beyond
 the buffer. Of the 33 nets, 13 are driven by registers and take the new place (three of them with
 more loads beyond the buffer than before); the other 20 splits are as in build/b0z. The repair
 after the splits reads the same figures (setup +6.0 ps, hold +2.2 ps at FF on the estimates).
 
-B0Z2-PLACEHOLDER
+The round's database there was written on the scripts of commit 8475c43 (both fixes), so all 70
+changed nets had guides. On 7 threads beside the sign-off run: route 36.7 min at 21.7 GB (1,691
+markers after iteration 0, 27 after 1, two M2 shorts at the end, the same corridor nets as in
+build/b0z), mend 31.6 min at 21.6 GB (one pass over 4 nets, no marker left), third swaps 2.2 min
+with nothing to swap, finishing 4.0 min, GDS 0.4 min.
+
+=========================================  ==============================
+Figure (flow extraction, every mode)       build/b0z2
+=========================================  ==============================
+Setup WNS at SS; FF (func)                 +5.4; +184.5 ps
+Hold WNS at SS; FF                         +12.9; +2.6 ps
+Router markers                             0
+Nets without wires                         0
+Pins over 320 ps at SS                     0
+Cells; SLVT                                60,202; 4,328 (7.2%)
+=========================================  ==============================
+
+signoff/pending for this layout keeps only the frozen logic item's 'tool:' row. A sign-off run of
+the groups that failed or were open on run 018's layout (signoff run --only
+lvs,parasitics,electrical,slack,routing, 14 threads) was started on it: PARTIAL-PLACEHOLDER

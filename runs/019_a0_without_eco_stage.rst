@@ -62,8 +62,9 @@ by registers: bank[7].u_bank.output_data[98]$_DFF_P_/SI (368.2 ps) and corridor_
 the rest are placement repeaters' inputs (place28812/A and others) and gate inputs, within 36 ps.
 A second slew round with the register rule of commit ddf99aa (eco_slew with ECO_SLEW_ROUND=2,
 scripts of commit 8475c43) found 54 pins within 3% of the limit on 30 nets, split all 30 (8 of
-them register-driven, a tenth of the way along) and changed 64 nets; its route follows B0's
-(ROUND2-PLACEHOLDER).
+them register-driven, a tenth of the way along) and changed 64 nets; its route was started and then stopped
+in its first iteration, to give the cores to B0's sign-off run of build/b0z2 (run 018), so A0's
+second round has no result.
 
 Decision
 ========
