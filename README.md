@@ -19,8 +19,8 @@ is generated from the final DEF by scripts/layout_picture.py.
 
 ![Routed B0 layout](doc/images/routed_b0.png)
 
-Routed B0 layout, 599.7 um x 128.0 um core, from run 017_b0_slew_eco (flow of commit fe1948c, not
-signed off), drawn the same way: the macro row keeps its A0 height above the south edge, and the
+Routed B0 layout, 599.7 um x 128.0 um core, from run 018_b0_second_slew_round (build/b0z2, flow
+of commit 8475c43, not signed off), drawn the same way: the macro row keeps its A0 height above the south edge, and the
 strip north of it is 5.94 um shorter than in A0.
 
 ## Status
