@@ -142,4 +142,26 @@ Cells; SLVT                                60,202; 4,328 (7.2%)
 
 signoff/pending for this layout keeps only the frozen logic item's 'tool:' row. A sign-off run of
 the groups that failed or were open on run 018's layout (signoff run --only
-lvs,parasitics,electrical,slack,routing, 14 threads) was started on it: PARTIAL-PLACEHOLDER
+lvs,parasitics,electrical,slack,routing, 14 threads) was run on it: all five passed, and the run
+ended in SIGNOFF PARTIAL (30.4 minutes at 8.9 GB):
+
+::
+
+    PASS  lvs          7 of 7 items passed, 197 s
+    PASS  parasitics   3 of 3 items passed, 1752 s
+    PASS  electrical   19 of 19 items passed, 1752 s
+    PASS  slack        54 of 54 items passed, 1754 s
+    PASS  routing      5 of 5 items passed, 1819 s
+    figures: wire_length_um=1.3488e+06 period_ns=0.8888 setup_slack_ns=0.005445 hold_slack_ns=0.002133
+    SIGNOFF PARTIAL ventspils_age_b0 (not signed off): 5 passed; not run: (the other groups)
+
+So the open nets and the slew pins are gone on this layout, with setup +5.4 ps and hold +2.1 ps in
+every mode and corner. The other groups (the clock tree, IR, power, DRC, equivalence, frozen and
+the rest) and the own checks were not run on build/b0z2: its whole sign-off run, about two hours,
+would have ended after this session's landing, and is the next step.
+
+Decision
+========
+
+The B0 flow takes the second round, the register rule and the unwire-before-route fix. build/b0z2
+is B0's layout of record; signoff/pending holds only the frozen logic item's 'tool:' row for it.

@@ -87,7 +87,9 @@ Run 018 is B0's second slew ECO round on a copy of run 017's databases (build/b0
 is run 015's; its timing is the sign-off run's (hold the worst of all modes and corners), its DRC
 count the mend's router report and its area the sign-off run's cell area. That run ended in SIGNOFF
 FAIL on three open nets (runs/018_b0_second_slew_round.rst). Its first column is cut to fit the
-table: the record is 018_b0_second_slew_round.
+table: the record is 018_b0_second_slew_round. The same round repeated with the fixes
+(build/b0z2) passed the lvs, parasitics, electrical, slack and routing groups of a partial sign-off
+run (setup +5.4 ps, hold +2.1 ps) and has no row of its own until its whole sign-off run.
 
 Run 019 is A0 built in an empty folder (build/a0n) without the ECO stage: its overflow is its own
 global route's, its timing the finishing stage's extraction (hold at FF), its DRC count the widened

@@ -46,8 +46,10 @@ they were never routed (fixed in commit 8475c43, with two stops that fail on suc
 Three slew pins on one register-driven net stay open on their pending row (worst 327.7 ps); a
 register-driven net is now split a tenth of the way along its route (commit ddf99aa). The round
 run again with both fixes (build/b0z2) ends with no router marker, no net without wires, no pin over
-the slew limit, setup +5.4 ps at SS and hold +2.6 ps at FF on the flow's own extraction; its whole
-sign-off run has not been made, and signoff/pending now holds only B0's 'tool:' row (runs/018). Run 018's
+the slew limit, setup +5.4 ps at SS and hold +2.6 ps at FF on the flow's own extraction; a
+sign-off run of the groups that had failed or were open (lvs, parasitics, electrical, slack and
+routing) passed all five on it (SIGNOFF PARTIAL, setup +5.4 ps, hold +2.1 ps). Its whole sign-off
+run has not been made, and signoff/pending now holds only B0's 'tool:' row (runs/018). Run 018's
 layout has no router marker, and its own checks pass except the views check, which finds the same
 three nets without parasitics; the frozen logic item stays on its 'tool:' row (see Sign-off below).
 
