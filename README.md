@@ -43,7 +43,7 @@ clock-pin slew 40.3 ps), IR drop (1.74%), power, DRC and equivalence with A0's n
 LVS, routing and parasitics found three nets open. The round's setup repair had resized a cell,
 and its three nets lost their wires after the global route that should have given them guides, so
 they were never routed (fixed in commit 8475c43, with two stops that fail on such a database).
-Three slew pins on one register-driven net stay open on their pending row (worst 327.7 ps); a
+Three slew pins on one register-driven net were open on their pending row (worst 327.7 ps); a
 register-driven net is now split a tenth of the way along its route (commit ddf99aa). The round
 run again with both fixes (build/b0z2) ends with no router marker, no net without wires, no pin over
 the slew limit, setup +5.4 ps at SS and hold +2.6 ps at FF on the flow's own extraction; a
