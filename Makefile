@@ -17,6 +17,7 @@ all: test
 -include mk/model.mk
 -include mk/scan.mk
 -include mk/xcheck.mk
+-include mk/handshake.mk
 -include mk/signoff.mk
 -include mk/views.mk
 -include mk/b0.mk
@@ -70,7 +71,7 @@ picture: build/flow/4_place.odb
 #------------------------------------------------------------------------------
 # Continuous integration
 #------------------------------------------------------------------------------
-test: vectors model-check mutants xcheck xcheck-fault ring place early check-floorplan check-floorplan-fault
+test: vectors model-check mutants xcheck xcheck-fault handshake handshake-fault ring place early check-floorplan check-floorplan-fault
 
 clean:
 	rm -rf build/*

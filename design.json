@@ -34,7 +34,7 @@
                  "+test=change +skew=5", "+test=backpressure +skew=8 +reset_skew=12 +seed=3",
                  "+test=core_reset +skew=1 +seed=4", "+test=host_reset +skew=6 +seed=5",
                  "+test=random_reset +skew=4 +seed=6", "+test=crossing +seed=7", "+test=early +skew=7",
-                 "+test=header +skew=1"]
+                 "+test=header +skew=1", "+test=handshake +skew=2 +seed=8"]
   },
   "spec": "doc/specification.rst",
   "model": "model/ventspils_age_model.py",

@@ -104,10 +104,13 @@ for {set chain 0} {$chain < 16} {incr chain} {
 # Clock crossings
 #------------------------------------------------------------------------------
 
-# Configuration and completion words are held from one handshake edge to the next and are read no sooner than one
-# destination period after their request or acknowledge can first be sampled, because that bit passes a two-flop
-# synchronizer. A bound of the shorter of the two periods (888.8 ps in the functional mode) therefore lets every bit
-# settle before it is read in either direction, and hold is not checked between the unrelated clocks.
+# The command code and configuration that the core samples are a copy that the COMMAND write takes as it raises the
+# request, and no reset clears it; the completion code is written at the edge that raises acknowledge, and acknowledge
+# and the code stay, through a core reset too, until the request falls. Each word is therefore still while the other
+# side may sample it, and is read no sooner than one destination period after its request or acknowledge can first be
+# sampled, because that bit passes a two-flop synchronizer. A bound of the shorter of the two periods (888.8 ps in the
+# functional mode) lets every bit settle before it is read in either direction, and hold is not checked between the
+# unrelated clocks.
 set crossing_bound [expr {min($core_clk_period, $hclk_period)}]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks hclk]     -to [get_clocks core_clk]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]

@@ -30,11 +30,15 @@ set clock_balance_modes {leaves raise}
 set signal_layers      M2-M7
 set clock_layers       M5-M7
 set route_iterations   12
-# The routed layout that the threshold swaps (eco_vt.tcl) start from: 5_3_eco, after the ECO stage and its route of
-# every net, or 5_2_route, the first route, where the ECO stage is left out. mk/flow.mk and mk/b0.mk name the same.
-set eco_vt_source      5_3_eco
+# The routed layout that the threshold swaps (eco_vt.tcl) start from: 5_2_route, the first route. The ECO stage
+# (eco.tcl, and its route of every net) is left out of both revisions: from an empty folder its route stalled with
+# 1,535 markers on M6 over the macro row (run 022), as B0's did over banks 2 and 3 (run 015). mk/flow.mk keeps its
+# rules (5_3_eco, make flow-eco) for comparison only.
+set eco_vt_source      5_2_route
 # Rounds of the slew ECO (eco_slew.tcl and the route, mend and swaps after it); finish.tcl starts from the last.
-set slew_rounds        1
+# Without the ECO stage one round leaves pins over the limit on nets that its route and mend loaded again (run 019:
+# 20 pins, mostly on register-driven nets; run 017 for B0), so a second round follows.
+set slew_rounds        2
 # Share of nets, by slack, that the global router routes first and on low-resistance layers (with the clock nets).
 set critical_nets      10
 

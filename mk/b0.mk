@@ -52,8 +52,8 @@ $(B0_BUILD)/5_1_grt.odb: $(B0_BUILD)/5_1_cts.odb flow/global_route.tcl
 $(B0_BUILD)/5_2_route.odb: $(B0_BUILD)/5_1_grt.odb flow/route.tcl
 	$(call B0_RUN,route,flow/route.tcl,$(B0_ROUTE_THREADS))
 
-# B0 leaves out the ECO stage (eco_vt_source in flow/b0/settings.tcl).
-$(B0_BUILD)/5_4_vt.odb: $(B0_BUILD)/5_2_route.odb flow/eco_vt.tcl flow/report.tcl $(B0_SETTINGS)
+# B0, as A0, leaves out the ECO stage (eco_vt_source in flow/settings.tcl).
+$(B0_BUILD)/5_4_vt.odb: $(B0_BUILD)/5_2_route.odb flow/eco_vt.tcl flow/report.tcl flow/settings.tcl $(B0_SETTINGS)
 	$(call B0_RUN,eco_vt,flow/eco_vt.tcl)
 
 $(B0_BUILD)/5_5_slew_unrouted.odb: $(B0_BUILD)/5_4_vt.odb flow/eco_slew.tcl flow/guides.tcl flow/report.tcl
@@ -68,7 +68,7 @@ $(B0_BUILD)/5_6_mend.odb: $(B0_BUILD)/5_5_slew.odb flow/eco_mend.tcl
 $(B0_BUILD)/5_7_vt.odb: $(B0_BUILD)/5_6_mend.odb flow/eco_vt.tcl flow/report.tcl
 	export ECO_VT_ROUND=2 && $(call B0_RUN,eco_vt2,flow/eco_vt.tcl)
 
-# A second slew ECO round (slew_rounds in flow/b0/settings.tcl) on the first round's swaps (run 018).
+# A second slew ECO round (slew_rounds in flow/settings.tcl) on the first round's swaps (run 018).
 $(B0_BUILD)/5_8_slew_unrouted.odb: $(B0_BUILD)/5_7_vt.odb flow/eco_slew.tcl flow/guides.tcl flow/corridor.tcl flow/report.tcl
 	export ECO_SLEW_ROUND=2 && $(call B0_RUN,eco_slew2,flow/eco_slew.tcl)
 

@@ -74,6 +74,8 @@ $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/5_1_cts.odb flow/global_route.tcl
 $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_grt.odb flow/route.tcl
 	$(call FLOW_RUN,route,,$(FLOW_ROUTE_THREADS))
 
+# The ECO stage (hold, slew and setup repair on the extracted routed layout, then a route of every net) is left out of
+# the flow (eco_vt_source in flow/settings.tcl); its rules stay for make flow-eco, to compare against.
 $(FLOW_BUILD)/5_3_eco_before.spef: $(FLOW_BUILD)/5_2_route.odb flow/extract.tcl
 	export ECO_ROUND=1 && $(call FLOW_RUN,extract)
 
@@ -83,7 +85,9 @@ $(FLOW_BUILD)/5_3_eco_unrouted.odb: $(FLOW_BUILD)/5_2_route.odb $(FLOW_BUILD)/5_
 $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_3_eco_unrouted.odb flow/eco_route.tcl
 	export ECO_ROUND=1 && $(call FLOW_RUN,eco_route,,$(FLOW_ROUTE_THREADS))
 
-$(FLOW_BUILD)/5_4_vt.odb: $(FLOW_BUILD)/5_3_eco.odb flow/eco_vt.tcl flow/report.tcl
+# Threshold swaps on the first route, then two slew ECO rounds (slew_rounds), each with its route of the changed nets,
+# the mend of the nets that its route left markers on, and swaps again.
+$(FLOW_BUILD)/5_4_vt.odb: $(FLOW_BUILD)/5_2_route.odb flow/eco_vt.tcl flow/report.tcl flow/settings.tcl
 	$(call FLOW_RUN,eco_vt)
 
 $(FLOW_BUILD)/5_5_slew_unrouted.odb: $(FLOW_BUILD)/5_4_vt.odb flow/eco_slew.tcl flow/guides.tcl flow/report.tcl
@@ -98,7 +102,20 @@ $(FLOW_BUILD)/5_6_mend.odb: $(FLOW_BUILD)/5_5_slew.odb flow/eco_mend.tcl
 $(FLOW_BUILD)/5_7_vt.odb: $(FLOW_BUILD)/5_6_mend.odb flow/eco_vt.tcl flow/report.tcl
 	export ECO_VT_ROUND=2 && $(call FLOW_RUN,eco_vt,eco_vt2)
 
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_7_vt.odb flow/finish.tcl
+$(FLOW_BUILD)/5_8_slew_unrouted.odb: $(FLOW_BUILD)/5_7_vt.odb flow/eco_slew.tcl flow/guides.tcl flow/corridor.tcl \
+                                      flow/report.tcl
+	export ECO_SLEW_ROUND=2 && $(call FLOW_RUN,eco_slew,eco_slew2)
+
+$(FLOW_BUILD)/5_8_slew.odb: $(FLOW_BUILD)/5_8_slew_unrouted.odb flow/eco_route.tcl
+	export ECO_STAGE=5_8_slew && $(call FLOW_RUN,eco_route,eco_slew2_route,$(FLOW_ROUTE_THREADS))
+
+$(FLOW_BUILD)/5_9_mend.odb: $(FLOW_BUILD)/5_8_slew.odb flow/eco_mend.tcl
+	export ECO_STAGE=5_8_slew && $(call FLOW_RUN,eco_mend,eco_mend2,$(FLOW_ROUTE_THREADS))
+
+$(FLOW_BUILD)/5_10_vt.odb: $(FLOW_BUILD)/5_9_mend.odb flow/eco_vt.tcl flow/report.tcl
+	export ECO_VT_ROUND=3 && $(call FLOW_RUN,eco_vt,eco_vt3)
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_10_vt.odb flow/finish.tcl
 	$(call FLOW_RUN,finish)
 
 $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v: $(FLOW_BUILD)/6_final.odb
@@ -142,7 +159,7 @@ $(FLOW_BUILD)/reports/layout_routed.png: $(FLOW_BUILD)/6_final.def scripts/layou
 #------------------------------------------------------------------------------
 
 .PHONY: flow-synth flow-floorplan flow-grid flow-global flow-place flow-check flow-early flow-clean
-.PHONY: flow-cts flow-grt flow-route flow-eco flow-final flow-picture
+.PHONY: flow-cts flow-grt flow-route flow-eco flow-slew flow-final flow-picture
 
 flow-synth:     $(FLOW_BUILD)/synth/1_2_yosys.v
 flow-floorplan: $(FLOW_BUILD)/2_floorplan.odb
@@ -153,6 +170,7 @@ flow-cts:       $(FLOW_BUILD)/5_1_cts.odb
 flow-grt:       $(FLOW_BUILD)/5_1_grt.odb
 flow-route:     $(FLOW_BUILD)/5_2_route.odb
 flow-eco:       $(FLOW_BUILD)/5_3_eco.odb
+flow-slew:      $(FLOW_BUILD)/5_9_mend.odb
 flow-final:     $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds
 flow-picture:   $(FLOW_PICTURES)
 

@@ -86,7 +86,12 @@ module ahb_registers #(
 
     wire core_ready = core_idle_sync && !acknowledge_sync;
 
-    // Status registers, declared ahead of the address phase that reads them
+    // Status and configuration registers, declared ahead of the address
+    // phase that reads them
+    reg [3:0] register_ring_size;
+    reg [2:0] register_tile_index;
+    reg [8:0] register_shard_flits;
+    reg [9:0] register_base;
     reg       busy;
     reg [2:0] status_code;
     reg [1:0] status_command;
@@ -138,7 +143,7 @@ module ahb_registers #(
                         || acknowledge_sync
                         || !core_idle_sync
                         || ahb_wdata[1:0] == 2'd0
-                        || (ahb_wdata[1:0] == COMMAND_LOAD && {1'b0, tile_index} >= ring_size);
+                        || (ahb_wdata[1:0] == COMMAND_LOAD && {1'b0, register_tile_index} >= register_ring_size);
 
     reg value_refused;
 
@@ -173,16 +178,16 @@ module ahb_registers #(
 
     always @(posedge hclk) begin
         if (hclk_reset) begin
-            ring_size   <= 4'd8;
-            tile_index  <= 3'd0;
-            shard_flits <= 9'd256;
-            base        <= 10'd0;
+            register_ring_size   <= 4'd8;
+            register_tile_index  <= 3'd0;
+            register_shard_flits <= 9'd256;
+            register_base        <= 10'd0;
         end else if (commit) begin
             case (data_offset)
-                OFFSET_RING_SIZE:   ring_size   <= ahb_wdata[3:0];
-                OFFSET_TILE_INDEX:  tile_index  <= ahb_wdata[2:0];
-                OFFSET_SHARD_FLITS: shard_flits <= ahb_wdata[8:0];
-                OFFSET_BASE:        base        <= ahb_wdata[9:0];
+                OFFSET_RING_SIZE:   register_ring_size   <= ahb_wdata[3:0];
+                OFFSET_TILE_INDEX:  register_tile_index  <= ahb_wdata[2:0];
+                OFFSET_SHARD_FLITS: register_shard_flits <= ahb_wdata[8:0];
+                OFFSET_BASE:        register_base        <= ahb_wdata[9:0];
                 default: ;
             endcase
         end
@@ -202,17 +207,15 @@ module ahb_registers #(
 
     always @(posedge hclk) begin
         if (hclk_reset) begin
-            request         <= 1'b0;
-            request_command <= 2'd0;
-            busy            <= 1'b0;
-            done            <= 1'b0;
-            status_code     <= 3'd0;
-            status_command  <= 2'd0;
+            request        <= 1'b0;
+            busy           <= 1'b0;
+            done           <= 1'b0;
+            status_code    <= 3'd0;
+            status_command <= 2'd0;
         end else if (command_commit) begin
-            request         <= 1'b1;
-            request_command <= ahb_wdata[1:0];
-            busy            <= 1'b1;
-            done            <= 1'b0;
+            request <= 1'b1;
+            busy    <= 1'b1;
+            done    <= 1'b0;
         end else if (answer) begin
             request        <= 1'b0;
             status_code    <= completion_code;
@@ -220,6 +223,20 @@ module ahb_registers #(
         end else if (rest) begin
             busy <= 1'b0;
             done <= 1'b1;
+        end
+    end
+
+    // The words that the core samples are a copy taken by the COMMAND write
+    // that raises the request. hresetn does not clear them, so they stay
+    // still from the request's rise until the next COMMAND write, which
+    // needs this handshake back at rest or, after hresetn, CORE_READY again.
+    always @(posedge hclk) begin
+        if (command_commit) begin
+            request_command <= ahb_wdata[1:0];
+            ring_size       <= register_ring_size;
+            tile_index      <= register_tile_index;
+            shard_flits     <= register_shard_flits;
+            base            <= register_base;
         end
     end
 
@@ -232,10 +249,10 @@ module ahb_registers #(
         if (data_valid && !data_write && !data_fault) begin
             case (data_offset)
                 OFFSET_ID:          ahb_rdata = IDENTIFIER;
-                OFFSET_RING_SIZE:   ahb_rdata = {28'd0, ring_size};
-                OFFSET_TILE_INDEX:  ahb_rdata = {29'd0, tile_index};
-                OFFSET_SHARD_FLITS: ahb_rdata = {23'd0, shard_flits};
-                OFFSET_BASE:        ahb_rdata = {22'd0, base};
+                OFFSET_RING_SIZE:   ahb_rdata = {28'd0, register_ring_size};
+                OFFSET_TILE_INDEX:  ahb_rdata = {29'd0, register_tile_index};
+                OFFSET_SHARD_FLITS: ahb_rdata = {23'd0, register_shard_flits};
+                OFFSET_BASE:        ahb_rdata = {22'd0, register_base};
                 OFFSET_STATUS:      ahb_rdata = {24'd0, status_command, core_ready, status_code, done, busy};
                 OFFSET_PARAMS:      ahb_rdata = {24'd0, FORWARD_DEPTH[3:0], SKID_DEPTH[3:0]};
                 default:            ahb_rdata = 32'd0;

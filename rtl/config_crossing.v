@@ -90,11 +90,17 @@ module config_crossing (
     wire executing_next   = accept || (executing && !finish);
     wire acknowledge_next = request_sync && (acknowledge || refuse_order || refuse_reset || answer_finish);
 
+    // An answer given before a core reset stands through it: acknowledge
+    // stays high until the request falls, and the code under it is held, so
+    // the hclk side, which may already have sampled acknowledge, takes the
+    // code that the core gave. A request still unanswered when the reset
+    // applies is answered RESET after it, and that code is written at the
+    // edge that raises acknowledge, while the hclk side reads none.
     always @(posedge clock) begin
         if (reset) begin
             armed       <= 1'b0;
             executing   <= 1'b0;
-            acknowledge <= 1'b0;
+            acknowledge <= acknowledge && request_sync;
             core_idle   <= 1'b0;
         end else begin
             armed       <= armed_next;
@@ -104,11 +110,14 @@ module config_crossing (
         end
     end
 
-    // The code changes only at the edge that raises acknowledge
+    // The code changes only at the edge that raises acknowledge, and the core
+    // reset clears it only once acknowledge is low, when the hclk side has
+    // taken it.
     always @(posedge clock) begin
-        if (reset)
-            completion_code <= CODE_OK;
-        else if (refuse_reset)
+        if (reset) begin
+            if (!acknowledge)
+                completion_code <= CODE_OK;
+        end else if (refuse_reset)
             completion_code <= CODE_RESET;
         else if (refuse_order)
             completion_code <= CODE_SEQUENCE;
@@ -147,8 +156,9 @@ module config_crossing (
         end
     end
 
-    // Captured by LOAD alone. The request fields are still at that point,
-    // because the hclk side refuses configuration writes while it is busy.
+    // Captured by LOAD alone. The request fields are still at that point:
+    // the hclk side sets them with the request and changes them only with
+    // the next command, which needs this one's handshake back at rest.
     always @(posedge clock) begin
         if (reset) begin
             ring_size   <= 4'd8;

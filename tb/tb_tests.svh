@@ -1001,3 +1001,78 @@ task automatic test_header();
     upstream_cw.upper_junk  = 1'b0;
     upstream_ccw.upper_junk = 1'b0;
 endtask
+
+//------------------------------------------------------------------------------
+// Core reset just before and after the core answers a command
+//------------------------------------------------------------------------------
+
+// A command that the core answers, then a core reset: the hclk side must
+// report the answer that the core gave, or RESET, and never OK for a command
+// that was not carried out.
+task automatic reset_after_command(input [1:0] code, input integer offset, input string what);
+    reg [31:0] status;
+    pending    = 0;
+    expect_run = 1'b0;
+    host.write(COMMAND_ADDRESS, code, 1'b0, what);
+    repeat (offset) @(negedge core_clk);
+    core_reset_abort(5, 1'b0);
+    wait_done(2000, what);
+    read_status(status);
+    if (status[1:0] != 2'b10 || status[7:6] != code ||
+        !(status[4:2] == CODE_SEQUENCE || status[4:2] == CODE_RESET))
+        fail($sformatf("%s, core reset %0d cycles after the write: STATUS %h, expected code SEQUENCE or RESET",
+                       what, offset, status));
+    note($sformatf("%s, core reset %0d cycles after the write: code %0d", what, offset, status[4:2]));
+    wait_ready(what);
+endtask
+
+task automatic test_handshake();
+    integer    offset;
+    integer    span;
+    reg [31:0] status;
+
+    bring_up();
+    use_case("small8");
+    configure();
+
+    // commands out of sequence, answered SEQUENCE two to four core cycles
+    // after the write, so the reset falls from before the answer to about
+    // nine cycles after it
+    for (offset = 0; offset <= 12; offset = offset + 1) begin
+        reset_after_command(DRAIN, offset, "DRAIN in phase IDLE");
+        reset_after_command(START, offset, "START in phase IDLE");
+        do_load("LOAD before LOAD");
+        reset_after_command(LOAD, offset, "LOAD in phase LOADED");
+    end
+
+    // a gather that receives a flit with a wrong index, and the core reset
+    // from 24 cycles before DONE rises up to that cycle
+    upstream_cw.corrupt      = 0;
+    upstream_cw.corrupt_mask = 32'h001;
+    do_load("reference LOAD");
+    start_gather(0, "reference corrupted START");
+    wait_done(8000, "reference corrupted START");
+    span = done_cycle - start_cycle;
+    check_completion(CODE_HEADER, START, "reference corrupted START");
+    wait_ready("reference corrupted START");
+    note($sformatf("corrupted START: DONE rises %0d core cycles after the write", span));
+    do_drain("reference DRAIN");
+    for (offset = span - 24; offset <= span; offset = offset + 1) begin
+        do_load("sweep LOAD");
+        start_gather(0, "sweep corrupted START");
+        while (cycle - start_cycle < offset)
+            @(negedge core_clk);
+        core_reset_abort(5, 1'b0);
+        wait_done(2000, $sformatf("core reset %0d cycles into a corrupted START", offset));
+        read_status(status);
+        if (status[1:0] != 2'b10 || status[7:6] != START ||
+            !(status[4:2] == CODE_HEADER || status[4:2] == CODE_RESET))
+            fail($sformatf("core reset %0d cycles into a corrupted START: STATUS %h, expected code HEADER or RESET",
+                           offset, status));
+        note($sformatf("core reset %0d cycles into a corrupted START: code %0d", offset, status[4:2]));
+        wait_ready("corrupted START sweep");
+    end
+    upstream_cw.corrupt = -1;
+
+    full_gather("small8", skew);
+endtask

@@ -1115,7 +1115,7 @@ module ventspils_age_tb;
         if (test_name != "workload" && test_name != "sizes" && test_name != "registers" &&
             test_name != "change" && test_name != "backpressure" && test_name != "core_reset" &&
             test_name != "host_reset" && test_name != "random_reset" && test_name != "crossing" &&
-            test_name != "early" && test_name != "header") begin
+            test_name != "early" && test_name != "header" && test_name != "handshake") begin
             fail($sformatf("unknown test %s", test_name));
             finish_run();
         end
@@ -1205,6 +1205,14 @@ module ventspils_age_tb;
         #0.01;
         if (test_name == "header") begin
             test_header();
+            finish_run();
+        end
+    end
+
+    initial begin
+        #0.01;
+        if (test_name == "handshake") begin
+            test_handshake();
             finish_run();
         end
     end

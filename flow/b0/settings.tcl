@@ -22,16 +22,6 @@ set target_utilization 0.44
 # The ring pins keep their A0 places, which lie in the southern 80% of the lower edge.
 set ring_band          {0.05 0.80}
 
-# ECO
-# B0 leaves out the ECO stage and its route of every net: in run 015 that route stalled at 563 markers on M6 over
-# banks 2 and 3, where the stage's slew repair had put its wire repeaters. The threshold swaps start from the first
-# route, and the slew ECO (eco_slew.tcl) routes only the nets that it changes.
-set eco_vt_source      5_2_route
-
-# Slew ECO rounds. B0's first round leaves pins over the limit on nets that its route and mend loaded again (run
-# 017: 19 pins within 16 ps of the limit, and one setup endpoint at -1.5 ps), so a second round follows.
-set slew_rounds        2
-
 # scan
 # B0 keeps A0's chains register for register, so that A0's test patterns serve B0 unchanged and the frozen logic
 # check of the sign-off configuration can compare every register's inputs with A0's. Restitched by location (runs
