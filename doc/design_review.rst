@@ -74,10 +74,11 @@ S1    Serious    A neighbour that starts early overwrites      Ring flits wait i
 S2    Serious    The shared bank map puts two flits in one     One 128-row region per direction, each with its   sizes run (offset4, small8 and wrap cases);
                  row when BASE or the half is not a multiple   own region index                                  model/make_vectors.py (one-to-one check)
                  of eight flits
-S3    Serious    A lone hresetn lets LOAD take an old          The core answers a request pending across its     core_reset and host_reset runs (each reset
-                 acknowledge; a lone core reset restarts a     reset with RESET; the hclk side refuses commands  alone mid-gather, then a full gather);
-                 half-done LOAD that never ends                until the core is idle and the acknowledge is     crossing run (reset at every point of the
-                                                               low                                               START crossing)
+S3    Serious    A lone hresetn lets LOAD take an old          The core answers a request still unanswered       core_reset and host_reset runs (each reset
+                 acknowledge; a lone core reset restarts a     across its reset with RESET, and keeps an answer  alone mid-gather, then a full gather);
+                 half-done LOAD that never ends                given before it until the request falls; the      crossing run (reset at every point of the
+                                                               hclk side refuses commands until the core is      START crossing); handshake run and make
+                                                               idle and the acknowledge is low                   handshake (resets across answers)
 S4    Serious    A 9-cycle forward latency makes an 8-cycle    Forward latency fixed at exactly 8 cycles;        sizes run (every forward exactly 8 cycles);
                  loop and a repeating slip, ending near 1,014  gather time measured on eight connected RTL       FIGURE forward_latency_cycles 8; tests/ring
                  cycles                                        tiles

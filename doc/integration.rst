@@ -109,7 +109,7 @@ its pin by one core_clk period of the mode (section 3.2).
 
 The two clocks are asynchronous to each other in every mode. The block handles every crossing
 between them itself (specification, sections 6.1 and 7.2), so the parent needs no phase or frequency
-relation between them.
+relation between them, given the hresetn length of section 3.2.
 
 =========  ==========  ===========  ===========  ============================================
 Clock      Pin         func         shift and    Domain
@@ -135,8 +135,8 @@ Reset          Timing                     Minimum length    Clears
 =============  =========================  ================  ============================================
 core_rst_n     Asynchronous, two-flop     4 core_clk        Core phase, skid and forward buffers,
                synchronizer               cycles            credit counts
-hresetn        Synchronous to hclk,       2 hclk cycles     Registers, BUSY and DONE of the register
-               released synchronously                       port
+hresetn        Synchronous to hclk,       2 hclk and 5      Registers, BUSY and DONE of the register
+               released synchronously     core_clk cycles   port
 =============  =========================  ================  ============================================
 
 The following rules bind the chip.
@@ -181,8 +181,9 @@ Each ring link carries a 256-bit flit with a 32-bit header, qualified by a valid
 one-cycle credit pulse for each entry freed in the receiver's skid buffer. There is no ready signal.
 A sender sends only while it holds a credit. Its credit count is 0 after core reset, and every
 pulse is worth exactly one flit. After core reset each receiver announces its SKID_DEPTH (6) free
-entries as consecutive pulses, the first in the 17th cycle after its internal reset ends, so a
-neighbour that leaves reset up to 16 cycles later still sees all of them. The credit round trip is
+entries as consecutive pulses, the first in the cycle after the 16th core_clk edge that follows the
+last edge that applies the reset (interface document, section 3.1), so a neighbour that leaves reset
+up to 16 cycles later still sees all of them. The credit round trip is
 4 cycles, and an uncontended flit valid on a receive pin in cycle 0 is valid on the forward pin of
 the same direction in cycle 8. The rules in full are in the interface document, sections 3.1 to 3.4.
 

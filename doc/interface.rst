@@ -124,8 +124,10 @@ frees one entry of the receiver's skid buffer. Each pulse is worth exactly one f
 * A sender's credit count is 0 after core reset. It counts one up for each credit pulse and one down
   for each flit sent.
 * A receiver announces its free entries after core reset as SKID_DEPTH pulses in consecutive cycles,
-  the first in the 17th cycle after its internal reset ends (16 cycles of wait). A sender that leaves
-  reset up to 16 cycles later still sees all of them, and the two ends' depths need not match.
+  the first in the cycle after the 16th core_clk edge that follows the last edge that applies the
+  reset (the 18th edge at which core_rst_n is sampled high in functional mode). A sender that leaves
+  reset up to 16 cycles later still sees all of them, and the two ends' depths need not match. Ring
+  writes can be granted from the cycle of the last announcement pulse on.
 * After the announcement, a credit pulse is given in the cycle after the flit's write to the bank
   is granted. Uncontended, a flit valid on the receive pins in cycle 0 gives its credit pulse in
   cycle 2, and the credit round trip is 4 cycles, so four entries sustain one flit per cycle.
@@ -292,8 +294,8 @@ Field          Meaning
 BUSY           A command has been accepted and has not completed. Set by the COMMAND write itself.
 DONE           The last command has completed. Cleared by the next accepted COMMAND write.
 CODE           Completion code of the last command (table below). Valid while DONE is 1.
-CORE_READY     The core is out of reset and idle, so a command can be accepted.
-LAST_COMMAND   The command that CODE belongs to.
+CORE_READY     The core is out of reset and idle. It can read 1 while BUSY is 1.
+LAST_COMMAND   The command that CODE belongs to. Valid while DONE is 1.
 =============  ====================================================================================
 
 The done pin follows STATUS.DONE.
@@ -356,7 +358,8 @@ least the length below.
 Reset          Minimum length          What it must cover
 =============  ======================  ==========================================================
 core_rst_n     4 core_clk cycles       Two synchronizer stages and one clock edge of reset
-hresetn        2 hclk cycles           One clock edge of reset with margin for the fabric's release
+hresetn        2 hclk cycles and       One clock edge of reset, and the core's answer to a request
+               5 core_clk cycles       that the reset drops (specification, section 6.3)
 =============  ======================  ==========================================================
 
 6.2 Core reset alone
@@ -367,8 +370,11 @@ and forward buffers are emptied and the credit counts return to 0. While it is a
 load or drain transfer is accepted or offered (ring_*_tx_valid, ring_*_rx_credit, tile_in_ready and
 tile_out_valid are 0). After it, the credit announcement follows (section 3.1).
 
-A command that is pending when the core leaves reset is not carried out: it completes with code
-RESET. A COMMAND written while the core is in reset gets an ERROR response (CORE_READY is 0).
+A command that is pending and unanswered when the core leaves reset is not carried out: it
+completes with code RESET. A command that the core had answered before the reset completes with
+that answer. CORE_READY falls within 4 core_clk and 2 hclk cycles of core_rst_n falling. A COMMAND
+accepted before that completes with RESET, or is carried out if its request reaches the core after
+the reset has ended.
 
 The ring's core reset is one chip-wide net, so both ends of every link are reset together. A core
 reset of one tile alone is outside the ring protocol: its neighbours keep credits from before it and
@@ -379,9 +385,12 @@ must be reset too before the next gather.
 
 hresetn clears the register port: registers return to their reset values, BUSY and DONE are 0 and
 no command is pending. The core is not affected: a load, gather or drain in progress runs to its
-end, and its completion is discarded. COMMAND writes get an ERROR response until the core is idle
-again (CORE_READY). The first transfer after hresetn rises is accepted normally: its address phase
-may fall in the first hclk cycle with hresetn at 1.
+end, and its completion is discarded. A command written just before hresetn may or may not be
+carried out, and its completion is discarded either way. COMMAND writes get an ERROR response until
+the core is idle again (CORE_READY). The first transfer after hresetn rises is accepted normally:
+its address phase may fall in the first hclk cycle with hresetn at 1. CORE_READY reads 0 until the
+second hclk edge with hresetn at 1, so a COMMAND as the first transfer gets an ERROR response even
+when the core is idle.
 
 7. Contention and ordering
 ==========================

@@ -228,9 +228,10 @@ four streams of a tile lock into a pattern that moves 8 flits every 9 cycles, an
 up to 1,021 cycles. With the early free, every arbiter order, depth 4 to 6 and start skew up to 8
 cycles ends within 920 cycles (model/ring_timing.py --check).
 
-After core reset the allocator waits 16 cycles, then pulses each credit output SKID_DEPTH times.
-Ring write grants are held off until this announcement is complete, so a credit pulse never has two
-sources in one cycle.
+After core reset the allocator waits 16 cycles, then pulses each credit output SKID_DEPTH times
+(interface document, section 3.1). Ring writes can be granted from the cycle of the last
+announcement pulse on; the credit of such a write follows the last pulse at once, so a credit pulse
+never has two sources in one cycle.
 
 6. Commands and clock crossing
 ==============================
@@ -240,41 +241,56 @@ sources in one cycle.
 
 Commands cross from hclk to core_clk as a four-phase request and acknowledge. Each direction passes
 one two-flop synchronizer. The command code and the configuration (RING_SIZE, TILE_INDEX,
-SHARD_FLITS, BASE) are held stable in hclk registers while the request is high, because COMMAND and
-configuration writes are refused while BUSY. The core captures them when it sees the synchronized
-request. The completion code is written before the acknowledge rises and held until the request
-falls, and the hclk side captures it when it sees the synchronized acknowledge.
+SHARD_FLITS, BASE) reach the core from a copy in hclk registers that the COMMAND write takes as it
+raises the request. No reset clears the copy, and it changes only with the next accepted COMMAND,
+which needs the handshake back at rest or, after hresetn, CORE_READY again, so it is still while the
+request is high and for more than three core_clk cycles after the request falls: a request that the
+core has not yet seen can still be taken that long after its fall (section 6.3). The readable
+configuration registers are separate and take their reset values at hresetn. The core captures the
+copy when it sees the synchronized request. The completion code is written at the edge that raises
+the acknowledge, and the code and the acknowledge are held until the core sees the request low,
+through a core reset as well (section 6.2). The hclk side captures the code when it sees the
+synchronized acknowledge.
 
-=======================================  ==============================================================
-Step                                     Action
-=======================================  ==============================================================
-COMMAND write accepted                   request = 1, BUSY = 1, DONE = 0 (in the write's own cycle)
-Core sees request, armed, idle           Carries out the command, or answers SEQUENCE at once
-Command complete                         Code register written, acknowledge = 1
-hclk sees acknowledge with request high  Code captured, BUSY = 0, DONE = 1, request = 0
-Core sees request low                    acknowledge = 0, armed = 1
-=======================================  ==============================================================
+===========================================  ==========================================================
+Step                                         Action
+===========================================  ==========================================================
+COMMAND write accepted                       request = 1, BUSY = 1, DONE = 0, command code and
+                                             configuration copied (in the write's own cycle)
+Core sees request, armed, idle               Carries out the command, or answers SEQUENCE at once
+Command complete                             Code register written, acknowledge = 1
+hclk sees acknowledge with request high      Code and LAST_COMMAND captured, request = 0
+Core sees request low                        acknowledge = 0, armed = 1
+hclk sees acknowledge low and the core idle  BUSY = 0, DONE = 1
+===========================================  ==========================================================
 
 6.2 Resets of one domain
 ------------------------
 
-Each reset clears only its own side of the handshake, so a reset never creates an edge on the other
-side. Busy and done live in the hclk domain.
+Each reset clears its own side of the handshake and changes no word that the other side may be
+sampling. Busy and done live in the hclk domain.
 
-A core reset clears the acknowledge and the armed flag. A request that is still high when the core
-leaves reset is answered with code RESET and not carried out. Without the armed flag the core would
-take a LOAD that was pending across its reset as new, and wait for a full shard that the cluster had
+A core reset clears the armed flag, and clears the acknowledge only once the request is low. An
+answer that the core gave before the reset therefore stands, with its code, until the hclk side has
+taken it and dropped the request: the hclk side may already have sampled the acknowledge, and must
+read the code that the core gave (SEQUENCE, HEADER, or OK for a command carried out). A request that
+is still high and unanswered when the core leaves reset is answered with code RESET and not carried
+out; that code is written at the edge that raises the acknowledge, and the hclk side, having seen no
+acknowledge for this request, reads no code before then. Without the armed flag the core would take
+a LOAD that was pending across its reset as new, and wait for a full shard that the cluster had
 already partly sent, so BUSY would never end.
 
-An AHB reset clears the request and BUSY. The core finishes any command that it is running, and
-raises no acknowledge if the request has fallen by then. The hclk side refuses commands until the
-core reports idle (core_idle, synchronized) and the synchronized acknowledge is low. Without this, a
-LOAD written just after the AHB reset could take the acknowledge of the old gather as its own
-completion.
+An AHB reset clears the request and BUSY, and leaves the copy of the command code and configuration
+as it is. The core finishes any command that it is running, and raises no acknowledge if the request
+has fallen by then. The hclk side refuses commands until the core reports idle (core_idle,
+synchronized) and the synchronized acknowledge is low. Without this, a LOAD written just after the
+AHB reset could take the acknowledge of the old gather as its own completion. What becomes of a
+command written just before hresetn is in the interface document (section 6.3).
 
 core_idle is a core flip-flop that is 1 when the core is out of reset, armed, running no command and
-not acknowledging. It is also the CORE_READY status bit, so a command written while the core is in
-reset is refused.
+not acknowledging; synchronized, it gives the CORE_READY status bit. How soon CORE_READY falls after
+core_rst_n, and what becomes of a COMMAND accepted before it does, is in the interface document
+(section 6.2).
 
 6.3 Reset lengths
 -----------------
@@ -283,9 +299,17 @@ core_rst_n passes a two-flop synchronizer, and every core flip-flop has a synchr
 core is reset once the synchronized reset has been asserted at one clock edge: 3 cycles of the pin.
 The minimum length is 4 core_clk cycles, one more for margin. hresetn drives the hclk domain's
 synchronous reset directly, released synchronously by the fabric as AMBA requires, so one edge
-resets it and the minimum length is 2 hclk cycles. Neither reset needs to clear a handshake on the
-other side, because each side's reset leaves the other's state alone (section 6.2). In test mode
-the synchronized core reset is replaced by the pin, so scan can control it.
+resets the hclk side. Its minimum length is 2 hclk cycles and 5 core_clk cycles, covering one clock
+edge of reset and the core's answer to a request that the reset drops. The request reaches the core
+through the crossing bound (at most one core_clk period) and two synchronizer edges, so the core
+can take a request up to 3 core_clk cycles after hresetn drops it. Its answer, an acknowledge or
+core_idle falling as the command starts, leaves a core register at the next edge and crosses back
+within one more period, so it is settled at the hclk synchronizers within 5 core_clk cycles of the
+drop. The synchronizers, which hresetn clears, sample again from the release on, so with the reset
+held that long they see that answer and not the idle state before it; a shorter reset can let a
+second command be accepted while the core still runs the first, and be answered SEQUENCE. At the
+rated clocks 2 hclk cycles (5 ns) already cover 5 core_clk cycles (4.44 ns). In test mode the
+synchronized core reset is replaced by the pin, so scan can control it.
 
 At power-on hresetn must be asserted before core_rst_n is released. The core samples the hclk
 side's request register, which holds an unknown value until hresetn has reset it, so a core that
@@ -319,10 +343,12 @@ that rests on the SRAM's timing is an estimate.
 Every path between core_clk and hclk, and from the asynchronous input core_rst_n, is bounded with
 set_max_delay -ignore_clock_latency and has no hold check. Between the clocks the bound is the
 shorter of the two periods of the mode (888.8 ps in func, 10 ns in shift and capture), in both
-directions. The request and acknowledge are single bits into two-flop synchronizers, and the
-command code, configuration and completion code are held stable for at least two cycles of the
-receiving clock before they are sampled, so a skew of under one period between the bits of a bus
-is sufficient. core_rst_n is bounded to one core_clk period of the mode. In func this keeps its two
+directions. The request and acknowledge are single bits into two-flop synchronizers. The command
+code and configuration are a copy taken as the request rises, and the completion code is written as
+the acknowledge rises; each is held, under a reset of either domain as well, until the other side
+has taken it (sections 6.1 and 6.2), and is sampled at least two cycles of the receiving clock
+after its request or acknowledge can first be sampled, so a skew of under one period between the
+bits of a bus is sufficient. core_rst_n is bounded to one core_clk period of the mode. In func this keeps its two
 synchronizer inputs within one cycle of each other. In the test modes it also reaches the core
 registers through the reset bypass, and the bound of one 10 ns test cycle lets every one of them
 see the release within that cycle.
@@ -381,6 +407,21 @@ tile_stream            A load buffer entry's clock gate is         As for ring_r
                        enabled by tile_in_ready and the write
                        pointer, no longer by the accepted
                        transfer
+ahb_registers          The command code and configuration that     hresetn changed these words at the edge
+                       the core samples are a copy that the        that dropped the request, while the core
+                       COMMAND write takes, which hresetn does     could still sample them up to 3 core_clk
+                       not clear; the readable registers keep      cycles later, so its flip-flops could take
+                       their reset values                          a mix of old and reset bits of one word:
+                                                                   a command that starts no unit, or a
+                                                                   configuration that the register port
+                                                                   refuses
+config_crossing        A core reset keeps acknowledge and the      The reset cleared the code to OK while the
+                       completion code while the request is        hclk side could still be sampling it
+                       high; a request unanswered at the reset     behind an acknowledge that it had already
+                       is answered RESET after it                  caught, so a command answered SEQUENCE or
+                                                                   HEADER completed with OK (bench run
+                                                                   test=handshake: 18 failed checks on the
+                                                                   earlier RTL)
 =====================  ==========================================  ==========================================
 
 An entry holds a flit from the edge that writes it to the edge that copies it into the write-bus
@@ -665,8 +706,9 @@ nets and ended that stage at -214.0 ps.
 --------------------------------
 
 The timing and electrical repair that ends the flow works on extracted parasitics of the routed
-layout: extraction, the ECO stage and its route, the threshold swaps, the slew ECO with its route
-of the changed nets, the mend stage and a second round of swaps.
+layout: the threshold swaps on the first route, then two rounds of the slew ECO, each with its
+route of the changed nets, its mend stage and a round of swaps. The ECO stage described next is
+left out of both revisions; its rules stay in mk/flow.mk (make flow-eco) to compare against.
 
 Extraction rewrites the routed wires and drops the router's patches, so it runs in a session of
 its own (flow/extract.tcl) that writes only the SPEF. The ECO stage (flow/eco.tcl) reads it and
@@ -683,7 +725,7 @@ without the patches. With the SPEF from a session of its own (run 012) the first
 14,086 markers, but the route took 139 minutes against 87 for a whole route and left 29 markers on
 M6 over the macro row, so the option stays off.
 
-Nets routed anew end up a little off the parasitics that the repair saw, so the last stage
+Nets routed anew end up a little off the parasitics that a repair saw, so the threshold-swap stage
 (flow/eco_vt.tcl) repairs what is left without moving a wire. It extracts the routed layout and
 moves cells to the SLVT flavour of the same cell, which has the same layout: every logic cell on a
 path with less than 10 ps of setup slack at SS, and the driver of every net over the slew limit.
@@ -731,19 +773,22 @@ pin's net off its wires with the guides that it had before the slew ECO (or, lac
 guide over its pins' span), and start the route again, up to four routes in all
 (route_with_access_retry in flow/guides.tcl); any other router error still stops the stage.
 
-B0 leaves out the ECO stage and its route of every net (eco_vt_source in flow/b0/settings.tcl):
-its route stalled in run 015 at 563 markers on M6 over banks 2 and 3, where that stage's slew
-repair had put its wire repeaters. B0's threshold swaps start from the first route, and the slew
-ECO stage repairs what they leave.
+Both revisions leave out the ECO stage and its route of every net (eco_vt_source in
+flow/settings.tcl). That route stalled in B0's run 015 at 563 markers on M6 over banks 2 and 3,
+where the stage's slew repair had put its wire repeaters, and from an empty folder in A0's run 022
+at 1,535 markers on M6 over the macro row. The threshold swaps start from the first route, and the
+slew ECO stage repairs what they leave.
 
-The slew ECO, its route, its mend and its swaps form a round, and slew_rounds (flow/settings.tcl,
-flow/b0/settings.tcl) sets how many run. A second round (ECO_SLEW_ROUND=2) starts from the first
+The slew ECO, its route, its mend and its swaps form a round, and slew_rounds (flow/settings.tcl)
+sets how many run. A second round (ECO_SLEW_ROUND=2) starts from the first
 round's swaps (5_7_vt) and writes 5_8_slew, 5_9_mend and 5_10_vt, from which the finishing stage
 then starts. Nets that the first round left alone have no guides in its database, since its route
 kept their wires without guides; a net to split gets those of the first round's route, or failing
 that of the first route, which hold its wires. A round that changes no net is not routed. B0 runs
-two rounds: its first round's route and mend loaded 19 pins over the limit by up to 16 ps and left
-one setup endpoint at -1.5 ps at SS (run 017), which the second round takes (run 018). A0 runs one.
+two rounds, and so does A0: B0's first round's route and mend loaded 19 pins over the limit by up to
+16 ps and left one setup endpoint at -1.5 ps at SS (run 017), which the second round takes (run
+018), and A0's first round without the ECO stage left 20 pins over the limit, mostly on nets driven
+by registers (run 019).
 
 A net driven by a register gets its corridor buffer a tenth of the way along its route instead of
 halfway, and the buffer drives every sink: the register's x1 output stage cannot drive half of a
@@ -881,11 +926,11 @@ after core_rst_n falls. The interface states from which edge they read 0.
 14. Own checks
 ==============
 
-The sign-off command does not trace scan chains, simulate in four states or measure the threshold
-share, the utilization or the pin band. The project's own checks below cover these on the final
-layout. ``make signoff`` runs each of them with its fault run after the sign-off command, and fails
-if any of them fails. Each fault run plants one defect in a copy and passes only if the check
-reports that defect.
+The sign-off command does not trace scan chains, simulate in four states, check when the words of a
+clock crossing change, or measure the threshold share, the utilization or the pin band. The
+project's own checks below cover these, on the final layout where they concern it. ``make signoff``
+runs each of them with its fault run after the sign-off command, and fails if any of them fails.
+Each fault run plants one defect in a copy and passes only if the check reports that defect.
 
 =====================  ==============================================  ==========================================
 Check                  What must hold                                  Fault run
@@ -897,6 +942,18 @@ scan-shift             Every scan flip-flop is on one of the 16        Chain 5 c
 xcheck                 No control output is unknown after either       The reset of tile_out_last removed
                        reset, alone or together, from unknown
                        registers (Icarus), and STATUS reads known
+handshake              The register port's request words do not        The handshake before its hold rules
+                       change while the request is high or within      (tests/faults/handshake_unheld.patch):
+                       3 core_clk cycles after it falls; the           hresetn clears the request words, and
+                       completion code and acknowledge stay from       the core reset drops acknowledge and
+                       the acknowledge's rise until the request        clears the code
+                       falls. Random AHB traffic, command
+                       completions and resets of either domain
+                       (hresetn at least 2 hclk and 5 core_clk
+                       cycles), at core_clk/hclk of 0.8888/2.5,
+                       3/2, 1.5/1, 0.888/0.5 and 6/2.95 ns, three
+                       seeds each (Icarus, RTL of the register port
+                       and the core side of the handshake)
 layout-checks          SLVT at most 32% of the cells; utilization      Cells swapped to SLVT, a west ring pin
                        within 3 points of 42%; west and east ring      moved into the northern 20%, cells
                        pins between 5% and 76% of the height; pin      removed below the utilization target

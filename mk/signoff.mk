@@ -13,7 +13,8 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_VARS  ?=
 SIGNOFF_OUT    = build/signoff/full
 SIGNOFF_LOGS   = build/signoff/logs
-SIGNOFF_STEPS  = layout-checks scan-shift xcheck layout-faults scan-shift-fault xcheck-fault views views-check views-faults
+SIGNOFF_STEPS  = layout-checks scan-shift xcheck handshake layout-faults scan-shift-fault xcheck-fault handshake-fault views \
+                 views-check views-faults
 SIGNOFF_MAKE   = $(MAKE) --no-print-directory
 
 .PHONY: layout-checks layout-faults layout-fault-slvt layout-fault-pins layout-fault-utilization layout-fault-port-register

@@ -146,7 +146,7 @@ reason = "single-bit four-phase handshake and idle flag, each into a two-flop sy
 scheme = "qualified"
 from   = ["u_registers.request_command", "u_registers.ring_size", "u_registers.tile_index",
           "u_registers.shard_flits", "u_registers.base", "u_crossing.completion_code"]
-reason = "held stable while the request or acknowledge is high and sampled only after its synchronizer"
+reason = "the command words are a copy that the COMMAND write takes as it raises the request, which no reset clears, and the completion code is written as acknowledge rises and held, through a core reset too, until the request falls; each is sampled only after its request or acknowledge has passed its synchronizer (specification 6.1)"
 
 #------------------------------------------------------------------------------
 # Power workload
