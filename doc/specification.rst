@@ -756,11 +756,15 @@ Where a changed net meets a kept wire that it cannot pass, the router cannot mov
 which has no guide, and the two end in a short (run 016: 6 on M2 beside new buffers). The mend
 stage (flow/eco_mend.tcl) takes every net named in the router's report (clock nets excepted): a
 kept net loses its wires and gets back the guides that it had before the slew ECO, a changed net
-loses its wires and keeps its guides, and the router runs again, up to three times while
+loses its wires and keeps its guides, and the router runs again, up to four times while
 violations remain. A marker that the pass before left at the same place and layer recurs, and then
 every signal net with a pin on a cell within 2 um of it (clock nets excepted) is routed again with
 the two that it names: B0's one M2 short beside a slew buffer in the allocator's logic came back
-after two passes that routed only its own two nets (run 017). Each pass saves the database, and
+after two passes that routed only its own two nets (run 017). A marker left at the same place and
+layer in three reports in a row is stuck, and its own nets then get guides over their pins' span on
+every signal layer instead of their old ones: in a B0 run on the earlier RTL an M5 end-of-line
+keep-out between two nets stayed through all three passes of the first round's mend, the later two
+with the nets around it routed again, and went only with the second round's route. Each pass saves the database, and
 the stage can start again from it (ECO_MEND_FROM, ECO_MEND_REPORT, ECO_MEND_PREVIOUS). A second round of threshold swaps (eco_vt.tcl, ECO_VT_ROUND=2) then moves to
 SLVT the drivers of nets that the new wires beside them brought over the limit. Sign-off then
 extracts the same wires as the finishing stage did.

@@ -32,7 +32,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set block [ord::get_db_block]
 set tech  [[ord::get_db] getTech]
-set mend_passes 3
+set mend_passes 4
 # The guide is widened by this much to each side in x (um).
 set guide_margin_x 20.0
 
@@ -89,6 +89,41 @@ proc recurring_nets {block report previous} {
         if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
         if {[string match "clknet*" [$net getName]]} continue
         dict set names [$net getName] 1
+      }
+    }
+  }
+  return [dict keys $names]
+}
+
+# A marker left at the same place and layer in three reports in a row is stuck: the nets that it names cannot pass
+# each other inside their old guides however their neighbours are routed (B0, run 023's first round: an M5
+# end-of-line keep-out between two nets stayed through all three passes, the second and third with the nets within
+# 2 um of it routed again). Its own nets then get guides over their pins' span on every signal layer instead of their
+# old ones, so the router may take them to other tracks and layers.
+proc stuck_nets {report history} {
+  if {[llength $history] < 2} { return {} }
+  set older  [marker_boxes [lindex $history end-1]]
+  set before [marker_boxes [lindex $history end]]
+  set boxes {}
+  foreach box [marker_boxes $report] {
+    if {[lsearch -exact $before $box] >= 0 && [lsearch -exact $older $box] >= 0} { lappend boxes $box }
+  }
+  if {[llength $boxes] == 0} { return {} }
+  set names {}
+  set file [open $report r]
+  set lines [split [read $file] "\n"]
+  close $file
+  # Each marker's lines: type, then srcs with its nets, then its bbox
+  set nets {}
+  foreach line $lines {
+    if {[regexp {^violation type:} $line]} { set nets {} }
+    if {[regexp {^\s*srcs:} $line]} {
+      set nets {}
+      foreach item [regexp -all -inline {net:\S+} $line] { lappend nets [string range $item 4 end] }
+    }
+    if {[regexp {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\) on Layer (\S+)} $line -> x0 y0 x1 y1 layer]} {
+      if {[lsearch -exact $boxes [list $x0 $y0 $x1 $y1 $layer]] >= 0} {
+        foreach name $nets { dict set names $name 1 }
       }
     }
   }
@@ -162,6 +197,7 @@ puts "ECO-MEND [dict size $changed_guides] nets with guides from the slew ECO"
 set core [$block getCoreArea]
 set dbu [$block getDbUnitsPerMicron]
 
+set history [expr {$previous eq "" ? {} : [list $previous]}]
 for {set pass 1} {$pass <= $mend_passes} {incr pass} {
   set count [violations $report]
   puts "ECO-MEND pass $pass: $count violations in $report"
@@ -175,6 +211,11 @@ for {set pass 1} {$pass <= $mend_passes} {incr pass} {
   set widened [recurring_nets $block $report $previous]
   if {[llength $widened] > 0} {
     puts "ECO-MEND pass $pass: recurring markers; [llength $widened] nets with a pin within $widen_um um of them join"
+  }
+  set stuck [stuck_nets $report $history]
+  if {[llength $stuck] > 0} {
+    puts "ECO-MEND pass $pass: markers stuck in three reports; [llength $stuck] nets get guides over their span on\
+      every signal layer: [join $stuck {, }]"
   }
   foreach name [lsort -unique [concat [report_nets $report] $widened]] {
     # the report escapes brackets
@@ -203,12 +244,13 @@ for {set pass 1} {$pass <= $mend_passes} {incr pass} {
     if {[llength [$net getGuides]] > 0} continue
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     incr mended
-    if {[dict exists $changed_guides [$net getName]]} {
+    set is_stuck [expr {[lsearch -exact $stuck $name] >= 0}]
+    if {!$is_stuck && [dict exists $changed_guides [$net getName]]} {
       put_guides $net [dict get $changed_guides [$net getName]]
       continue
     }
     set old [$guide_block findNet [$net getName]]
-    if {$old ne "NULL" && [llength [$old getGuides]] > 0} {
+    if {!$is_stuck && $old ne "NULL" && [llength [$old getGuides]] > 0} {
       put_guides $net [guide_list $old]
       incr restored
       continue
@@ -221,6 +263,7 @@ for {set pass 1} {$pass <= $mend_passes} {incr pass} {
   puts "ECO-MEND pass $pass: $mended nets lose their wires, $restored get their old guides back, $spanned get guides\
     over their pins' span"
   if {$mended == 0} break
+  lappend history $report
   set previous $report
   set report $build/reports/${target}_${tag}${pass}_drc.rpt
   set retries [route_with_access_retry [list \
