@@ -96,7 +96,7 @@ proc recurring_nets {block report previous} {
 }
 
 # A marker left at the same place and layer in three reports in a row is stuck: the nets that it names cannot pass
-# each other inside their old guides however their neighbours are routed (B0, run 023's first round: an M5
+# each other inside their old guides however their neighbours are routed (a B0 run with kept chains, first round: an M5
 # end-of-line keep-out between two nets stayed through all three passes, the second and third with the nets within
 # 2 um of it routed again). Its own nets then get guides over their pins' span on every signal layer instead of their
 # old ones, so the router may take them to other tracks and layers.
