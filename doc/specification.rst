@@ -757,16 +757,23 @@ which has no guide, and the two end in a short (run 016: 6 on M2 beside new buff
 stage (flow/eco_mend.tcl) takes every net named in the router's report (clock nets excepted): a
 kept net loses its wires and gets back the guides that it had before the slew ECO, a changed net
 loses its wires and keeps its guides, and the router runs again, up to four times while
-violations remain. A marker that the pass before left at the same place and layer recurs, and then
-every signal net with a pin on a cell within 2 um of it (clock nets excepted) is routed again with
-the two that it names: B0's one M2 short beside a slew buffer in the allocator's logic came back
-after two passes that routed only its own two nets (run 017). A marker left at the same place and
-layer in three reports in a row is stuck, and its own nets then get guides over their pins' span on
-every signal layer instead of their old ones: in a B0 run on the earlier RTL an M5 end-of-line
-keep-out between two nets stayed through all three passes of the first round's mend, the later two
-with the nets around it routed again, and went only with the second round's route. Each pass saves the database, and
-the stage can start again from it (ECO_MEND_FROM, ECO_MEND_REPORT, ECO_MEND_PREVIOUS). A second round of threshold swaps (eco_vt.tcl, ECO_VT_ROUND=2) then moves to
-SLVT the drivers of nets that the new wires beside them brought over the limit. Sign-off then
+violations remain. A marker that the pass before left at the same place and layer, or within 1 um
+of it on the same layer, recurs, and then every signal net with a pin on a cell within 2 um of it
+is routed again with the two that it names (clock nets excepted; adding the nets whose guides lie
+on the marker's layer within 1 um of it took run 023 from 1 marker to 59): B0's one M2 short beside a slew buffer in the allocator's
+logic came back after two passes that routed only its own two nets (run 017), and in A0's run 023
+an SRAM output net, which climbs to M6 at the macro's edge to cross the macro to its register,
+met a different M6 wire one or two tracks from the last after each of six passes, with no cell
+near it. A marker so left in three reports in a row is stuck, and its own nets then get their old
+guides' boxes, widened by 1 um, on every signal layer, so that the router may move them to another
+track and layer along the same corridor (in run 023 that did not clear the SRAM output net's short
+either: the net crosses the macro to a register on its far side, runs/023_a0_handshake): in a B0 run on the earlier RTL an M5 end-of-line keep-out between two nets stayed
+through all three passes of the first round's mend. Guides over the nets' whole span on every
+signal layer, tried first, cleared one stuck marker and stopped the router with signal 11 in its
+guide-tiles iteration at 43 GB on the next (run 023). Each pass saves the database, and the stage can start again from it
+(ECO_MEND_FROM, ECO_MEND_REPORT, ECO_MEND_PREVIOUS, ECO_MEND_TAG). A second round of threshold
+swaps (eco_vt.tcl, ECO_VT_ROUND=2) then moves to SLVT the drivers of nets that the new wires
+beside them brought over the limit. Sign-off then
 extracts the same wires as the finishing stage did.
 
 A kept net can still be ripped up in a later iteration of these routes, and the router has then

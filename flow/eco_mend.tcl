@@ -15,11 +15,14 @@ source flow/report.tcl
 source flow/guides.tcl
 set target $::env(ECO_STAGE)
 # ECO_MEND_FROM names a database to start from (default: the route of ECO_STAGE) and ECO_MEND_REPORT the router's
-# report on it; ECO_MEND_PREVIOUS, a report of an earlier pass, so that a marker found in both counts as recurring.
+# report on it; ECO_MEND_PREVIOUS, reports of earlier passes, oldest first: a marker found in the last of them and in
+# ECO_MEND_REPORT counts as recurring, and one found in the last two and in ECO_MEND_REPORT as stuck. A stage that was
+# stopped starts again so from its last saved pass, with ECO_MEND_TAG naming its new reports.
 set source   [expr {[info exists ::env(ECO_MEND_FROM)] ? $::env(ECO_MEND_FROM) : $target}]
 set report   [expr {[info exists ::env(ECO_MEND_REPORT)] ? $::env(ECO_MEND_REPORT) : "$build/reports/${target}_drc.rpt"}]
 set tag      [expr {[info exists ::env(ECO_MEND_TAG)] ? $::env(ECO_MEND_TAG) : "mend"}]
-set previous [expr {[info exists ::env(ECO_MEND_PREVIOUS)] ? $::env(ECO_MEND_PREVIOUS) : ""}]
+set history  [expr {[info exists ::env(ECO_MEND_PREVIOUS)] ? $::env(ECO_MEND_PREVIOUS) : {}}]
+set previous [expr {[llength $history] > 0 ? [lindex $history end] : ""}]
 # The database that the mend writes: that of ECO_STAGE's slew ECO round
 set mend_name ""
 foreach round {1 2} {
@@ -64,17 +67,31 @@ proc marker_boxes {report} {
   return $boxes
 }
 
-# A marker that the pass before left at the same place and layer recurs: the nets named in it cannot pass each
-# other where the cells stand, so every signal net with a pin on a cell within widen_um of the marker (clock nets excepted) loses its
-# wires as well and is routed again with them (B0, run 017: one M2 short between two nets beside a slew buffer in
-# the allocator's logic came back after each of two passes that routed only its own two nets).
+# A marker that the pass before left at the same place and layer, or within near_um of it on the same layer, recurs:
+# the nets named in it cannot pass each other where the cells stand, so every signal net with a pin on a cell within
+# widen_um of the marker (clock nets excepted) loses its wires as well and is routed again with them (B0, run 017: one
+# M2 short between two nets beside a slew buffer in the allocator's logic came back after each of two passes that
+# routed only its own two nets; A0, run 023: an SRAM output net that climbs to M6 at the macro's edge met a different
+# M6 wire one or two tracks from the last after each pass). The nets whose guides lie within 1 um of such a marker on
+# its layer were tried as well, and in run 023 took the row over the macros from 1 marker to 59.
 set widen_um 2.0
+set near_um 1.0
+proc near_marker {box boxes} {
+  lassign $box x0 y0 x1 y1 layer
+  foreach other $boxes {
+    lassign $other ox0 oy0 ox1 oy1 olayer
+    if {$olayer ne $layer} continue
+    if {$ox0 > $x1 + $::near_um || $ox1 < $x0 - $::near_um || $oy0 > $y1 + $::near_um || $oy1 < $y0 - $::near_um} continue
+    return 1
+  }
+  return 0
+}
 proc recurring_nets {block report previous} {
   set before [marker_boxes $previous]
   set names {}
   set dbu [$block getDbUnitsPerMicron]
   foreach box [marker_boxes $report] {
-    if {[lsearch -exact $before $box] < 0} continue
+    if {![near_marker $box $before]} continue
     lassign $box x0 y0 x1 y1
     set wx0 [expr {int(($x0 - $::widen_um) * $dbu)}]
     set wy0 [expr {int(($y0 - $::widen_um) * $dbu)}]
@@ -95,18 +112,22 @@ proc recurring_nets {block report previous} {
   return [dict keys $names]
 }
 
-# A marker left at the same place and layer in three reports in a row is stuck: the nets that it names cannot pass
-# each other inside their old guides however their neighbours are routed (a B0 run with kept chains, first round: an M5
-# end-of-line keep-out between two nets stayed through all three passes, the second and third with the nets within
-# 2 um of it routed again). Its own nets then get guides over their pins' span on every signal layer instead of their
-# old ones, so the router may take them to other tracks and layers.
+# A marker left at the same place and layer, or within near_um of it, in three reports in a row is stuck: the nets
+# that it names cannot pass each other inside their old guides however their neighbours are routed (a B0 run with kept
+# chains, first round: an M5 end-of-line keep-out between two nets stayed through all three passes, the second and
+# third with the nets within 2 um of it routed again). Its own nets then get their old guides' boxes, widened by
+# stuck_pad_um on each side, on every signal layer, so that the router may move them to other tracks and layers along
+# their old corridor. (Guides over the pins' whole span on every signal layer, a first version, cleared one stuck
+# marker in run 023 and stopped the router with signal 11 in its guide-tiles iteration at 43 GB on the next; the
+# boxes on every layer without widening left the marker one track away.)
+set stuck_pad_um 1.0
 proc stuck_nets {report history} {
   if {[llength $history] < 2} { return {} }
   set older  [marker_boxes [lindex $history end-1]]
   set before [marker_boxes [lindex $history end]]
   set boxes {}
   foreach box [marker_boxes $report] {
-    if {[lsearch -exact $before $box] >= 0 && [lsearch -exact $older $box] >= 0} { lappend boxes $box }
+    if {[near_marker $box $before] && [near_marker $box $older]} { lappend boxes $box }
   }
   if {[llength $boxes] == 0} { return {} }
   set names {}
@@ -179,6 +200,26 @@ proc put_guides {net saved} {
     $copy setIsJumper $jumper
   }
 }
+# Each box of a net's guides once on every layer of the list, widened by pad (database units) inside the core, so that
+# the net may change track and layer inside its corridor
+proc layered_guides {saved layers pad} {
+  set boxes [dict create]
+  foreach g $saved {
+    lassign $g - - x0 y0 x1 y1 - connected -
+    set key [list $x0 $y0 $x1 $y1]
+    if {![dict exists $boxes $key] || $connected} { dict set boxes $key $connected }
+  }
+  set result {}
+  dict for {key connected} $boxes {
+    lassign $key x0 y0 x1 y1
+    set x0 [expr {max([$::core xMin], $x0 - $pad)}]
+    set y0 [expr {max([$::core yMin], $y0 - $pad)}]
+    set x1 [expr {min([$::core xMax], $x1 + $pad)}]
+    set y1 [expr {min([$::core yMax], $y1 + $pad)}]
+    foreach layer $layers { lappend result [list [$layer getName] "" $x0 $y0 $x1 $y1 0 $connected 0] }
+  }
+  return $result
+}
 # A mend that starts from an earlier mend's database reads these guides from the route of ECO_STAGE, since each
 # pass keeps guides only on the nets that it routed.
 set changed_block $block
@@ -197,7 +238,6 @@ puts "ECO-MEND [dict size $changed_guides] nets with guides from the slew ECO"
 set core [$block getCoreArea]
 set dbu [$block getDbUnitsPerMicron]
 
-set history [expr {$previous eq "" ? {} : [list $previous]}]
 for {set pass 1} {$pass <= $mend_passes} {incr pass} {
   set count [violations $report]
   puts "ECO-MEND pass $pass: $count violations in $report"
@@ -205,6 +245,7 @@ for {set pass 1} {$pass <= $mend_passes} {incr pass} {
   set mended 0
   set restored 0
   set spanned 0
+  set layered 0
   foreach net [$block getNets] {
     if {![$net isSpecial]} { foreach guide [$net getGuides] { odb::dbGuide_destroy $guide } }
   }
@@ -214,8 +255,8 @@ for {set pass 1} {$pass <= $mend_passes} {incr pass} {
   }
   set stuck [stuck_nets $report $history]
   if {[llength $stuck] > 0} {
-    puts "ECO-MEND pass $pass: markers stuck in three reports; [llength $stuck] nets get guides over their span on\
-      every signal layer: [join $stuck {, }]"
+    puts "ECO-MEND pass $pass: markers stuck in three reports; [llength $stuck] nets get their old guides' boxes,\
+      widened by $stuck_pad_um um, on every signal layer: [join $stuck {, }]"
   }
   foreach name [lsort -unique [concat [report_nets $report] $widened]] {
     # the report escapes brackets
@@ -245,14 +286,21 @@ for {set pass 1} {$pass <= $mend_passes} {incr pass} {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     incr mended
     set is_stuck [expr {[lsearch -exact $stuck $name] >= 0}]
-    if {!$is_stuck && [dict exists $changed_guides [$net getName]]} {
-      put_guides $net [dict get $changed_guides [$net getName]]
-      continue
+    set saved {}
+    if {[dict exists $changed_guides [$net getName]]} {
+      set saved [dict get $changed_guides [$net getName]]
+    } else {
+      set old [$guide_block findNet [$net getName]]
+      if {$old ne "NULL"} { set saved [guide_list $old] }
     }
-    set old [$guide_block findNet [$net getName]]
-    if {!$is_stuck && $old ne "NULL" && [llength [$old getGuides]] > 0} {
-      put_guides $net [guide_list $old]
-      incr restored
+    if {[llength $saved] > 0} {
+      if {$is_stuck} {
+        put_guides $net [layered_guides $saved $layers [expr {int($stuck_pad_um * $dbu)}]]
+        incr layered
+      } else {
+        put_guides $net $saved
+        if {![dict exists $changed_guides [$net getName]]} { incr restored }
+      }
       continue
     }
     foreach layer $layers {
@@ -260,8 +308,8 @@ for {set pass 1} {$pass <= $mend_passes} {incr pass} {
     }
     incr spanned
   }
-  puts "ECO-MEND pass $pass: $mended nets lose their wires, $restored get their old guides back, $spanned get guides\
-    over their pins' span"
+  puts "ECO-MEND pass $pass: $mended nets lose their wires, $restored get their old guides back, $layered get them on\
+    every signal layer, $spanned get guides over their pins' span"
   if {$mended == 0} break
   lappend history $report
   set previous $report

@@ -36,6 +36,7 @@ Run                   Commit   Stage       WNS     TNS     Hold    Overflow  DRC
 020_b0_signoff_open   8475c43  sign-off    +5.4    0       +2.1    --        0     60,202   10,340
 021_b0_kept_chains    a5da808  glob. rte.  +20.4   0       -0.0    0         --    60,401   --
 022_a0_clean_checkou  261242c  ECO route   -9.8    -9.8    -1.0    0         1535  60,988   --
+023_a0_handshake      def050b  mend        +10.2   0       +2.0    0         4     61,771   --
 ====================  =======  ==========  ======  ======  ======  ========  ====  =======  ======
 
 Run 003 stopped in detailed routing. Its timing is as the route stage's gate read it, and its DRC
@@ -113,6 +114,12 @@ global route's, its timing the finishing stage's extraction (hold at FF), its DR
 mend's router report. Its stages up to the mend's second pass ran on commit b4e3f14 and the rest on
 3ddd96e, whose changes leave A0's single slew round as it was. It was not signed off. Its first
 column is cut to fit: the record is 019_a0_without_eco_stage.
+
+Run 023 is A0 at the mended handshake RTL from an empty folder (build/a0h): its overflow is its
+global route's, its timing the first slew ECO's repaired figures (hold at FF), its cell count that
+stage's, and its DRC count the markers that the first round's mend left (all four M6 shorts of one
+SRAM output net). Its mend ran in parts on changed versions of the stage (its record), and nothing
+after that mend ran.
 
 runs/signoff.csv holds the figures of the latest sign-off run made with --record for each
 configuration: A0's from run 016 (SIGNOFF PASS) and B0's (ventspils_age_b0 rows) from run 020

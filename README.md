@@ -26,7 +26,18 @@ shorter than in A0.
 
 ## Status
 
-A0 is signed off; B0 is not, and release 1.0 is not made. The RTL and the A0 outline are frozen
+The RTL changed at commit def050b (the command handshake keeps the command, configuration and
+completion code through a reset of either domain; specification 6.1 and 6.2). Every layout and
+sign-off figure below, and both layout pictures, are of the earlier RTL (A0 run 016, SIGNOFF PASS on
+commit 283eb5c; B0 run 020, SIGNOFF OPEN on commit 261242c) and no longer stand for the design. At
+the present RTL the RTL-level sign-off groups pass (`make test`), and neither revision is laid out
+or signed off: A0's run from an empty folder (runs/023_a0_handshake, build/a0h, commits def050b to
+this record's) stopped at the first slew round's mend with 4 M6 shorts, all on one SRAM output net
+of bank 4 (read_data[68]), which the first detailed route already left and which no mend pass
+removed; the net feeds a register placed on the far side of its SRAM and must cross the macro on
+M6. B0 has not been started at the present RTL. The next step is at placement (runs/023).
+
+Before the RTL change: A0 was signed off; B0 was not, and release 1.0 is not made. The RTL and the A0 outline are frozen
 (specification, sections 8.1 and 9.1). The best A0 layout is run 016 (runs/016_slew_eco, flow of
 commit cbcef04, built from run 010's threshold-swap database in build/flow21). Its whole sign-off
 run on commit 283eb5c ended in SIGNOFF PASS with an empty pending list (29 checks passed; frozen,
@@ -76,7 +87,7 @@ nets (runs 016 and 017, where its route restarted past DRT-1231 and the mend end
 and its second round 33 (run 018). B0's tree (two-way balancing, run 015) met the port-register
 spread (31.0 ps) and clock-pin slew (40.3 ps) in run 018's sign-off run. The table gives each target of the
 requirements against the best measured figure, with the run or check that made it and the commit
-it ran on.
+it ran on. Its layout and sign-off figures are of the earlier RTL (before commit def050b).
 
 | Target | Required | A0 | B0 | From (run, commit) | State |
 |---|---|---|---|---|---|
