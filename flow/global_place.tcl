@@ -122,6 +122,51 @@ dict for {name pins} $pin_sites {
 }
 puts "Pins     [llength $moved] port registers moved beside their pins: [lsort $moved]"
 
+#------------------------------------------------------------------------------
+# SRAM read registers beside their pins
+#------------------------------------------------------------------------------
+
+# Each SRAM read pin drives one register, which is moved into the bank's channel at the pin's height and held there
+# (sram_read_columns in flow/settings.tcl). The count of those that the first placement had put on the far side of
+# their macro, level with it, is reported; that is the case that leaves the read net crossing the macro.
+set sram_held  0
+set sram_far   {}
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  set mbox [$macro getBBox]
+  set index 0
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set pbox [$iterm getBBox]
+    set px [expr {([$pbox xMin] + [$pbox xMax]) / 2}]
+    set py [expr {([$pbox yMin] + [$pbox yMax]) / 2}]
+    set side [expr {2 * $px >= [$mbox xMin] + [$mbox xMax] ? 1 : -1}]
+    foreach load [[$iterm getNet] getITerms] {
+      if {![$load isInputSignal]} continue
+      set inst [$load getInst]
+      if {$inst eq $macro || ![is_register $inst]} continue
+      set master [$inst getMaster]
+      lassign [$inst getLocation] cell_x cell_y
+      set centre_x [expr {$cell_x + [$master getWidth] / 2}]
+      set centre_y [expr {$cell_y + [$master getHeight] / 2}]
+      if {$side * ($centre_x - $px) < 0 && $centre_y >= [$mbox yMin] && $centre_y <= [$mbox yMax]} {
+        lappend sram_far [$inst getName]
+      }
+      set offset [expr {round(($macro_halo + 0.5 + ($index % $sram_read_columns) * $sram_read_pitch) * $dbu)}]
+      set x [expr {$side > 0 ? $px + $offset : $px - $offset - [$master getWidth]}]
+      set y [expr {$py - [$master getHeight] / 2}]
+      $inst setPlacementStatus PLACED
+      $inst setLocation [expr {round($x)}] [expr {round($y)}]
+      $inst setPlacementStatus FIRM
+      if {[lsearch -exact $held $inst] < 0} { lappend held $inst }
+      incr sram_held
+      incr index
+    }
+  }
+}
+puts "Banks    $sram_held SRAM read registers held beside their pins; [llength $sram_far] had been placed across their\
+  macro: [lsort $sram_far]"
+
 global_placement -timing_driven -density $place_density
 foreach inst $held { $inst setPlacementStatus PLACED }
 
