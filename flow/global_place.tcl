@@ -123,28 +123,75 @@ dict for {name pins} $pin_sites {
 puts "Pins     [llength $moved] port registers moved beside their pins: [lsort $moved]"
 
 #------------------------------------------------------------------------------
-# SRAM read registers beside their pins
+# SRAM registers and drivers beside their pins
 #------------------------------------------------------------------------------
 
-# Each SRAM read pin drives one register, which is moved into the bank's channel at the pin's height and held there
-# (sram_read_columns in flow/settings.tcl). The count of those that the first placement had put on the far side of
-# their macro, level with it, is reported; that is the case that leaves the read net crossing the macro.
+# Each SRAM read pin drives one register, and each SRAM input pin that is its net's only load is driven by one cell.
+# Both are moved into the bank's channel at the pin's height and held there
+# (sram_read_columns in flow/settings.tcl). The first placement's timing repair leaves buffers on some of these nets,
+# which the second placement removes and inserts anew, so the register or driver is found through them. The count of
+# those that the first placement had put on the far side of their macro, level with it, is reported; that is the
+# case that leaves the net crossing the macro on M6.
+proc is_buffer {inst} { regexp {^BUF} [[$inst getMaster] getName] }
+
+# The registers that a net reaches through buffers
+proc register_loads {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      set inst [$load getInst]
+      if {[[$inst getMaster] isBlock]} continue
+      if {[is_register $inst]} { lappend found $inst; continue }
+      if {[is_buffer $inst]} {
+        foreach other [$inst getITerms] { if {[$other isOutputSignal]} { lappend nets [$other getNet] } }
+      }
+    }
+  }
+  return $found
+}
+
+# The cell that drives a net through buffers, where each net on the way has that one load; "" otherwise
+proc sole_driver {net} {
+  while {1} {
+    set loads 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
+    }
+    if {$loads != 1 || $driver eq "" || [[$driver getMaster] isBlock]} { return "" }
+    if {![is_buffer $driver]} { return $driver }
+    set net ""
+    foreach other [$driver getITerms] { if {[$other isInputSignal]} { set net [$other getNet] } }
+    if {$net eq "" || $net eq "NULL"} { return "" }
+  }
+}
+
 set sram_held  0
 set sram_far   {}
+set held_names [dict create]
+foreach inst $held { dict set held_names [$inst getName] 1 }
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} continue
   set mbox [$macro getBBox]
   set index 0
   foreach iterm [$macro getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getSigType] eq "CLOCK" ||
+        [[$iterm getMTerm] getName] eq "clk"} continue
+    if {[$iterm isOutputSignal]} {
+      set cells [register_loads $net]
+    } else {
+      set cells [sole_driver $net]
+    }
     set pbox [$iterm getBBox]
     set px [expr {([$pbox xMin] + [$pbox xMax]) / 2}]
     set py [expr {([$pbox yMin] + [$pbox yMax]) / 2}]
     set side [expr {2 * $px >= [$mbox xMin] + [$mbox xMax] ? 1 : -1}]
-    foreach load [[$iterm getNet] getITerms] {
-      if {![$load isInputSignal]} continue
-      set inst [$load getInst]
-      if {$inst eq $macro || ![is_register $inst]} continue
+    foreach inst $cells {
+      if {[string match ICG* [[$inst getMaster] getName]] || [dict exists $held_names [$inst getName]]} continue
       set master [$inst getMaster]
       lassign [$inst getLocation] cell_x cell_y
       set centre_x [expr {$cell_x + [$master getWidth] / 2}]
@@ -158,14 +205,15 @@ foreach macro [$block getInsts] {
       $inst setPlacementStatus PLACED
       $inst setLocation [expr {round($x)}] [expr {round($y)}]
       $inst setPlacementStatus FIRM
-      if {[lsearch -exact $held $inst] < 0} { lappend held $inst }
+      lappend held $inst
+      dict set held_names [$inst getName] 1
       incr sram_held
       incr index
     }
   }
 }
-puts "Banks    $sram_held SRAM read registers held beside their pins; [llength $sram_far] had been placed across their\
-  macro: [lsort $sram_far]"
+puts "Banks    $sram_held SRAM registers and drivers held beside their pins; [llength $sram_far] had been placed across\
+  their macro: [lsort $sram_far]"
 
 global_placement -timing_driven -density $place_density
 foreach inst $held { $inst setPlacementStatus PLACED }
