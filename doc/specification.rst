@@ -502,6 +502,19 @@ to its pin would put about 130 ps of buffered wire into that loop. Their input a
 instead rely on the port registers' clock offset (section 11.1) and on repeaters. The floorplan
 check (scripts/check_floorplan.tcl) holds every other such register to 90 um.
 
+Each bank's SRAM-facing cells stand in its channel beside their pins. Every register that an SRAM
+read pin drives, found through any buffer that the first placement's timing repair put before it,
+and every cell that alone drives an SRAM input pin (the write data inverters) are moved after the
+first global placement into two columns 2.0 um apart from the halo's edge, each at its pin's height,
+and held there through the second placement (flow/global_place.tcl, sram_read_columns). Left to
+the placer, 489 of the 1,792 read registers without a buffer before them stood level with their
+macro on its far side after the first placement (run 024_a0_sram_registers), so that their read
+nets crossed the macro on M6, the only horizontal layer there; one of them, bank 4's bit 68, kept
+an M6 short through every mend of run 023_a0_handshake. Address, write enable and chip enable nets
+reach both macros of a bank and keep their drivers where the placer puts them; after the second
+placement of run 025_a0_sram_drivers, 42 such drivers stood level with one of their macros on its
+far side.
+
 At any vertical cut about 1,024 bus wires and 150 control wires cross, so the floorplan is judged
 first by the global-route congestion map at the centre of the block.
 

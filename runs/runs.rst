@@ -37,6 +37,7 @@ Run                   Commit   Stage       WNS     TNS     Hold    Overflow  DRC
 021_b0_kept_chains    a5da808  glob. rte.  +20.4   0       -0.0    0         --    60,401   --
 022_a0_clean_checkou  261242c  ECO route   -9.8    -9.8    -1.0    0         1535  60,988   --
 023_a0_handshake      def050b  mend        +10.2   0       +2.0    0         4     61,771   --
+024_a0_sram_registers 4f9e054  slew ECO    +5.4    0       +2.0    0         0     62,174   --
 ====================  =======  ==========  ======  ======  ======  ========  ====  =======  ======
 
 Run 003 stopped in detailed routing. Its timing is as the route stage's gate read it, and its DRC
@@ -120,6 +121,13 @@ global route's, its timing the first slew ECO's repaired figures (hold at FF), i
 stage's, and its DRC count the markers that the first round's mend left (all four M6 shorts of one
 SRAM output net). Its mend ran in parts on changed versions of the stage (its record), and nothing
 after that mend ran.
+
+Run 024 is A0 from an empty folder (build/a0h) with every SRAM read register that its pin drives
+directly held in its bank's channel through the second global placement. Its overflow is its
+global route's, its DRC count the markers that its first detailed route left, and its timing and
+cell count those of its first slew ECO (split nets not yet routed, hold at FF), on the flow's
+extraction of the first route; its first column is cut to fit: the record is
+024_a0_sram_registers. The slew ECO's route was not run in that session.
 
 runs/signoff.csv holds the figures of the latest sign-off run made with --record for each
 configuration: A0's from run 016 (SIGNOFF PASS) and B0's (ventspils_age_b0 rows) from run 020
