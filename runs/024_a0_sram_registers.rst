@@ -59,8 +59,8 @@ After the first global placement 1,792 of the 2,048 read registers were driven d
 SRAM pin; the other 256 (banks 0, 1 and 7) had a buffer of the placer's timing repair before them
 and were left free. Of the 1,792, 489 stood level with their macro on its far side. The second
 placement removed those buffers and inserted others, and after it (4_place) 117 read registers, of
-those left free, and 85 cells driving an SRAM input pin stood across their macro (probe of every
-SRAM pin's net on 4_place.odb). Placement timing at SS: -11.4 ps, on the ring_ccw_rx_credit output
+those left free, and 85 cells driving an SRAM input pin stood across their macro (scripts/sram_side.tcl
+on 4_place.odb). Placement timing at SS: -11.4 ps, on the ring_ccw_rx_credit output
 port, which the global route's repair closes.
 
 Global route and first detailed route
@@ -75,6 +75,20 @@ buffer of 273 ps), and hold +1.7 ps at FF.
 The detailed route ended with **no marker** after 8 iterations (23,921, 3,765, 2,211, 87, 11, 8, 7,
 7, 0), 98.4 minutes on 10 threads. Run 023's first route, with bank 4's register across its
 macro, had ended with the one M6 short on that net.
+
+Threshold swaps and first slew round
+====================================
+
+On the flow's extraction of the first route, setup at SS stood at -104.1 ps and hold at -15.4 ps
+(SS) and -10.3 ps (FF). The swaps moved 2,016 cells to SLVT (8.5%), took setup to -3.6 ps (run 023:
++10.2 ps), and left 3 paths under zero, the worst from u_cw_receive.write_data[7] to bank 6's
+sram_data[7] register through a chain of five placement buffers, one of them 241 ps behind a 163 ps
+slew. The first slew round split all 335 nets with pins over the limit on their routed corridors
+and repaired hold with 41 buffers: setup +5.4 ps, hold +2.0 ps at SS and +2.1 ps at FF (placement
+estimates on the 756 changed nets, extraction on the 62,501 that keep their wires); 62,174 cells.
+Its route of the changed nets was not started: on the 15 cores beside run 025's detailed route it
+would not have ended in the session, and two detailed routes side by side would have come close to
+the machine's 47 GB.
 
 Finding
 =======

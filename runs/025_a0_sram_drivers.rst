@@ -47,7 +47,7 @@ After the first global placement the stage held 4,096 cells: the 2,048 read regi
 2,048 write data inverters, each the sole driver of its SRAM pin; 931 of them had stood level with
 their macro on its far side. After the second placement no read register stands across its macro;
 42 drivers do (29 after legalisation), all on the address, write enable and chip enable nets, which
-reach both macros of a bank and are left to the placer (probe of every SRAM pin's net on
+reach both macros of a bank and are left to the placer (scripts/sram_side.tcl on
 4_1_global.odb and 4_place.odb). Placement timing at SS: no negative slack. The floorplan check
 passes (port registers: the farthest 53.1 um from its pins), and so does the early sign-off run on
 4_place.odb (lock and placement groups; ``signoff run --early``).

@@ -31,11 +31,16 @@ completion code through a reset of either domain; specification 6.1 and 6.2). Ev
 sign-off figure below, and both layout pictures, are of the earlier RTL (A0 run 016, SIGNOFF PASS on
 commit 283eb5c; B0 run 020, SIGNOFF OPEN on commit 261242c) and no longer stand for the design. At
 the present RTL the RTL-level sign-off groups pass (`make test`), and neither revision is laid out
-or signed off: A0's run from an empty folder (runs/023_a0_handshake, build/a0h, commits def050b to
-this record's) stopped at the first slew round's mend with 4 M6 shorts, all on one SRAM output net
-of bank 4 (read_data[68]), which the first detailed route already left and which no mend pass
-removed; the net feeds a register placed on the far side of its SRAM and must cross the macro on
-M6. B0 has not been started at the present RTL. The next step is at placement (runs/023).
+to the end or signed off. A0's run 023 stopped at its first mend with 4 M6 shorts on one SRAM read
+net, whose register the placer had put on the far side of its macro. The global placement stage
+now holds every SRAM read register, and the sole driver of every SRAM input pin, beside its pin in
+the bank's channel (commit 957a8a2, specification 9.2). With the read registers that their pins
+drove directly held (run 024, build/a0h, commit 4f9e054) the first detailed route ended with no
+marker, the threshold swaps left setup at -3.6 ps at SS, and the first slew round repaired to
++5.4 ps setup and +2.0 ps hold before its route. With the whole rule (run 025, build/a0i, commit
+957a8a2) RUN025_RESULT Neither run reached the slew rounds' routes, finishing or sign-off, and B0
+has not been started at the present RTL. On this session's machine every stage took about twice
+its run-023 time (runs/024), so a whole A0 flow with its sign-off run no longer fits one session.
 
 Before the RTL change: A0 was signed off; B0 was not, and release 1.0 is not made. The RTL and the A0 outline are frozen
 (specification, sections 8.1 and 9.1). The best A0 layout is run 016 (runs/016_slew_eco, flow of
@@ -137,6 +142,10 @@ eight connected RTL tiles, runs the flow through global placement, `signoff run 
 placed database, and the floorplan and scan check, which must also fail on a copy of the layout
 with one macro turned the wrong way (tests/faults/flip_macro.tcl). A clean clone ran it in 29
 minutes on 8 threads (commit 8eb4eb1, on a machine shared with a sign-off run).
+Since commit 4f9e054 the global placement in it holds the SRAM registers in the channels, and the
+stage took 47.9 minutes on 10 threads in run 024, against 14.0 in run 023, when
+the machine ran every stage about twice as fast (runs/024), so the test now takes longer than that
+figure.
 
 ## Sign-off
 
