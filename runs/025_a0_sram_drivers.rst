@@ -37,7 +37,7 @@ Global placement, two passes (4 threads)      56.8 min        1.4 GB        15:5
 Placement (4 threads)                         4.7 min         1.4 GB        16:54
 Clock tree and repair (4 threads)             26.0 min        2.2 GB        17:16
 Global route and setup repair (4 threads)     22.0 min        2.8 GB        17:42
-Detailed route (10 threads)                   see below       --            18:19
+Detailed route (10 threads)                   91.4 min        22.7 GB       18:19
 ============================================  ==============  ============  ==============
 
 Placement
@@ -49,8 +49,9 @@ their macro on its far side. After the second placement no read register stands 
 42 drivers do (29 after legalisation), all on the address, write enable and chip enable nets, which
 reach both macros of a bank and are left to the placer (scripts/sram_side.tcl on
 4_1_global.odb and 4_place.odb). Placement timing at SS: no negative slack. The floorplan check
-passes (port registers: the farthest 53.1 um from its pins), and so does the early sign-off run on
-4_place.odb (lock and placement groups; ``signoff run --early``).
+passes (port registers: the farthest 53.1 um from its pins), and the early sign-off run on 4_place.odb
+(``signoff run --early``, 1 thread) passed all five of its groups: lock, placement, exceptions,
+constrained and sdc.
 
 Global route
 ============
@@ -63,4 +64,28 @@ from -57.3 ps to +20.0 ps with its 20 ps margin; the stage's report after legali
 Detailed route
 ==============
 
-Started 18:19 on 10 threads.
+The detailed route ended with **no marker** after 7 iterations (24,474, 3,377, 2,179, 104, 7, 3,
+3, 0), 91.4 minutes on 10 threads, 22.7 GB.
+
+Threshold swaps and first slew round
+====================================
+
+Both ran on 14 threads, alone on the machine. On the flow's extraction of the first route, setup at
+SS stood at -107.2 ps and hold at -30.2 ps (SS) and -24.5 ps (FF). The swaps moved 2,301 cells to
+SLVT (9.0%) and took setup to -4.0 ps (run 024: -3.6 ps), with one path under zero: bank 1's read
+register of bit 81 to the tile output register of the same bit, through the register's own output
+at a 172 ps slew on 21.5 fF and an OR4 at 196 ps. The first slew round split all 477 nets with 977
+pins over 310.4 ps (3% under the 320 ps limit) on their routed corridors and inserted 13 hold
+buffers: setup +9.1 ps, hold +8.8 ps at SS and +2.1 ps at FF (placement estimates on the 988
+changed nets, extraction on the 61,087 that keep their wires); 60,890 cells.
+
+Its route of the changed nets started at 20:03 on 14 threads (make, FLOW_ROUTE_THREADS) and was
+stopped unfinished at the session's end; nothing after it ran.
+
+Result
+======
+
+The flow of record reached a first detailed route without a marker at the present RTL, and its
+first slew round repaired setup and hold on the unrouted changes. The slew routes, the mends, the
+second slew round, finishing and the sign-off run remain, and B0 starts from this run's final
+layout.

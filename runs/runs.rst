@@ -38,6 +38,7 @@ Run                   Commit   Stage       WNS     TNS     Hold    Overflow  DRC
 022_a0_clean_checkou  261242c  ECO route   -9.8    -9.8    -1.0    0         1535  60,988   --
 023_a0_handshake      def050b  mend        +10.2   0       +2.0    0         4     61,771   --
 024_a0_sram_registers 4f9e054  slew ECO    +5.4    0       +2.0    0         0     62,174   --
+025_a0_sram_drivers   957a8a2  slew ECO    +9.1    0       +2.1    0         0     60,890   --
 ====================  =======  ==========  ======  ======  ======  ========  ====  =======  ======
 
 Run 003 stopped in detailed routing. Its timing is as the route stage's gate read it, and its DRC
@@ -128,6 +129,10 @@ global route's, its DRC count the markers that its first detailed route left, an
 cell count those of its first slew ECO (split nets not yet routed, hold at FF), on the flow's
 extraction of the first route; its first column is cut to fit: the record is
 024_a0_sram_registers. The slew ECO's route was not run in that session.
+
+Run 025 is the same flow with the read registers found through buffers and the sole drivers of the
+SRAM input pins held too (build/a0i, the flow of record from commit 957a8a2). Its figures are of
+the same stages as run 024's; its slew ECO route was stopped unfinished at the session's end.
 
 runs/signoff.csv holds the figures of the latest sign-off run made with --record for each
 configuration: A0's from run 016 (SIGNOFF PASS) and B0's (ventspils_age_b0 rows) from run 020

@@ -24,11 +24,19 @@ of commit 8475c43; SIGNOFF OPEN on the frozen logic 'tool:' row alone in run 020
 way: the macro row keeps its A0 height above the south edge, and the strip north of it is 5.94 um
 shorter than in A0.
 
+![A0 at the present RTL, first detailed route](doc/images/routed_a0_first_route.png)
+
+A0 at the present RTL (commit def050b onwards): the first detailed route of run
+025_a0_sram_drivers (build/a0i, flow of commit 957a8a2, no router marker), before the slew ECO
+rounds and not signed off, drawn the same way from its DEF. Each bank's read registers and write
+data inverters stand in two columns at the channel's edges beside the SRAM pins (the gap in each
+column is the pins' gap between the read and write data ranges).
+
 ## Status
 
 The RTL changed at commit def050b (the command handshake keeps the command, configuration and
 completion code through a reset of either domain; specification 6.1 and 6.2). Every layout and
-sign-off figure below, and both layout pictures, are of the earlier RTL (A0 run 016, SIGNOFF PASS on
+sign-off figure below, and the first two layout pictures, are of the earlier RTL (A0 run 016, SIGNOFF PASS on
 commit 283eb5c; B0 run 020, SIGNOFF OPEN on commit 261242c) and no longer stand for the design. At
 the present RTL the RTL-level sign-off groups pass (`make test`), and neither revision is laid out
 to the end or signed off. A0's run 023 stopped at its first mend with 4 M6 shorts on one SRAM read
@@ -38,7 +46,9 @@ the bank's channel (commit 957a8a2, specification 9.2). With the read registers 
 drove directly held (run 024, build/a0h, commit 4f9e054) the first detailed route ended with no
 marker, the threshold swaps left setup at -3.6 ps at SS, and the first slew round repaired to
 +5.4 ps setup and +2.0 ps hold before its route. With the whole rule (run 025, build/a0i, commit
-957a8a2) RUN025_RESULT Neither run reached the slew rounds' routes, finishing or sign-off, and B0
+957a8a2) the first detailed route also ended with no marker (91.4 minutes on 10 threads), the
+swaps left -4.0 ps at SS on one path, and the first slew round split 477 nets and repaired to +9.1
+ps setup and +2.1 ps hold at FF before its route (runs/025). Neither run reached the slew rounds' routes, finishing or sign-off, and B0
 has not been started at the present RTL. On this session's machine every stage took about twice
 its run-023 time (runs/024), so a whole A0 flow with its sign-off run no longer fits one session.
 
