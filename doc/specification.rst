@@ -847,6 +847,10 @@ a 'tool:' row. With the chains kept, that item passed on B0's placed layout (run
 
 The figures below come from the runs named in the last column, whose records are in runs/. Every
 timing figure rests on the SRAM's typical-only Liberty view and is an estimate.
+The layout figures are of the RTL before commit def050b (the command handshake mend). At the
+present RTL, A0's flow of record has reached its first slew ECO round (run 025_a0_sram_drivers:
+first detailed route without a marker, 60,890 cells, setup +9.1 ps and hold +2.1 ps at FF on the
+unrouted changes), and no final-layout figure stands yet.
 
 =================================  ===============================  =======================
 Figure                             Value                            Run
