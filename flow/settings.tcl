@@ -60,9 +60,8 @@ set pin_reach_exempt   {u_allocator.cw_rx_fresh u_allocator.ccw_rx_fresh u_alloc
 # bit 68 west of its mirrored low SRAM, whose pins face east, so that the read net crossed the macro on M6 among the
 # wires entering the channel and the route kept an M6 short on it through every mend pass (run 023). After the first
 # placement 489 of the 1,792 read registers without a buffer before them stood level with their macro on its far
-# side (run 024). The
-# cells stand in sram_read_columns columns sram_read_pitch um apart, from the halo's edge inward, each at its pin's
-# height.
+# side (run 024). The cells stand in sram_read_columns columns sram_read_pitch um apart, from the halo's edge
+# inward, each at its pin's height.
 set sram_read_columns  2
 set sram_read_pitch    2.0
 set dont_use           {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* SDFL* ICG*}
