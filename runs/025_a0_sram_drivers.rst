@@ -79,8 +79,10 @@ pins over 310.4 ps (3% under the 320 ps limit) on their routed corridors and ins
 buffers: setup +9.1 ps, hold +8.8 ps at SS and +2.1 ps at FF (placement estimates on the 988
 changed nets, extraction on the 61,087 that keep their wires); 60,890 cells.
 
-Its route of the changed nets started at 20:03 on 14 threads (make, FLOW_ROUTE_THREADS) and was
-stopped unfinished at the session's end; nothing after it ran.
+Its route of the changed nets started at 20:03 on 14 threads (make, FLOW_ROUTE_THREADS). Its
+iteration 0 ended with 19,878 markers (run 023's: 14,280, which converged to 19 in 12 iterations),
+and it was stopped in iteration 1 at 20:40, at 14,707 markers with 40% of that iteration done, to
+land the session's work; nothing after it ran.
 
 Result
 ======
