@@ -12,97 +12,43 @@ the block doc/integration.rst. The hand-off views are described in doc/views/REA
 
 ![Routed A0 layout](doc/images/routed_a0.png)
 
-Routed A0 layout, 599.7 um x 133.9 um core, from run 016_slew_eco (flow of commit cbcef04): the
-16 SRAMs (grey) as eight face-to-face pairs, standard cells (blue) at the port ends, in the bank
-channels and at the allocator near the centre. Fill, decap and tap cells are left out. The picture
-is generated from the final DEF by scripts/layout_picture.py.
+Routed A0 layout at the present RTL, 599.7 um x 133.9 um core, from run 026_a0_present_rtl
+(build/a0j, flow of commit a9a2146): the 16 SRAMs (grey) as eight face-to-face pairs, standard
+cells (blue) at the port ends, in the bank channels and at the allocator near the centre. Each
+bank's SRAM read registers and write data inverters stand in two columns at the channel's edges
+beside the SRAM pins. Fill, decap and tap cells are left out. The picture is generated from the
+final DEF by scripts/layout_picture.py with --width 1400.
 
 ![Routed B0 layout](doc/images/routed_b0.png)
 
-Routed B0 layout, 599.7 um x 128.0 um core, from run 018_b0_second_slew_round (build/b0z2, flow
-of commit 8475c43; SIGNOFF OPEN on the frozen logic 'tool:' row alone in run 020), drawn the same
-way: the macro row keeps its A0 height above the south edge, and the strip north of it is 5.94 um
-shorter than in A0.
-
-![A0 at the present RTL, first detailed route](doc/images/routed_a0_first_route.png)
-
-A0 at the present RTL (commit def050b onwards): the first detailed route of run
-025_a0_sram_drivers (build/a0i, flow of commit 957a8a2, no router marker), before the slew ECO
-rounds and not signed off, drawn the same way from its DEF. Each bank's read registers and write
-data inverters stand in two columns at the channel's edges beside the SRAM pins (the gap in each
-column is the pins' gap between the read and write data ranges).
+Routed B0 layout of the RTL before commit def050b, 599.7 um x 128.0 um core, from run
+018_b0_second_slew_round (build/b0z2, flow of commit 8475c43; SIGNOFF OPEN on the frozen logic
+'tool:' row alone in run 020), drawn the same way: the macro row keeps its A0 height above the
+south edge, and the strip north of it is 5.94 um shorter than in A0. B0 has not been laid out at
+the present RTL.
 
 ## Status
 
-The RTL changed at commit def050b (the command handshake keeps the command, configuration and
-completion code through a reset of either domain; specification 6.1 and 6.2). Every layout and
-sign-off figure below, and the first two layout pictures, are of the earlier RTL (A0 run 016, SIGNOFF PASS on
-commit 283eb5c; B0 run 020, SIGNOFF OPEN on commit 261242c) and no longer stand for the design. At
-the present RTL the RTL-level sign-off groups pass (`make test`), and neither revision is laid out
-to the end or signed off. A0's run 023 stopped at its first mend with 4 M6 shorts on one SRAM read
-net, whose register the placer had put on the far side of its macro. The global placement stage
-now holds every SRAM read register, and the sole driver of every SRAM input pin, beside its pin in
-the bank's channel (commit 957a8a2, specification 9.2). With the read registers that their pins
-drove directly held (run 024, build/a0h, commit 4f9e054) the first detailed route ended with no
-marker, the threshold swaps left setup at -3.6 ps at SS, and the first slew round repaired to
-+5.4 ps setup and +2.0 ps hold before its route. With the whole rule (run 025, build/a0i, commit
-957a8a2) the first detailed route also ended with no marker (91.4 minutes on 10 threads), the
-swaps left -4.0 ps at SS on one path, and the first slew round split 477 nets and repaired to +9.1
-ps setup and +2.1 ps hold at FF before its route (runs/025). Neither run reached the slew rounds' routes, finishing or sign-off, and B0
-has not been started at the present RTL. On this session's machine every stage took about twice
-its run-023 time (runs/024), so a whole A0 flow with its sign-off run no longer fits one session.
+The RTL is that of commit def050b and later: the command handshake keeps the command, the
+configuration and the completion code through a reset of either domain (specification 6.1 and
+6.2). At this RTL the RTL-level sign-off groups and the project's own RTL checks pass (`make test`;
+CI passed on commit a9a2146).
 
-Before the RTL change: A0 was signed off; B0 was not, and release 1.0 is not made. The RTL and the A0 outline are frozen
-(specification, sections 8.1 and 9.1). The best A0 layout is run 016 (runs/016_slew_eco, flow of
-commit cbcef04, built from run 010's threshold-swap database in build/flow21). Its whole sign-off
-run on commit 283eb5c ended in SIGNOFF PASS with an empty pending list (29 checks passed; frozen,
-antenna, levels, faults and record not applicable, each with the command's reason), in 127 minutes
-on 8 threads, and runs/signoff.csv holds its record: setup +11.0 ps at SS, hold +0.6 ps at FF, no
-pin over the slew limit (worst 317.5 ps against 320 ps), port registers within 41.2 ps of the mean
-arrival at SS, LVS, DRC and IR drop (2.07% VDD) pass. Its own checks and views pass on the same
-layout. This layout comes from databases carried over from runs 009 and 010, not from one make
-signoff of a clean checkout, which has not been run for the present flow (see Sign-off below).
-B0's newest sign-off run is run 020 (runs/020_b0_signoff_open, the layout of run 018's repeated
-second slew round in build/b0z2, flow of commit 8475c43, sign-off on commit 261242c): SIGNOFF OPEN,
-29 groups passed and only the frozen logic item open on its 'tool:' row. Setup +5.4 ps at SS, hold
-+2.1 ps at FF in every mode, no pin over the slew limit, port registers within 31.0 ps of the mean
-arrival, clock-pin slew 40.3 ps, IR drop 1.74%, 153.3 mW, and DRC, LVS, routing and equivalence
-with A0's netlist pass; every own check and both view checks pass. The open item lists the 14,619
-registers whose scan input the B0 restitch by location moved, which the command cannot except (see
-Sign-off below). The B0 flow therefore now keeps A0's scan chains register for register (commit
-a5da808, specification 11.4), so that A0's test patterns serve B0 and the item can be judged
-whole: on the placed layout of that flow it passes (run 021, build/b0k), and its clock tree came to
-23.0 ps on placement estimates with a new branch mode of the port-register balancing. That layout
-has been routed without markers (no overflow at global route, setup +20.4 ps there; detailed
-route 30.7 minutes on 14 threads); it has not been through the slew ECO rounds or signed off, so B0
-is not signed off and release 1.0 is not made.
+A0 at this RTL: run 026 (build/a0j, flow of commit a9a2146, from an empty folder) reached a
+final layout with no router marker: setup +4.8 ps at SS and hold +2.5 ps at FF on the finishing
+stage's extraction, 60,918 cells, 9.0% SLVT (runs/026_a0_present_rtl). Its sign-off run has not
+ended yet.
 
-A0's flow from a clean checkout (run 022, commit 261242c) ended its ECO stage's route of every
-net with 1,535 markers on M6 over the macro row, the stall that B0's ECO routes met in runs 011
-and 015, so A0's signed-off layout (run 016) is not reproduced from an empty folder by the flow of
-record; the run's slew ECO route, which began from those markers, did not converge (5,161 markers
-after two restarts past DRT-1231) and was stopped, so A0's sign-off run was not reached
-(runs/022). A0 without the ECO stage, as B0 is built, is the way taken next.
+B0 at this RTL has not been laid out.
 
-A0 built in an empty folder without the ECO stage (run 019, build/a0n) reached a routed layout
-without markers, with setup +7.7 ps and hold 0.0 ps at FF on the flow's extraction and 20 slew pins
-over the limit, mostly on register-driven nets, so A0 without that stage needs a second slew round
-as B0 does; the flow of record keeps the ECO stage (runs/019).
+The last signed-off layouts are of the RTL before commit def050b, and so carry the two handshake
+defects that the mend removed: A0 run 016 (SIGNOFF PASS on commit 283eb5c, flow of commit cbcef04)
+and B0 run 020 (SIGNOFF OPEN on commit 261242c, flow of commit 8475c43, on the frozen logic
+'tool:' row alone). The B0 picture above is of that layout. Release 1.0 is not made.
 
-The slew misses of both revisions were bus nets across the macro row, where M6 is the only
-horizontal layer and is full, so the router sends some of them round the row on M2 to M4, and
-every route of every net detours a different set (runs 013 and 014). Run 016 closes them for A0
-after the route instead: the slew ECO stage splits each net over the limit with a buffer halfway
-along its own routed corridor, read from its global-route guides, and routes only the changed nets,
-every other net keeping its wires and so its parasitics. On run 010's layout it split 122 nets,
-the route of the 244 changed nets left 6 M2 shorts beside new buffers, and the mend stage, which
-routes the reported nets again with their old guides, left none. B0 now leaves out the ECO stage's
-route of every net, which stalled over banks 2 and 3 in run 015; its first slew ECO round split 410
-nets (runs 016 and 017, where its route restarted past DRT-1231 and the mend ended with no marker),
-and its second round 33 (run 018). B0's tree (two-way balancing, run 015) met the port-register
-spread (31.0 ps) and clock-pin slew (40.3 ps) in run 018's sign-off run. The table gives each target of the
-requirements against the best measured figure, with the run or check that made it and the commit
-it ran on. Its layout and sign-off figures are of the earlier RTL (before commit def050b).
+The table gives each target of the requirements against the measured figure, with the run or
+check that made it and the commit it ran on. Its layout and sign-off figures are of the RTL before
+commit def050b (A0 run 016, B0 run 020) until run 026's sign-off run is recorded.
 
 | Target | Required | A0 | B0 | From (run, commit) | State |
 |---|---|---|---|---|---|
@@ -147,15 +93,13 @@ signed off. `make model` also needs Debian's `rumur`, which it installs.
 
 This is what continuous integration runs (`.ci/run`). It checks the generated vectors and the
 reference model, runs the ring cycle model, runs `signoff run signoff/ventspils_age.toml --only
-lock,design,bench,coverage,mutants`, runs the four-state reset check and its fault run, simulates
-eight connected RTL tiles, runs the flow through global placement, `signoff run --early` on the
-placed database, and the floorplan and scan check, which must also fail on a copy of the layout
-with one macro turned the wrong way (tests/faults/flip_macro.tcl). A clean clone ran it in 29
-minutes on 8 threads (commit 8eb4eb1, on a machine shared with a sign-off run).
-Since commit 4f9e054 the global placement in it holds the SRAM registers in the channels, and the
-stage took 47.9 minutes on 10 threads in run 024, against 14.0 in run 023, when
-the machine ran every stage about twice as fast (runs/024), so the test now takes longer than that
-figure.
+lock,design,bench,coverage,mutants`, runs the four-state reset check and the command handshake
+check, each with its fault run, simulates eight connected RTL tiles, runs the flow through global
+placement, `signoff run --early` on the placed database, and the floorplan and scan check, which
+must also fail on a copy of the layout with one macro turned the wrong way
+(tests/faults/flip_macro.tcl). CI ran it on a clean clone of commit a9a2146 in 69 minutes (4,164
+s); the global placement, which holds the SRAM registers in the bank channels, is about half of
+that (33.0 minutes on 4 threads in run 026).
 
 ## Sign-off
 
@@ -173,77 +117,63 @@ signoff-checks` does the same for A0 on an existing layout, and FLOW_BUILD=FOLDE
 another build of the flow. `make views` (and `views-b0`) builds the GDS, LEF abstract, Liberty
 models at SS, TT and FF, netlists, SPEF at each corner, SDC by mode and pin map.
 
-The A0 flow runs synthesis, floorplan and power grid, global placement with the forward units and
-port registers held at their edges, placement, the clock tree with port-register balancing,
-global routing with setup repair, detailed routing, extraction in a session of its own, the ECO
-stage (hold, slew and setup repair on the extracted routed layout, then a new detailed route of
-every net in a session of its own), the threshold-swap stage (cells on the paths and nets that
-still fail moved to their SLVT flavour, which has the same layout, so no wire moves), the slew ECO
-(each net still over the slew limit split by a buffer halfway along its own routed corridor, with
-only the changed nets routed and every other net keeping its wires), the mend of any markers that
-route leaves, a second round of swaps and finishing (specification 11.3). B0 leaves out the ECO
-stage and its route of every net, and runs a second slew ECO round with its route, mend and swaps.
+The A0 flow (specification 11) runs synthesis, floorplan and power grid, global placement with
+the forward units and port registers held at their edges and each SRAM read register and the sole
+driver of each SRAM input pin held beside its pin in the bank's channel, placement, the clock tree
+with port-register balancing, global routing with setup repair, and detailed routing. The repair
+on the routed layout follows (specification 11.3): the threshold-swap stage (cells on the paths and
+nets that still fail moved to their SLVT flavour, which has the same layout, so no wire moves), then
+two rounds of the slew ECO, each splitting every net still over the slew limit by a buffer halfway
+along its own routed corridor, routing only the changed nets while every other net keeps its
+wires, mending the nets that this route left markers on, and swapping again. Finishing writes the
+final database, DEF, netlist and GDS. B0 runs the same stages on its own floorplan, starting from
+A0's final netlist and keeping A0's scan chains register for register (specification 11.4).
 
-B0's configuration (signoff/ventspils_age_b0.toml) keeps A0's logic by its [frozen] table. On B0
-layouts whose chains were stitched again by location (runs 011 to 020), the command's frozen logic
-item lists every register whose scan input the restitch moved (14,619 on run 020's layout), and
-frozen.except can only name whole registers, so scan reordering, which the requirements allow,
-cannot be excepted without exempting every register. That item stays open on a pending row whose
-reason starts with 'tool:' while B0's layout of record has restitched chains, B0's best verdict is
-then SIGNOFF OPEN, and two checks stand in for it: the command's equivalence of B0's final netlist
-with A0's, with scan_enable and test_mode held at 0 (passed in run 020), and the scan shift
-simulation of the reordered chains (make b0-scan-shift). The B0 flow now keeps A0's chains (run
-021), on whose placed layout the item passed; the row goes once such a layout is signed off.
-Each stage saves its database in build/flow. The measured stage times on this machine are below,
-each from the run named in its row.
+Kept in the tree, outside the flow of record and outside CI: the ECO stage (flow/extract.tcl,
+flow/eco.tcl and its route of every net, `make flow-eco`), which the flow of record has left out
+since commit def050b and which last ran whole at commit 261242c (run 022); and the experiments in
+scripts/experiments, which ran at commits 01a5ddf (clock-routing and tree experiments, run 009)
+and 98e60ff (keep_wires_route.tcl, run 010). They are kept to compare against and are not
+maintained with the flow.
 
-| Stage | A0 time | A0 peak memory | B0 time | B0 peak memory | Runs |
+B0's configuration (signoff/ventspils_age_b0.toml) keeps A0's logic by its [frozen] table. The B0
+flow keeps A0's scan chains register for register, so that A0's test patterns serve B0 and the
+frozen logic item can be judged whole. That item stays on a pending row whose reason starts with
+'tool:' until a B0 layout with kept chains is signed off: on B0 layouts with chains stitched again
+by location, the item lists every register whose scan input moved, and frozen.except can only
+name whole registers, so scan reordering, which the requirements allow, cannot be excepted. The
+command's equivalence of B0's final netlist with A0's, with scan_enable and test_mode held at 0,
+and the scan shift simulation of B0's chains (make b0-scan-shift) stand in for it meanwhile.
+
+Each stage saves its database in build/flow. The stage times below are A0's from run 026 (an
+empty folder, commit a9a2146, alone on the machine) and B0's from runs 013 to 018 on the RTL before
+commit def050b, on the thread counts given.
+
+| Stage | A0 time (run 026) | A0 peak memory | B0 time (earlier RTL) | B0 peak memory | B0 runs |
 |---|---|---|---|---|---|
-| Synthesis | 1.7 min | 0.6 GB | (A0's netlist) | -- | 004 |
-| Floorplan, power grid | 0.3 min, 0.6 min | 0.8 GB, 1.0 GB | 0.6 min, 0.6 min | 1.7 GB, 1.6 GB | 006, 008; 013 |
-| Global placement (twice for A0) | 16.0 min | 1.4 GB | 29.0 min | 2.0 GB | 007; 013 |
-| Placement | 2.7 min | 1.4 GB | 2.2 min | 2.0 GB | 013 |
-| Clock tree and repair | 9.4 min | 2.0 GB | 8.3 min | 2.6 GB | 013 (builds flow16, b0w) |
-| Global route and setup repair | 9.2 min on 6 threads | 2.8 GB | 9.8 min on 6 threads | 3.4 GB | 014; 015 |
-| Slew repair on the global route (tried, not in the flow) | 16.0 min (first-route version) | 3.2 GB | 14.9 min (kept-route version) | 5.1 GB | 013 |
-| Detailed route | 91.8 min on 8 threads, shared | 25.1 GB | 48.8 min on 14 threads (89.6 min on 8) | 26.9 GB (23.2 GB) | 013; 015 (011) |
-| Extraction | 1.2 min | 1.0 GB | 0.9 min | 1.5 GB | 012; 015 |
-| ECO repair | 8.7 min | 4.9 GB | 9.6 min | 5.4 GB | 012; 011 |
-| ECO detailed route | 91.0 min on 8 threads, shared (139.4 min with the unchanged wires kept, 29 markers left) | 21.5 GB (23.8 GB) | 144.6 min on 8 threads (12 iterations, 70 markers left) | 29.4 GB | 009 (012); 011 |
-| Threshold swaps | 3.3 min on 4 threads | 2.5 GB | 3.0 min | 3.4 GB | 010; 011 |
-| Slew ECO (nets split on their own route) | 3.3 min on 8 threads | 4.8 GB | 6.3 min on 1 thread | 5.4 GB | 016 |
-| Slew ECO route (changed nets only) | 27.9 min on 14 threads | 27.7 GB | 104.3 min on 7 threads (two routes, restarted past DRT-1231) | 21.8 GB | 016; 017 |
-| Mend of the route's markers | 18.4 min on 14 threads (one pass) | 22.4 GB | 125 min on 7 threads (three passes), then 24.2 min on 14 (widened pass) | 22.1 GB, 24.8 GB | 016; 017 |
-| Second threshold swaps | 2.2 min on 8 threads | 2.5 GB | 3.1 min on 14 threads | 3.4 GB | 016; 017 |
-| Second slew ECO round: split, route of the changed nets, mend, third swaps (B0 only) | -- | -- | 4.4 min on 4 threads; 23.1 min on 14 threads; 21.2 min on 14 threads (one pass); 2.2 min | 4.1 GB; 23.6 GB; 23.7 GB; 3.4 GB | 018 |
-| Finishing, GDS | 3.8 min on 8 threads, 0.4 min | 5.1 GB, 1.7 GB | about 5 min, 0.5 min | -- | 016; 011 |
-| Whole sign-off command | 127.4 min on 8 threads, beside B0's route | 15.2 GB | not timed whole (run 011 stopped with the session) | -- | 016; 011 |
+| Synthesis | 1.5 min | 0.5 GB | (A0's netlist) | -- | -- |
+| Floorplan, power grid | 0.2 min, 0.4 min | 0.8 GB, 1.0 GB | 0.6 min, 0.6 min | 1.7 GB, 1.6 GB | 013 |
+| Global placement (two passes) | 33.0 min | 1.4 GB | 29.0 min | 2.0 GB | 013 |
+| Placement | 2.4 min | 1.4 GB | 2.2 min | 2.0 GB | 013 |
+| Clock tree and repair | 12.6 min | 2.2 GB | 8.3 min | 2.6 GB | 013 |
+| Global route and setup repair | 15.9 min | 2.8 GB | 9.8 min on 6 threads | 3.4 GB | 015 |
+| Detailed route | 44.2 min on 10 threads | 22.7 GB | 48.8 min on 14 threads | 26.9 GB | 015 |
+| Threshold swaps | 1.6 min | 2.4 GB | 3.0 min | 3.4 GB | 011 |
+| First slew ECO: split, route of the changed nets, mend, swaps | 3.3 min; 52.6 min; 16.7 min (one pass); 1.9 min | 4.7 GB; 29.1 GB; 23.7 GB; 2.4 GB | 6.3 min on 1 thread; 104.3 min on 7 threads; 125 min on 7 threads then 24.2 min on 14; 3.1 min | 5.4 GB; 21.8 GB; 22.1 GB, 24.8 GB; 3.4 GB | 016, 017 |
+| Second slew ECO: split, route, mend, swaps | 2.2 min; 16.9 min; 20.1 min (one pass); 2.2 min | 3.6 GB; 22.7 GB; 22.7 GB; 2.4 GB | 4.4 min on 4 threads; 23.1 min on 14; 21.2 min on 14 (one pass); 2.2 min | 4.1 GB; 23.6 GB; 23.7 GB; 3.4 GB | 018 |
+| Finishing, GDS | 3.4 min, 0.4 min | 5.1 GB, 1.7 GB | about 5 min, 0.5 min | -- | 011 |
 
-Unless a row says otherwise, stages ran on 4 threads beside other runs. Two detailed routes cannot
-share the machine (47 GB): each peaks at 22 to 27 GB, and B0's ECO route reached 29.4 GB. A0's
-detailed routes have the machine to themselves, so make gives them 14 threads (FLOW_ROUTE_THREADS),
-and B0's run beside A0's sign-off run and get 7 (B0_ROUTE_THREADS). B0's route took 48.8 minutes on
-14 threads against 89.6 minutes on 8 (run 015). A full make signoff of both revisions from a clean
-checkout has not been run to its end. Run 022 started one from a fresh clone of commit 261242c (8
-threads, 14 for routes, on a machine shared with other runs): A0's flow reached its slew ECO in 4.0
-hours, 2.2 of them in the ECO stage's route of every net, which ended with 1,535 markers over the
-macro row (runs/022_a0_clean_checkout), so the flow of record does not reproduce run 016's clean
-layout from an empty folder. Summed from the stage times above with these thread counts, the A0 flow
-takes about 3 hours and the B0 flow about 5 hours after it, with A0's sign-off beside it, and B0's
-sign-off about 2 hours more: about 10 hours in all, against the 6 hours aimed at. The detailed
-routes are half of it. Routing only the nets that the ECO stage changed, with every other wire
-kept, took longer than a whole route and did not end clean (run 012), and repairing slew before the
-first route did not spare the ECO route (run 013), so the six-hour aim is not met; it stands missed on the project's own row project:flow_time in
-signoff/pending, which the sign-off command does not judge. Run 016 adds
-about 55 minutes to the A0 flow (the slew ECO, its route of the changed nets, the mend and the
-second swaps) and takes the ECO stage's route of every net (144.6 minutes in run 011) out of the B0
-flow. B0's first slew round took 104 minutes to route and 149 minutes to mend on 7 threads (run
-017), and its second round about 50 minutes on 14 threads (run 018), so the B0 figure above stays
-about 5 hours. A0 without the ECO stage (run 019, from an empty folder) ended its first detailed route
-after about 2 hours on shared cores and reached a marker-free layout about 2.3 hours later, with 20 slew pins
-left for a second round, which would cost about as much as the ECO stage that it replaces. The
-mend's passes, each of which iterates over the whole die however few nets it routes (about 20
-minutes on 14 threads), are now the largest cost that no change has yet removed.
+A0's stages ran by make alone on the machine: 4 threads up to the global route, 10 for the first
+detailed route, and 14 for the later routes and stages. A0's flow summed to 3.9 hours.
+
+Two detailed routes cannot share the machine's 47 GB: each peaks at 22 to 29 GB. A0's routes have
+the machine to themselves, so make gives them 14 threads (FLOW_ROUTE_THREADS); B0's run beside A0's
+sign-off run and get 7 (B0_ROUTE_THREADS). One make signoff of both revisions from a clean checkout
+has not been run to its end on the present flow. Summed from the table, A0's flow takes about 3.9
+hours, its sign-off run about 2 hours beside B0's flow, and B0's flow and sign-off run about 5
+hours, so the whole exceeds the 6 hours aimed at. The miss stands on the project's own row
+project:flow_time in signoff/pending, which the sign-off command does not judge; the detailed
+routes and the slew rounds' routes and mends are most of the time.
 
 ## Other targets
 
