@@ -847,24 +847,22 @@ a 'tool:' row. With the chains kept, that item passed on B0's placed layout (run
 
 The figures below come from the runs named in the last column, whose records are in runs/. Every
 timing figure rests on the SRAM's typical-only Liberty view and is an estimate.
-The layout figures are of the RTL before commit def050b (the command handshake mend). At the
-present RTL, A0's flow of record has reached its first slew ECO round (run 025_a0_sram_drivers:
-first detailed route without a marker, 60,890 cells, setup +9.1 ps and hold +2.1 ps at FF on the
-unrouted changes), and no final-layout figure stands yet.
+A0's layout figures are of the present RTL (run 026_a0_present_rtl, SIGNOFF PASS). B0's are of
+the RTL before commit def050b (the command handshake mend), and B0 has not been laid out again.
 
 =================================  ===============================  =======================
 Figure                             Value                            Run
 =================================  ===============================  =======================
-Cells at synthesis                 45,295 (15,331 flip-flops)       004_frozen_outline
-Cells on the final layout          61,209                           016_slew_eco
+Cells at synthesis                 45,816 (signoff's count)         026_a0_present_rtl
+Cells on the final layout          60,918                           026_a0_present_rtl
 Core outline                       599.724 um x 133.920 um          010_threshold_swaps
-Utilization, final layout          41.4%                            010_threshold_swaps
-SLVT share, final layout           5.6%                             010_threshold_swaps
-func setup WNS at SS, extracted    +11.0 ps                         016_slew_eco
-func hold WNS at FF, extracted     +0.6 ps                          016_slew_eco
-Worst slew at SS, extracted        317.5 ps (limit 320 ps)          016_slew_eco
-Power, workload run                152.0 mW                         010_threshold_swaps
-Static IR drop, VDD and VSS        2.09% and 1.47%                  010_threshold_swaps
+Utilization, final layout          41.4%                            026_a0_present_rtl
+SLVT share, final layout           9.0%                             026_a0_present_rtl
+func setup WNS at SS, extracted    +7.8 ps                          026_a0_present_rtl
+func hold WNS at FF, extracted     +2.5 ps                          026_a0_present_rtl
+Slew, extracted                    no pin over the limit            026_a0_present_rtl
+Power, workload run                150.6 mW                         026_a0_present_rtl
+Static IR drop                     1.89% (13.2 mV)                  026_a0_present_rtl
 B0 cells on the final layout       60,341                           011_b0_refit
 B0 utilization, final layout       43.3% (limit 48%)                011_b0_refit
 B0 func setup WNS at SS            +10.1 ps                         011_b0_refit
@@ -874,9 +872,9 @@ Gather, 8 RTL tiles, skew 0 to 8   see the README                   tests/ring
 Forward latency, uncontended       8 cycles                         testbench latency check
 =================================  ===============================  =======================
 
-SKID_DEPTH is 6. At the top of its range the design has 45,295 cells at synthesis by the flow's
-count (45,279 by the sign-off command's) and 61,209 on the final layout of run 016, of which the
-clock tree, the hold buffers and the repair buffers are about 16,000.
+SKID_DEPTH is 6. At the top of its range the design has 45,816 cells at synthesis by the sign-off
+command's count and 60,918 on the final layout of run 026, of which the clock tree, the hold
+buffers and the repair buffers are about 15,000.
 
 13. Protocol models
 ===================

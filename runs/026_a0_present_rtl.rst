@@ -95,5 +95,17 @@ extraction read setup +4.8 ps at SS and +154.8 ps at FF, hold +8.4 ps at SS and 
 Sign-off
 ========
 
-The whole sign-off run (make signoff-checks, 10 threads, --record) started at 10:31 beside B0's
-flow (build/b0j, 4 threads, 5 for routes).
+The whole sign-off run (make signoff-checks FLOW_BUILD=build/a0j THREADS=10 SIGNOFF_FLAGS=--record,
+on commit 3f55464, whose flow is a9a2146's) started at 10:31 beside B0's flow (build/b0j, 4
+threads, 5 for routes). The command ended in SIGNOFF PASS after 4,894 s: 29 checks passed; frozen,
+antenna, levels, faults and record not applicable. Its figures (report.json): setup +7.8 ps at SS,
++115.8 ps at TT, +154.9 ps at FF; hold +2.5 ps at FF, +5.0 ps at TT, +8.4 ps at SS, the same in
+shift and capture; port registers within 43.0 ps of the mean arrival (limit 44.4 ps); clock-pin
+slew 43.5 ps; IR drop 1.89% (13.2 mV); 150.6 mW; 45,816 cells at synthesis, 60,918 placed; 0
+router markers. Every own step of make signoff-checks passed: layout checks (utilization 41.4%,
+SLVT 9.0%, port registers at most 53.1 um from their pins), scan shift, four-state reset check,
+handshake check, their fault runs, the views and their check and fault runs. runs/signoff.csv holds
+the record.
+
+B0's flow from this layout had reached its first slew ECO round (5_5_slew_unrouted.odb) when the
+session's work was landed; nothing of B0 is recorded here.

@@ -39,7 +39,7 @@ Run                   Commit   Stage       WNS     TNS     Hold    Overflow  DRC
 023_a0_handshake      def050b  mend        +10.2   0       +2.0    0         4     61,771   --
 024_a0_sram_registers 4f9e054  slew ECO    +5.4    0       +2.0    0         0     62,174   --
 025_a0_sram_drivers   957a8a2  slew ECO    +9.1    0       +2.1    0         0     60,890   --
-026_a0_present_rtl    a9a2146  finishing   +4.8    0       +2.5    0         0     60,918   --
+026_a0_present_rtl    a9a2146  sign-off    +7.8    0       +2.5    0         0     60,918   10,374
 ====================  =======  ==========  ======  ======  ======  ========  ====  =======  ======
 
 Run 003 stopped in detailed routing. Its timing is as the route stage's gate read it, and its DRC
@@ -136,9 +136,10 @@ SRAM input pins held too (build/a0i, the flow of record from commit 957a8a2). It
 the same stages as run 024's; its slew ECO route was stopped unfinished at the session's end.
 
 Run 026 is the flow of record from an empty folder on commit a9a2146 (build/a0j), whose flow is run
-025's. Its overflow is its global route's, its timing and cell count the finishing stage's
-extraction (hold at FF), and its DRC count the markers that the second round's mend left.
+025's. Its overflow is its global route's, its timing, cell count and area the sign-off run's
+(commit 3f55464, SIGNOFF PASS; hold the worst of all modes and corners), and its DRC count the
+markers that the second round's mend left.
 
 runs/signoff.csv holds the figures of the latest sign-off run made with --record for each
-configuration: A0's from run 016 (SIGNOFF PASS) and B0's (ventspils_age_b0 rows) from run 020
+configuration: A0's from run 026 (SIGNOFF PASS) and B0's (ventspils_age_b0 rows) from run 020
 (SIGNOFF OPEN). It is written by the signoff command and not edited by hand.

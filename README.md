@@ -36,42 +36,49 @@ CI passed on commit a9a2146).
 
 A0 at this RTL: run 026 (build/a0j, flow of commit a9a2146, from an empty folder) reached a
 final layout with no router marker: setup +4.8 ps at SS and hold +2.5 ps at FF on the finishing
-stage's extraction, 60,918 cells, 9.0% SLVT (runs/026_a0_present_rtl). Its sign-off run has not
-ended yet.
+stage's extraction, 60,918 cells, 9.0% SLVT (runs/026_a0_present_rtl). Its whole sign-off run on
+commit 3f55464 ended in **SIGNOFF PASS** (29 checks passed; frozen, antenna, levels, faults and
+record not applicable, each with the command's reason) in 82 minutes on 10 threads beside B0's
+flow, and every own check of make signoff-checks passed with its fault run: setup +7.8 ps at SS,
+hold +2.5 ps at FF, no pin over the slew limit, port registers within 43.0 ps of the mean arrival,
+clock-pin slew 43.5 ps, IR drop 1.89% (13.2 mV), 150.6 mW, DRC, LVS and routing pass.
+runs/signoff.csv holds its record. The hand-off views of this layout were built and checked by the
+same run.
 
 B0 at this RTL has not been laid out.
 
 The last signed-off layouts are of the RTL before commit def050b, and so carry the two handshake
 defects that the mend removed: A0 run 016 (SIGNOFF PASS on commit 283eb5c, flow of commit cbcef04)
 and B0 run 020 (SIGNOFF OPEN on commit 261242c, flow of commit 8475c43, on the frozen logic
-'tool:' row alone). The B0 picture above is of that layout. Release 1.0 is not made.
+'tool:' row alone). The B0 picture above is of that layout. Release 1.0 is not made: B0 is not yet laid out at this RTL.
 
 The table gives each target of the requirements against the measured figure, with the run or
-check that made it and the commit it ran on. Its layout and sign-off figures are of the RTL before
-commit def050b (A0 run 016, B0 run 020) until run 026's sign-off run is recorded.
+check that made it and the commit it ran on. A0's layout and sign-off figures are run 026's
+(flow of commit a9a2146, sign-off on commit 3f55464). B0's are of the RTL before commit def050b
+(run 020) and do not stand for the design until B0 is laid out again.
 
 | Target | Required | A0 | B0 | From (run, commit) | State |
 |---|---|---|---|---|---|
 | Eight-tile gather, 8 KB shards | at most 1,000 cycles | 920 (927 with neighbours 8 cycles late) | same RTL | bench, workload run (8810405) | met on RTL |
 | Same, eight RTL tiles, start skew 0 to 8 | at most 1,000 cycles | 934 to 937 at SKID_DEPTH 4 and 6 | same RTL | tests/ring (8810405) | met on RTL |
 | Forward latency, uncontended | at most 10 cycles | 8 | same RTL | bench (8810405) | met on RTL |
-| Bench, coverage, mutants | signoff bars | 15 of 15 bench items; 100% of lines and branches; 30 of 30 and 18 of 20 mutants caught (the two left cannot be seen at any port, design review row M4) | 15 of 15; 100%; mutants as A0 (same RTL) | signoff run, runs/016 (cbcef04; PASS on 283eb5c); runs/020 (8475c43; OPEN on 261242c) | met |
-| Gate simulation, equivalence, RTL match | signoff | pass on the synthesized and routed netlists | final netlist proved equal to A0's final netlist with scan_enable and test_mode at 0; gate simulation passes | signoff run, runs/016 (cbcef04; PASS on 283eb5c); runs/020 (8475c43; OPEN on 261242c) | met |
-| Size | about 50,000 cells | 45,279 cells at synthesis (signoff's count), 61,209 on the final layout with the clock tree, hold and repair buffers | 60,202 on the final layout | signoff run, runs/016 (cbcef04; PASS on 283eb5c); runs/020 (8475c43; OPEN on 261242c) | met (see below) |
-| core_clk 1.125 GHz at SS, 5% OCV | setup WNS at least 0 | +11.0 ps; +117.2 ps at TT, +165.3 ps at FF | +5.4 ps; +136.3 ps at TT, +183.8 ps at FF | signoff run, runs/016 (cbcef04; PASS on 283eb5c); runs/020 (8475c43; OPEN on 261242c) | met |
-| Hold at FF and SS | at least 0 | +0.6 ps at FF, +4.0 ps at SS, +6.9 ps at TT, every mode | +2.1 ps at FF, +12.9 ps at SS, +8.7 ps at TT, every mode (run 011: -3.4 ps at FF) | signoff run, runs/016 (cbcef04; PASS on 283eb5c); runs/020 (8475c43; OPEN on 261242c) | met |
-| Slew | Liberty and SDC limits | none over 320 ps in any mode or corner, worst 317.5 ps at SS (place28781/A; run 010: 83 pins, worst 409 ps) | none over the limit in any mode or corner (run 018: 3 pins, worst 327.7 ps; run 011: 208 pins, worst 520 ps) | signoff run, runs/016 (cbcef04; PASS on 283eb5c); runs/020 (8475c43; OPEN on 261242c) | met |
-| Shift and capture modes | setup and hold at least 0 | setup +7.50 ns at SS; hold as in func | setup +7.45 ns at SS; hold as in func | signoff run, runs/016 (cbcef04; PASS on 283eb5c); runs/020 (8475c43; OPEN on 261242c) | met |
-| Clock tree | port registers within 44.4 ps of the mean, clock-pin slew at most 60 ps at TT | 41.2 ps at SS, 27.4 ps at TT, 20.9 ps at FF, none of 5,096 over; 37.5 ps, none of 15,331 over | 31.0 ps; clock-pin slew 40.3 ps (run 011's tree: 66.6 ps and 75.8 ps) | signoff run, runs/016 (283eb5c); runs/020 (8475c43; OPEN on 261242c) | met |
-| Utilization | 42% (A0), at most 48% (B0) | 41.4% | 43.3% | make layout-checks, runs/010 (8e68199); runs/020 (8475c43; OPEN on 261242c) | met |
-| SLVT share | at most 32% of cells | 5.6% | 7.2% | make layout-checks, runs/010 (8e68199); runs/020 (8475c43; OPEN on 261242c) | met |
+| Bench, coverage, mutants | signoff bars | 16 of 16 bench items; 100% of lines and branches; 100% of mutants and 90% of control mutants caught (design review row M4) | earlier RTL: 15 of 15 | signoff run, runs/026 (a9a2146; PASS on 3f55464); runs/020 (8475c43; OPEN on 261242c) | met |
+| Gate simulation, equivalence, RTL match | signoff | pass on the synthesized and routed netlists | final netlist proved equal to A0's final netlist with scan_enable and test_mode at 0; gate simulation passes (earlier RTL) | signoff run, runs/026 (a9a2146; PASS on 3f55464); runs/020 (8475c43; OPEN on 261242c) | met (A0) |
+| Size | about 50,000 cells | 45,816 cells at synthesis (signoff's count), 60,918 on the final layout with the clock tree, hold and repair buffers | 60,202 on the final layout (earlier RTL) | signoff run, runs/026 (a9a2146; PASS on 3f55464); runs/020 (8475c43; OPEN on 261242c) | met (see below) |
+| core_clk 1.125 GHz at SS, 5% OCV | setup WNS at least 0 | +7.8 ps; +115.8 ps at TT, +154.9 ps at FF | +5.4 ps (earlier RTL) | signoff run, runs/026 (a9a2146; PASS on 3f55464); runs/020 (8475c43; OPEN on 261242c) | met (A0) |
+| Hold at FF and SS | at least 0 | +2.5 ps at FF, +8.4 ps at SS, +5.0 ps at TT, every mode | +2.1 ps at FF (earlier RTL) | signoff run, runs/026 (a9a2146; PASS on 3f55464); runs/020 (8475c43; OPEN on 261242c) | met (A0) |
+| Slew | Liberty and SDC limits | none over the limit in any mode or corner | none over the limit (earlier RTL) | signoff run, runs/026 (a9a2146; PASS on 3f55464); runs/020 (8475c43; OPEN on 261242c) | met (A0) |
+| Shift and capture modes | setup and hold at least 0 | setup +7.44 ns at SS; hold as in func | setup +7.45 ns at SS (earlier RTL) | signoff run, runs/026 (a9a2146; PASS on 3f55464); runs/020 (8475c43; OPEN on 261242c) | met (A0) |
+| Clock tree | port registers within 44.4 ps of the mean, clock-pin slew at most 60 ps at TT | 43.0 ps; clock-pin slew 43.5 ps | 31.0 ps; 40.3 ps (earlier RTL) | signoff run, runs/026 (a9a2146; PASS on 3f55464); runs/020 (8475c43; OPEN on 261242c) | met (A0) |
+| Utilization | 42% (A0), at most 48% (B0) | 41.4% | 43.3% (earlier RTL) | make signoff-checks, runs/026 (3f55464); runs/020 (8475c43) | met (A0) |
+| SLVT share | at most 32% of cells | 9.0% | 7.2% (earlier RTL) | make signoff-checks, runs/026 (3f55464); runs/020 (8475c43) | met (A0) |
 | West and east pin band | southern 80% | 5% to 76% of the height | as A0 (pins unchanged), within the southern 80% of the B0 edge | make layout-checks, runs/010 (8e68199); runs/011 (83b2da8) | met |
-| Scan | 16 chains, one domain each, full scan | 15,331 flip-flops on 16 chains, every chain shifts a flush and a random pattern | 15,331 flip-flops on 16 restitched chains, every chain shifts (the B0 flow now keeps A0's chains, run 021) | make scan-shift, runs/010 (8e68199); runs/020 (8475c43) | met |
-| Four-state reset check | no control output unknown after reset | 12 runs pass | same RTL | make xcheck, runs/010 (8e68199) | met |
-| Power and static IR drop | at most 3% per rail | 152.1 mW; 2.07% VDD (14.5 mV), 1.41% VSS | 153.3 mW; 1.74% (12.2 mV) | signoff run, runs/016 (283eb5c); runs/020 (8475c43; OPEN on 261242c) | met |
-| DRC | signoff deck | pass | pass (the deck samples 171 of the die's 854 windows) | signoff run, runs/016 (cbcef04; PASS on 283eb5c); runs/020 (8475c43; OPEN on 261242c) | met |
-| Routing and LVS | no violation, no short | no router marker; LVS finds no short or open | no router marker; LVS, routing and parasitics find no short or open (run 018: 3 nets open, fixed in 8475c43; run 011: 20 shorts) | signoff run, runs/016 (cbcef04; PASS on 283eb5c); runs/020 (8475c43; OPEN on 261242c) | met |
-| Port registers at their pins | within 90 um (specification 9.2) | 5,079 registers, the farthest 85.1 um | 5,079 registers, the farthest 79.1 um | make layout-checks, runs/010 (8e68199); runs/020 (8475c43; OPEN on 261242c) | met |
+| Scan | 16 chains, one domain each, full scan | 16 chains, every chain shifts a flush and a random pattern; the fault run's broken chains are caught | earlier RTL: 16 restitched chains shift | make signoff-checks (scan-shift), runs/026 (3f55464); runs/020 (8475c43) | met (A0) |
+| Four-state reset check | no control output unknown after reset | 12 runs pass; the fault run is caught | same RTL | make signoff-checks (xcheck), runs/026 (3f55464) | met |
+| Power and static IR drop | at most 3% per rail | 150.6 mW; 1.89% (13.2 mV) | 153.3 mW; 1.74% (earlier RTL) | signoff run, runs/026 (a9a2146; PASS on 3f55464); runs/020 (8475c43; OPEN on 261242c) | met (A0) |
+| DRC | signoff deck | pass (the deck samples 171 of the die's 854 windows) | pass (earlier RTL) | signoff run, runs/026 (a9a2146; PASS on 3f55464); runs/020 (8475c43; OPEN on 261242c) | met (A0) |
+| Routing and LVS | no violation, no short | no router marker; LVS and routing find no short or open | pass (earlier RTL) | signoff run, runs/026 (a9a2146; PASS on 3f55464); runs/020 (8475c43; OPEN on 261242c) | met (A0) |
+| Port registers at their pins | within 90 um (specification 9.2) | 5,079 registers, the farthest 53.1 um | 5,079 registers, the farthest 79.1 um (earlier RTL) | make signoff-checks, runs/026 (3f55464); runs/020 (8475c43) | met (A0) |
 | B0 outline | strip of at least 4% of the A0 height, width unchanged | -- | 5.94 um strip (4.37%), die 601.884 x 130.140 um, core 599.724 x 127.980 um (specification 9.4) | B0 floorplan, runs/011; runs/011 (83b2da8) | met |
 | B0 pins | west, east and south unchanged, north order and x kept | -- | pass: 580 west, 580 east, 121 south pins unchanged; 517 north pins at A0's x and order; fault run reports a pin moved by one track | make compare-pins, runs/011 (83b2da8); runs/020 (8475c43) | met |
 
