@@ -2,13 +2,14 @@
 # eco_mend.tcl  Routes again the nets that the kept-wire ECO route left in violation
 #------------------------------------------------------------------------------
 
-# The route of eco_slew.tcl routes only the changed nets, and every other net keeps its wires and has no guide, so
-# the router cannot move it. Where a changed net meets a kept wire that it cannot pass, the two end in a short (run
-# 016: 6 shorts on M2 beside the new buffers). This stage takes every net named in the router's report: a kept net
-# loses its wires and gets back the guides that it had in the threshold-swap stage's database (5_4_vt), and a changed
-# net loses its wires and keeps its guides. It routes again, up to mend_passes times while violations remain. A net
-# that has no guides in either database gets a guide on every signal layer over its pins' span (a first version gave
-# every reported net such a guide, and run 016's first trial then went from 50 markers to 94).
+# The route of eco_slew.tcl routes only the changed nets; every other net keeps its wires and has no guide, so the
+# router cannot move it, and where a changed net meets a kept wire that it cannot pass, the two end in a marker. This
+# stage takes every net named in the router's report: a kept net loses its wires and gets back the guides that it had
+# in the threshold-swap stage's database (5_4_vt), and a changed net loses its wires and keeps its guides. It routes
+# them, and does so again, up to mend_passes passes, while violations remain. A net that has no guides in either
+# database gets a guide on every signal layer over its pins' span. Each pass's route is the first detailed route of
+# its session (flow/guides.tcl, continue_in_new_session), so a pass after the first, and a route after one that
+# stopped on DRT-1231, runs in a new session started by scripts/run_stage.sh.
 
 source flow/setup.tcl
 source flow/report.tcl
@@ -16,13 +17,15 @@ source flow/guides.tcl
 set target $::env(ECO_STAGE)
 # ECO_MEND_FROM names a database to start from (default: the route of ECO_STAGE) and ECO_MEND_REPORT the router's
 # report on it; ECO_MEND_PREVIOUS, reports of earlier passes, oldest first: a marker found in the last of them and in
-# ECO_MEND_REPORT counts as recurring, and one found in the last two and in ECO_MEND_REPORT as stuck. A stage that was
-# stopped starts again so from its last saved pass, with ECO_MEND_TAG naming its new reports.
+# ECO_MEND_REPORT counts as recurring, and one found in the last two and in ECO_MEND_REPORT as stuck. ECO_MEND_TAG
+# names the reports of the passes. A stage that was stopped between two sessions goes on from the state that the
+# last one saved when it is run with STAGE_SESSION set to the next session's number (scripts/run_stage.sh).
 set source   [expr {[info exists ::env(ECO_MEND_FROM)] ? $::env(ECO_MEND_FROM) : $target}]
 set report   [expr {[info exists ::env(ECO_MEND_REPORT)] ? $::env(ECO_MEND_REPORT) : "$build/reports/${target}_drc.rpt"}]
 set tag      [expr {[info exists ::env(ECO_MEND_TAG)] ? $::env(ECO_MEND_TAG) : "mend"}]
 set history  [expr {[info exists ::env(ECO_MEND_PREVIOUS)] ? $::env(ECO_MEND_PREVIOUS) : {}}]
 set previous [expr {[llength $history] > 0 ? [lindex $history end] : ""}]
+set pass     1
 # The database that the mend writes: that of ECO_STAGE's slew ECO round
 set mend_name ""
 foreach round {1 2} {
@@ -30,7 +33,15 @@ foreach round {1 2} {
   if {$route eq $target} { set mend_name $mend }
 }
 if {$mend_name eq ""} { error "ECO-MEND $target is no slew ECO round's route" }
-load_stage $source
+# A later session goes on from the database and state that the one before saved: phase 'pass' starts pass 'pass' on
+# the report 'report'; phase 'route' routes pass 'pass' again, its nets already chosen, after DRT-1231.
+set state [resume_state $mend_name]
+if {[dict size $state] == 0} {
+  load_stage $source
+  set phase pass
+} else {
+  foreach key {phase pass report history previous} { set $key [dict get $state $key] }
+}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set block [ord::get_db_block]
@@ -69,11 +80,8 @@ proc marker_boxes {report} {
 
 # A marker that the pass before left at the same place and layer, or within near_um of it on the same layer, recurs:
 # the nets named in it cannot pass each other where the cells stand, so every signal net with a pin on a cell within
-# widen_um of the marker (clock nets excepted) loses its wires as well and is routed again with them (B0, run 017: one
-# M2 short between two nets beside a slew buffer in the allocator's logic came back after each of two passes that
-# routed only its own two nets; A0, run 023: an SRAM output net that climbs to M6 at the macro's edge met a different
-# M6 wire one or two tracks from the last after each pass). The nets whose guides lie within 1 um of such a marker on
-# its layer were tried as well, and in run 023 took the row over the macros from 1 marker to 59.
+# widen_um of the marker (clock nets excepted) loses its wires as well and is routed again with them. Nets chosen by
+# their guides near such a marker, rather than by their pins, spread the markers over the macro row (run 023).
 set widen_um 2.0
 set near_um 1.0
 proc near_marker {box boxes} {
@@ -113,13 +121,10 @@ proc recurring_nets {block report previous} {
 }
 
 # A marker left at the same place and layer, or within near_um of it, in three reports in a row is stuck: the nets
-# that it names cannot pass each other inside their old guides however their neighbours are routed (a B0 run with kept
-# chains, first round: an M5 end-of-line keep-out between two nets stayed through all three passes, the second and
-# third with the nets within 2 um of it routed again). Its own nets then get their old guides' boxes, widened by
-# stuck_pad_um on each side, on every signal layer, so that the router may move them to other tracks and layers along
-# their old corridor. (Guides over the pins' whole span on every signal layer, a first version, cleared one stuck
-# marker in run 023 and stopped the router with signal 11 in its guide-tiles iteration at 43 GB on the next; the
-# boxes on every layer without widening left the marker one track away.)
+# that it names cannot pass each other inside their old guides however their neighbours are routed. Its own nets then
+# get their old guides' boxes, widened by stuck_pad_um on each side, on every signal layer, so that the router may
+# move them to other tracks and layers along their old corridor. Guides over the pins' whole span on every layer are
+# not used for them: on a full layout they took the router past 43 GB to a crash (run 023).
 set stuck_pad_um 1.0
 proc stuck_nets {report history} {
   if {[llength $history] < 2} { return {} }
@@ -220,14 +225,10 @@ proc layered_guides {saved layers pad} {
   }
   return $result
 }
-# A mend that starts from an earlier mend's database reads these guides from the route of ECO_STAGE, since each
-# pass keeps guides only on the nets that it routed.
-set changed_block $block
-if {$source ne $target} {
-  set changed_db [odb::dbDatabase_create]
-  odb::read_db $changed_db $build/$target.odb
-  set changed_block [[$changed_db getChip] getBlock]
-}
+# These guides are read from the route of ECO_STAGE, since each pass keeps guides only on the nets that it routed.
+set changed_db [odb::dbDatabase_create]
+odb::read_db $changed_db $build/$target.odb
+set changed_block [[$changed_db getChip] getBlock]
 set changed_guides [dict create]
 foreach net [$changed_block getNets] {
   if {[$net isSpecial] || [llength [$net getGuides]] == 0} continue
@@ -238,93 +239,101 @@ puts "ECO-MEND [dict size $changed_guides] nets with guides from the slew ECO"
 set core [$block getCoreArea]
 set dbu [$block getDbUnitsPerMicron]
 
-for {set pass 1} {$pass <= $mend_passes} {incr pass} {
-  set count [violations $report]
-  puts "ECO-MEND pass $pass: $count violations in $report"
-  if {$count == 0} break
-  set mended 0
-  set restored 0
-  set spanned 0
-  set layered 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial]} { foreach guide [$net getGuides] { odb::dbGuide_destroy $guide } }
-  }
-  set widened [recurring_nets $block $report $previous]
-  if {[llength $widened] > 0} {
-    puts "ECO-MEND pass $pass: recurring markers; [llength $widened] nets with a pin within $widen_um um of them join"
-  }
-  set stuck [stuck_nets $report $history]
-  if {[llength $stuck] > 0} {
-    puts "ECO-MEND pass $pass: markers stuck in three reports; [llength $stuck] nets get their old guides' boxes,\
-      widened by $stuck_pad_um um, on every signal layer: [join $stuck {, }]"
-  }
-  foreach name [lsort -unique [concat [report_nets $report] $widened]] {
-    # the report escapes brackets
-    set net [$block findNet [string map {\\ ""} $name]]
-    if {$net eq "NULL"} { set net [$block findNet $name] }
-    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
-    if {[string match "clknet*" [$net getName]]} continue
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-      lassign [$iterm getAvgXY] ok x y
-      if {!$ok} { set box [[$iterm getInst] getBBox]; set x [$box xMin]; set y [$box yMin] }
-      lappend xs $x
-      lappend ys $y
+for {} {$pass <= $mend_passes} {incr pass} {
+  if {$phase eq "pass"} {
+    set count [violations $report]
+    puts "ECO-MEND pass $pass: $count violations in $report"
+    if {$count == 0} break
+    set mended 0
+    set restored 0
+    set spanned 0
+    set layered 0
+    foreach net [$block getNets] {
+      if {![$net isSpecial]} { foreach guide [$net getGuides] { odb::dbGuide_destroy $guide } }
     }
-    foreach bterm [$net getBTerms] {
-      set box [$bterm getBBox]
-      lappend xs [$box xMin]
-      lappend ys [$box yMin]
+    set widened [recurring_nets $block $report $previous]
+    if {[llength $widened] > 0} {
+      puts "ECO-MEND pass $pass: recurring markers; [llength $widened] nets with a pin within $widen_um um of them join"
     }
-    if {[llength $xs] == 0} continue
-    set x0 [expr {max([$core xMin], int([tcl::mathfunc::min {*}$xs] - $guide_margin_x * $dbu))}]
-    set x1 [expr {min([$core xMax], int([tcl::mathfunc::max {*}$xs] + $guide_margin_x * $dbu))}]
-    set y0 [$core yMin]
-    set y1 [$core yMax]
-    if {[llength [$net getGuides]] > 0} continue
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    incr mended
-    set is_stuck [expr {[lsearch -exact $stuck $name] >= 0}]
-    set saved {}
-    if {[dict exists $changed_guides [$net getName]]} {
-      set saved [dict get $changed_guides [$net getName]]
-    } else {
-      set old [$guide_block findNet [$net getName]]
-      if {$old ne "NULL"} { set saved [guide_list $old] }
+    set stuck [stuck_nets $report $history]
+    if {[llength $stuck] > 0} {
+      puts "ECO-MEND pass $pass: markers stuck in three reports; [llength $stuck] nets get their old guides' boxes,\
+        widened by $stuck_pad_um um, on every signal layer: [join $stuck {, }]"
     }
-    if {[llength $saved] > 0} {
-      if {$is_stuck} {
-        put_guides $net [layered_guides $saved $layers [expr {int($stuck_pad_um * $dbu)}]]
-        incr layered
-      } else {
-        put_guides $net $saved
-        if {![dict exists $changed_guides [$net getName]]} { incr restored }
+    foreach name [lsort -unique [concat [report_nets $report] $widened]] {
+      # the report escapes brackets
+      set net [$block findNet [string map {\\ ""} $name]]
+      if {$net eq "NULL"} { set net [$block findNet $name] }
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+      if {[string match "clknet*" [$net getName]]} continue
+      set xs {}
+      set ys {}
+      foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] ok x y
+        if {!$ok} { set box [[$iterm getInst] getBBox]; set x [$box xMin]; set y [$box yMin] }
+        lappend xs $x
+        lappend ys $y
       }
-      continue
+      foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend xs [$box xMin]
+        lappend ys [$box yMin]
+      }
+      if {[llength $xs] == 0} continue
+      set x0 [expr {max([$core xMin], int([tcl::mathfunc::min {*}$xs] - $guide_margin_x * $dbu))}]
+      set x1 [expr {min([$core xMax], int([tcl::mathfunc::max {*}$xs] + $guide_margin_x * $dbu))}]
+      set y0 [$core yMin]
+      set y1 [$core yMax]
+      if {[llength [$net getGuides]] > 0} continue
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      incr mended
+      set is_stuck [expr {[lsearch -exact $stuck $name] >= 0}]
+      set saved {}
+      if {[dict exists $changed_guides [$net getName]]} {
+        set saved [dict get $changed_guides [$net getName]]
+      } else {
+        set old [$guide_block findNet [$net getName]]
+        if {$old ne "NULL"} { set saved [guide_list $old] }
+      }
+      if {[llength $saved] > 0} {
+        if {$is_stuck} {
+          put_guides $net [layered_guides $saved $layers [expr {int($stuck_pad_um * $dbu)}]]
+          incr layered
+        } else {
+          put_guides $net $saved
+          if {![dict exists $changed_guides [$net getName]]} { incr restored }
+        }
+        continue
+      }
+      foreach layer $layers {
+        odb::dbGuide_create $net $layer $layer [odb::Rect x $x0 $y0 $x1 $y1] 0
+      }
+      incr spanned
     }
-    foreach layer $layers {
-      odb::dbGuide_create $net $layer $layer [odb::Rect x $x0 $y0 $x1 $y1] 0
-    }
-    incr spanned
+    puts "ECO-MEND pass $pass: $mended nets lose their wires, $restored get their old guides back, $layered get them on\
+      every signal layer, $spanned get guides over their pins' span"
+    if {$mended == 0} break
+    lappend history $report
+    set previous $report
+    set report $build/reports/${target}_${tag}${pass}_drc.rpt
+    set state [dict create phase route pass $pass report $report history $history previous $previous]
   }
-  puts "ECO-MEND pass $pass: $mended nets lose their wires, $restored get their old guides back, $layered get them on\
-    every signal layer, $spanned get guides over their pins' span"
-  if {$mended == 0} break
-  lappend history $report
-  set previous $report
-  set report $build/reports/${target}_${tag}${pass}_drc.rpt
   set retries [route_with_access_retry [list \
     -output_drc             $report \
     -droute_end_iter        $route_iterations \
     -drc_report_iter_step   5 \
-    -verbose                1] $build/5_4_vt.odb 4]
+    -verbose                1] $build/5_4_vt.odb 4 $mend_name $state]
   if {$retries > 0} { puts "ECO-MEND pass $pass: $retries routes stopped on DRT-1231 and were started again" }
   puts "ECO-MEND pass $pass: [drt::detailed_route_num_drvs] violations after detailed routing"
-  # Each pass is saved, so that a stopped stage keeps the passes that ended.
-  write_db $build/$mend_name.odb
+  # The next pass, if there are violations left to mend, starts in a new session.
+  if {$pass < $mend_passes && [violations $report] > 0} {
+    continue_in_new_session $mend_name \
+      [dict create phase pass pass [expr {$pass + 1}] report $report history $history previous $previous]
+  }
+  set phase pass
 }
 
 check_antennas -report_file $build/reports/${mend_name}_antenna.rpt
 report_design_area
 write_db $build/$mend_name.odb
+end_sessions $mend_name

@@ -16,7 +16,9 @@ if {[info exists ::env(ECO_STAGE)] && $::env(ECO_STAGE) ne ""} {
   set target [dict get {1 5_3_eco 2 5_4_eco} $::env(ECO_ROUND)]
   set guide_odb $build/5_2_route.odb
 }
-load_stage ${target}_unrouted
+# A route that stopped on DRT-1231 goes on in a new session from the database that it saved (flow/guides.tcl).
+set state [resume_state $target]
+if {[dict size $state] == 0} { load_stage ${target}_unrouted }
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Only the changed nets have guides. A round that changed none is not routed: its router report is left empty. A net
@@ -42,7 +44,7 @@ if {$guided == 0} {
     -output_drc             $build/reports/${target}_drc.rpt \
     -droute_end_iter        $route_iterations \
     -drc_report_iter_step   5 \
-    -verbose                1] $guide_odb 4]
+    -verbose                1] $guide_odb 4 $target $state]
   puts "ECO      $retries routes stopped on DRT-1231 and were started again"
 }
 
@@ -52,3 +54,4 @@ report_wire_length -detailed_route -summary
 report_design_area
 
 write_db $build/$target.odb
+end_sessions $target

@@ -130,75 +130,120 @@ proc route_changed {block snapshot keep_wires} {
   return [list $changed $unchanged]
 }
 
+# detailed_route reads the design from the database only in its session's first call: a later call starts from the
+# router's memory of the calls before it, including what a call that stopped on an error had routed and never wrote
+# to the database. So every detailed route of a stage is the first of its session. A stage that has more to route
+# saves its database and its state, a dict, as NAME.resume.odb and NAME.resume.tcl in the build folder, and exits
+# with 75; scripts/run_stage.sh then starts the stage script again with STAGE_SESSION one higher, and the script
+# reads both back by resume_state. The first session deletes what an earlier run of the stage left.
+proc stage_session {} {
+  return [expr {[info exists ::env(STAGE_SESSION)] ? $::env(STAGE_SESSION) : 1}]
+}
+proc continue_in_new_session {name state} {
+  write_db $::build/$name.resume.odb
+  set file [open $::build/$name.resume.tcl w]
+  puts $file $state
+  close $file
+  puts "SESSION  $name: database and state saved; the stage goes on in session [expr {[stage_session] + 1}]"
+  exit 75
+}
+# Deletes the saved database and state once the stage has written its own.
+proc end_sessions {name} {
+  file delete -force $::build/$name.resume.odb $::build/$name.resume.tcl
+}
+# The state that the session before saved, with its database loaded; an empty dict in the first session, which loads
+# nothing.
+proc resume_state {name} {
+  set odb   $::build/$name.resume.odb
+  set saved $::build/$name.resume.tcl
+  if {[stage_session] == 1} {
+    file delete -force $odb $saved
+    return [dict create]
+  }
+  if {![file exists $odb] || ![file exists $saved]} {
+    error "SESSION  $name: session [stage_session] finds no $odb and $saved to go on from"
+  }
+  set file [open $saved r]
+  set state [string trim [read $file]]
+  close $file
+  if {[catch {dict size $state}] || [dict size $state] == 0} {
+    error "SESSION  $name: $saved holds no state"
+  }
+  load_stage $name.resume
+  puts "SESSION  $name: session [stage_session] goes on from $odb with [dict keys $state]"
+  return $state
+}
+
 # The router computes access points only for the pins that it has to route. A net that keeps its wires can still be
-# ripped up in a later iteration, and if one of its pins then has no access point the router stops with DRT-1231
-# (B0, run 016: bank[2].u_bank.sram_data[186]$_DFF_P_/D, 40 minutes in, no new cell within 3 um of it). As 'signoff
-# help closing' describes, the pin's net loses its wires too and the route starts again; the net gets back the guides
-# that it had in guide_odb (the database before the ECO), or none if it had none. The router's message names the pin
-# only in its message, so the router's messages are teed into a string. Up to max_tries routes; any other error
-# stops the stage.
-proc route_with_access_retry {route_args guide_odb max_tries} {
+# ripped up in a later iteration, and if one of its pins then has no access point the router stops with DRT-1231.
+# As 'signoff help closing' describes, the pin's net then loses its wires too and the route starts again; the net
+# gets back the guides that it had in guide_odb (the database before the ECO), or guides on every layer over its
+# pins' span if it had none there. The router names the pin only in its message, so its messages are teed into a
+# string. The route starts again in a new session (continue_in_new_session), with the state given here and the
+# count of routes and the pins met so far added; name is the stage's name for its saved files. Up to max_tries
+# routes; any other error stops the stage. Returns how many routes stopped on DRT-1231 before this one.
+proc route_with_access_retry {route_args guide_odb max_tries name state} {
   set block [ord::get_db_block]
   set tech  [[ord::get_db] getTech]
-  set seen  {}
-  for {set try 1} {$try <= $max_tries} {incr try} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route {*}$route_args} err]
-    set text [utl::teeStringEnd]
-    if {!$failed} { return [expr {$try - 1}] }
-    if {$err ne "DRT-1231"} { error $err }
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
-    set pin [lindex $pins end]
-    if {$pin eq "" || [dict exists $seen $pin]} { error "DRT-1231: no new pin named in the router's messages" }
-    dict set seen $pin 1
-    set split [string last / $pin]
-    # The database keeps the escapes of a flattened name; the message may or may not show them.
-    set inst_name [string range $pin 0 [expr {$split - 1}]]
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ ""} $inst_name]] }
-    if {$inst eq "NULL"} { error "DRT-1231: no instance for $pin" }
-    set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
-    set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
-    if {$net eq "NULL"} { error "DRT-1231: no net on $pin" }
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    set restored 0
-    if {[llength [$net getGuides]] == 0} {
-      set db [odb::dbDatabase_create]
-      odb::read_db $db $guide_odb
-      set old [[[$db getChip] getBlock] findNet [$net getName]]
-      if {$old ne "NULL"} {
-        foreach guide [$old getGuides] {
-          set layer [$tech findLayer [[$guide getLayer] getName]]
-          set via_layer [$guide getViaLayer]
-          set via_layer [expr {$via_layer eq "NULL" ? $layer : [$tech findLayer [$via_layer getName]]}]
-          set box [$guide getBox]
-          set copy [odb::dbGuide_create $net $layer $via_layer \
-            [odb::Rect x [$box xMin] [$box yMin] [$box xMax] [$box yMax]] [$guide isCongested]]
-          $copy setIsConnectedToTerm [$guide isConnectedToTerm]
-          $copy setIsJumper [$guide isJumper]
-          incr restored
-        }
-      }
-      odb::dbDatabase_destroy $db
-    }
-    # A net without old guides gets one on each routing layer up to the top signal layer over its pins' span.
-    if {[llength [$net getGuides]] == 0} {
-      set core [$block getCoreArea]
-      set xs {}
-      foreach it [$net getITerms] { set box [[$it getInst] getBBox]; lappend xs [$box xMin] [$box xMax] }
-      foreach bt [$net getBTerms] { set box [$bt getBBox]; lappend xs [$box xMin] [$box xMax] }
-      set margin [expr {20 * [$block getDbUnitsPerMicron]}]
-      set x0 [expr {max([$core xMin], [tcl::mathfunc::min {*}$xs] - $margin)}]
-      set x1 [expr {min([$core xMax], [tcl::mathfunc::max {*}$xs] + $margin)}]
-      set top [lindex [split $::signal_layers -] 1]
-      foreach layer [$tech getLayers] {
-        if {[$layer getType] ne "ROUTING"} continue
-        odb::dbGuide_create $net $layer $layer [odb::Rect x $x0 [$core yMin] $x1 [$core yMax]] 0
-        if {[$layer getName] eq $top} break
+  set try   [expr {[dict exists $state try] ? [dict get $state try] : 1}]
+  set seen  [expr {[dict exists $state seen] ? [dict get $state seen] : {}}]
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$route_args} err]
+  set text [utl::teeStringEnd]
+  if {!$failed} { return [expr {$try - 1}] }
+  if {$err ne "DRT-1231"} { error $err }
+  if {$try >= $max_tries} { error "DRT-1231 in each of $max_tries routes" }
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+  set pin [lindex $pins end]
+  if {$pin eq "" || [dict exists $seen $pin]} { error "DRT-1231: no new pin named in the router's messages" }
+  dict set seen $pin 1
+  set split [string last / $pin]
+  # The database keeps the escapes of a flattened name; the message may or may not show them.
+  set inst_name [string range $pin 0 [expr {$split - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ ""} $inst_name]] }
+  if {$inst eq "NULL"} { error "DRT-1231: no instance for $pin" }
+  set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+  set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+  if {$net eq "NULL"} { error "DRT-1231: no net on $pin" }
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  set restored 0
+  if {[llength [$net getGuides]] == 0} {
+    set db [odb::dbDatabase_create]
+    odb::read_db $db $guide_odb
+    set old [[[$db getChip] getBlock] findNet [$net getName]]
+    if {$old ne "NULL"} {
+      foreach guide [$old getGuides] {
+        set layer [$tech findLayer [[$guide getLayer] getName]]
+        set via_layer [$guide getViaLayer]
+        set via_layer [expr {$via_layer eq "NULL" ? $layer : [$tech findLayer [$via_layer getName]]}]
+        set box [$guide getBox]
+        set copy [odb::dbGuide_create $net $layer $via_layer \
+          [odb::Rect x [$box xMin] [$box yMin] [$box xMax] [$box yMax]] [$guide isCongested]]
+        $copy setIsConnectedToTerm [$guide isConnectedToTerm]
+        $copy setIsJumper [$guide isJumper]
+        incr restored
       }
     }
-    puts "ACCESS-RETRY route $try stopped on DRT-1231 at $pin: net [$net getName] loses its wires,\
-      $restored old guides; routing again"
+    odb::dbDatabase_destroy $db
   }
-  error "DRT-1231 after $max_tries routes"
+  # A net without old guides gets one on each routing layer up to the top signal layer over its pins' span.
+  if {[llength [$net getGuides]] == 0} {
+    set core [$block getCoreArea]
+    set xs {}
+    foreach it [$net getITerms] { set box [[$it getInst] getBBox]; lappend xs [$box xMin] [$box xMax] }
+    foreach bt [$net getBTerms] { set box [$bt getBBox]; lappend xs [$box xMin] [$box xMax] }
+    set margin [expr {20 * [$block getDbUnitsPerMicron]}]
+    set x0 [expr {max([$core xMin], [tcl::mathfunc::min {*}$xs] - $margin)}]
+    set x1 [expr {min([$core xMax], [tcl::mathfunc::max {*}$xs] + $margin)}]
+    set top [lindex [split $::signal_layers -] 1]
+    foreach layer [$tech getLayers] {
+      if {[$layer getType] ne "ROUTING"} continue
+      odb::dbGuide_create $net $layer $layer [odb::Rect x $x0 [$core yMin] $x1 [$core yMax]] 0
+      if {[$layer getName] eq $top} break
+    }
+  }
+  puts "ACCESS-RETRY route $try stopped on DRT-1231 at $pin: net [$net getName] loses its wires,\
+    $restored old guides; the route starts again in a new session"
+  continue_in_new_session $name [dict merge $state [dict create phase route try [expr {$try + 1}] seen $seen]]
 }

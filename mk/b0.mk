@@ -17,12 +17,11 @@ B0_CONFIG    = signoff/ventspils_age_b0.toml
 # Stages (OpenROAD)
 #------------------------------------------------------------------------------
 
-# Arguments: stage name, script, and a thread count other than B0_THREADS
+# Arguments: stage name, script, and a thread count other than B0_THREADS (scripts/run_stage.sh, as in mk/flow.mk)
 B0_RUN = mkdir -p $(B0_BUILD)/logs $(B0_BUILD)/reports && \
          FLOW_BUILD=$(B0_BUILD) FLOW_THREADS=$(or $(3),$(B0_THREADS)) FLOW_MODE=$(B0_MODE) FLOW_SETTINGS=$(B0_SETTINGS) \
          B0_START=$(A0_BUILD)/6_final.odb \
-         /usr/bin/time -f '%e s %M kB' -o $(B0_BUILD)/logs/$(1).time \
-         openroad -no_init -no_splash -threads $(or $(3),$(B0_THREADS)) -log $(B0_BUILD)/logs/$(1).log -exit $(2)
+         scripts/run_stage.sh $(B0_BUILD)/logs $(1) $(or $(3),$(B0_THREADS)) $(2)
 
 # The libraries and corners are those that A0's synthesis resolved.
 $(B0_BUILD)/objects/vars.tcl: $(A0_BUILD)/objects/vars.tcl
@@ -59,10 +58,10 @@ $(B0_BUILD)/5_4_vt.odb: $(B0_BUILD)/5_2_route.odb flow/eco_vt.tcl flow/report.tc
 $(B0_BUILD)/5_5_slew_unrouted.odb: $(B0_BUILD)/5_4_vt.odb flow/eco_slew.tcl flow/guides.tcl flow/report.tcl
 	$(call B0_RUN,eco_slew,flow/eco_slew.tcl)
 
-$(B0_BUILD)/5_5_slew.odb: $(B0_BUILD)/5_5_slew_unrouted.odb flow/eco_route.tcl
+$(B0_BUILD)/5_5_slew.odb: $(B0_BUILD)/5_5_slew_unrouted.odb flow/eco_route.tcl flow/guides.tcl
 	export ECO_STAGE=5_5_slew && $(call B0_RUN,eco_slew_route,flow/eco_route.tcl,$(B0_ROUTE_THREADS))
 
-$(B0_BUILD)/5_6_mend.odb: $(B0_BUILD)/5_5_slew.odb flow/eco_mend.tcl
+$(B0_BUILD)/5_6_mend.odb: $(B0_BUILD)/5_5_slew.odb flow/eco_mend.tcl flow/guides.tcl
 	export ECO_STAGE=5_5_slew && $(call B0_RUN,eco_mend,flow/eco_mend.tcl,$(B0_ROUTE_THREADS))
 
 $(B0_BUILD)/5_7_vt.odb: $(B0_BUILD)/5_6_mend.odb flow/eco_vt.tcl flow/report.tcl
@@ -72,10 +71,10 @@ $(B0_BUILD)/5_7_vt.odb: $(B0_BUILD)/5_6_mend.odb flow/eco_vt.tcl flow/report.tcl
 $(B0_BUILD)/5_8_slew_unrouted.odb: $(B0_BUILD)/5_7_vt.odb flow/eco_slew.tcl flow/guides.tcl flow/corridor.tcl flow/report.tcl
 	export ECO_SLEW_ROUND=2 && $(call B0_RUN,eco_slew2,flow/eco_slew.tcl)
 
-$(B0_BUILD)/5_8_slew.odb: $(B0_BUILD)/5_8_slew_unrouted.odb flow/eco_route.tcl
+$(B0_BUILD)/5_8_slew.odb: $(B0_BUILD)/5_8_slew_unrouted.odb flow/eco_route.tcl flow/guides.tcl
 	export ECO_STAGE=5_8_slew && $(call B0_RUN,eco_slew2_route,flow/eco_route.tcl,$(B0_ROUTE_THREADS))
 
-$(B0_BUILD)/5_9_mend.odb: $(B0_BUILD)/5_8_slew.odb flow/eco_mend.tcl
+$(B0_BUILD)/5_9_mend.odb: $(B0_BUILD)/5_8_slew.odb flow/eco_mend.tcl flow/guides.tcl
 	export ECO_STAGE=5_8_slew && $(call B0_RUN,eco_mend2,flow/eco_mend.tcl,$(B0_ROUTE_THREADS))
 
 $(B0_BUILD)/5_10_vt.odb: $(B0_BUILD)/5_9_mend.odb flow/eco_vt.tcl flow/report.tcl

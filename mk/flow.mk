@@ -3,8 +3,16 @@
 #------------------------------------------------------------------------------
 
 FLOW_BUILD   ?= build/flow
-FLOW_THREADS ?= 8
-# A0's detailed routes have the machine to themselves, so they take the cores that the other stages leave.
+# A stage's result can change with its thread count (the same RTL on 8 threads up to the global route gave another
+# layout than on 4), so each stage's count is pinned: these are the counts of the run that runs/signoff.csv records
+# (run 026), and the flow repeats that run only on them.
+# Synthesis to the global route:
+FLOW_THREADS ?= 4
+# The first detailed route:
+FLOW_FIRST_ROUTE_THREADS ?= 10
+# The stages after it (threshold swaps, slew ECO, finishing):
+FLOW_ECO_THREADS ?= 14
+# The routes and mends of the slew ECO rounds, which have the machine to themselves:
 FLOW_ROUTE_THREADS ?= 14
 FLOW_MODE    ?= func
 
@@ -40,12 +48,10 @@ $(FLOW_BUILD)/objects/vars.tcl: $(FLOW_BUILD)/synth/1_2_yosys.v
 #------------------------------------------------------------------------------
 
 # Arguments: stage script, the log's name where a script runs more than once, and a thread count other than
-# FLOW_THREADS.
+# FLOW_THREADS. scripts/run_stage.sh starts the script again in a new session for as long as it exits with 75.
 FLOW_RUN = mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports && \
            FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(or $(3),$(FLOW_THREADS)) FLOW_MODE=$(FLOW_MODE) \
-           /usr/bin/time -f '%e s %M kB' -o $(FLOW_BUILD)/logs/$(or $(2),$(1)).time \
-           openroad -no_init -no_splash -threads $(or $(3),$(FLOW_THREADS)) -log $(FLOW_BUILD)/logs/$(or $(2),$(1)).log \
-           -exit flow/$(1).tcl
+           scripts/run_stage.sh $(FLOW_BUILD)/logs $(or $(2),$(1)) $(or $(3),$(FLOW_THREADS)) flow/$(1).tcl
 
 $(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/synth/1_2_yosys.v flow/settings.tcl flow/setup.tcl flow/floorplan.tcl \
                                 flow/pins.tcl
@@ -72,7 +78,7 @@ $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/5_1_cts.odb flow/global_route.tcl
 	$(call FLOW_RUN,global_route)
 
 $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_grt.odb flow/route.tcl
-	$(call FLOW_RUN,route,,$(FLOW_ROUTE_THREADS))
+	$(call FLOW_RUN,route,,$(FLOW_FIRST_ROUTE_THREADS))
 
 # The ECO stage (hold, slew and setup repair on the extracted routed layout, then a route of every net) is left out of
 # the flow (eco_vt_source in flow/settings.tcl); its rules stay for make flow-eco, to compare against.
@@ -88,35 +94,35 @@ $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_3_eco_unrouted.odb flow/eco_route.tcl
 # Threshold swaps on the first route, then two slew ECO rounds (slew_rounds), each with its route of the changed nets,
 # the mend of the nets that its route left markers on, and swaps again.
 $(FLOW_BUILD)/5_4_vt.odb: $(FLOW_BUILD)/5_2_route.odb flow/eco_vt.tcl flow/report.tcl flow/settings.tcl
-	$(call FLOW_RUN,eco_vt)
+	$(call FLOW_RUN,eco_vt,,$(FLOW_ECO_THREADS))
 
 $(FLOW_BUILD)/5_5_slew_unrouted.odb: $(FLOW_BUILD)/5_4_vt.odb flow/eco_slew.tcl flow/guides.tcl flow/report.tcl
-	$(call FLOW_RUN,eco_slew)
+	$(call FLOW_RUN,eco_slew,,$(FLOW_ECO_THREADS))
 
-$(FLOW_BUILD)/5_5_slew.odb: $(FLOW_BUILD)/5_5_slew_unrouted.odb flow/eco_route.tcl
+$(FLOW_BUILD)/5_5_slew.odb: $(FLOW_BUILD)/5_5_slew_unrouted.odb flow/eco_route.tcl flow/guides.tcl
 	export ECO_STAGE=5_5_slew && $(call FLOW_RUN,eco_route,eco_slew_route,$(FLOW_ROUTE_THREADS))
 
-$(FLOW_BUILD)/5_6_mend.odb: $(FLOW_BUILD)/5_5_slew.odb flow/eco_mend.tcl
+$(FLOW_BUILD)/5_6_mend.odb: $(FLOW_BUILD)/5_5_slew.odb flow/eco_mend.tcl flow/guides.tcl
 	export ECO_STAGE=5_5_slew && $(call FLOW_RUN,eco_mend,eco_mend,$(FLOW_ROUTE_THREADS))
 
 $(FLOW_BUILD)/5_7_vt.odb: $(FLOW_BUILD)/5_6_mend.odb flow/eco_vt.tcl flow/report.tcl
-	export ECO_VT_ROUND=2 && $(call FLOW_RUN,eco_vt,eco_vt2)
+	export ECO_VT_ROUND=2 && $(call FLOW_RUN,eco_vt,eco_vt2,$(FLOW_ECO_THREADS))
 
 $(FLOW_BUILD)/5_8_slew_unrouted.odb: $(FLOW_BUILD)/5_7_vt.odb flow/eco_slew.tcl flow/guides.tcl flow/corridor.tcl \
                                       flow/report.tcl
-	export ECO_SLEW_ROUND=2 && $(call FLOW_RUN,eco_slew,eco_slew2)
+	export ECO_SLEW_ROUND=2 && $(call FLOW_RUN,eco_slew,eco_slew2,$(FLOW_ECO_THREADS))
 
-$(FLOW_BUILD)/5_8_slew.odb: $(FLOW_BUILD)/5_8_slew_unrouted.odb flow/eco_route.tcl
+$(FLOW_BUILD)/5_8_slew.odb: $(FLOW_BUILD)/5_8_slew_unrouted.odb flow/eco_route.tcl flow/guides.tcl
 	export ECO_STAGE=5_8_slew && $(call FLOW_RUN,eco_route,eco_slew2_route,$(FLOW_ROUTE_THREADS))
 
-$(FLOW_BUILD)/5_9_mend.odb: $(FLOW_BUILD)/5_8_slew.odb flow/eco_mend.tcl
+$(FLOW_BUILD)/5_9_mend.odb: $(FLOW_BUILD)/5_8_slew.odb flow/eco_mend.tcl flow/guides.tcl
 	export ECO_STAGE=5_8_slew && $(call FLOW_RUN,eco_mend,eco_mend2,$(FLOW_ROUTE_THREADS))
 
 $(FLOW_BUILD)/5_10_vt.odb: $(FLOW_BUILD)/5_9_mend.odb flow/eco_vt.tcl flow/report.tcl
-	export ECO_VT_ROUND=3 && $(call FLOW_RUN,eco_vt,eco_vt3)
+	export ECO_VT_ROUND=3 && $(call FLOW_RUN,eco_vt,eco_vt3,$(FLOW_ECO_THREADS))
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_10_vt.odb flow/finish.tcl
-	$(call FLOW_RUN,finish)
+	$(call FLOW_RUN,finish,,$(FLOW_ECO_THREADS))
 
 $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v: $(FLOW_BUILD)/6_final.odb
 
