@@ -5,9 +5,11 @@
 # The route of eco_slew.tcl routes only the changed nets; every other net keeps its wires and has no guide, so the
 # router cannot move it, and where a changed net meets a kept wire that it cannot pass, the two end in a marker. This
 # stage takes every net named in the router's report: a kept net loses its wires and gets back the guides that it had
-# in the threshold-swap stage's database (5_4_vt), and a changed net loses its wires and keeps its guides. It routes
-# them, and does so again, up to mend_passes passes, while violations remain. A net that has no guides in either
-# database gets a guide on every signal layer over its pins' span. Each pass's route is the first detailed route of
+# in the threshold-swap stage's database (5_4_vt) or in an earlier round's route, and a changed net loses its wires
+# and keeps its guides. It routes
+# them, and does so again, up to mend_passes passes, while violations remain. A net that the slew ECO round of
+# ECO_STAGE did not change, and that is not in 5_4_vt, is a net of an earlier round: it gets the guides of that
+# round's route. Each pass's route is the first detailed route of
 # its session (flow/guides.tcl, continue_in_new_session), so a pass after the first, and a route after one that
 # stopped on DRT-1231, runs in a new session started by scripts/run_stage.sh.
 
@@ -47,8 +49,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set tech  [[ord::get_db] getTech]
 set mend_passes 4
-# The guide is widened by this much to each side in x (um).
-set guide_margin_x 20.0
+# A net that no earlier database gives guides gets them over its pins' bounding box, widened by this much to each
+# side (um), on every signal layer. The box is kept to the pins: the router's guide-tiles iteration builds a worker
+# over such a guide, and guides over the core's whole height and 20 um beyond the pins' span in x stopped it with
+# 'vector<bool>::_M_fill_insert' (run 027, two nets of the first slew round in the second round's mend).
+set guide_margin 5.0
 
 # Nets named in a report of the router, each once
 proc report_nets {report} {
@@ -176,10 +181,22 @@ foreach layer [$tech getLayers] {
   if {[$layer getName] eq $top} { set inside 0 }
 }
 
-# The guides of the database before the slew ECO
-set guide_db [odb::dbDatabase_create]
-odb::read_db $guide_db $build/5_4_vt.odb
-set guide_block [[$guide_db getChip] getBlock]
+# The guides of kept nets: the routes of the earlier slew ECO rounds, latest first, then the database before the first
+# round, whose nets all have guides. The first that has guides for a net gives them.
+set guide_blocks {}
+set guide_files {}
+foreach round {2 1} {
+  lassign [slew_stages $round] - route -
+  if {$route eq $target} { set later 1; continue }
+  if {[info exists later]} { lappend guide_files $build/$route.odb }
+}
+lappend guide_files $build/5_4_vt.odb
+foreach file $guide_files {
+  set guide_db [odb::dbDatabase_create]
+  odb::read_db $guide_db $file
+  lappend guide_blocks [[$guide_db getChip] getBlock]
+}
+puts "ECO-MEND guides of kept nets from [join $guide_files {, }]"
 set tech_layers [dict create]
 foreach layer [$tech getLayers] { dict set tech_layers [$layer getName] $layer }
 
@@ -280,10 +297,10 @@ for {} {$pass <= $mend_passes} {incr pass} {
         lappend ys [$box yMin]
       }
       if {[llength $xs] == 0} continue
-      set x0 [expr {max([$core xMin], int([tcl::mathfunc::min {*}$xs] - $guide_margin_x * $dbu))}]
-      set x1 [expr {min([$core xMax], int([tcl::mathfunc::max {*}$xs] + $guide_margin_x * $dbu))}]
-      set y0 [$core yMin]
-      set y1 [$core yMax]
+      set x0 [expr {max([$core xMin], int([tcl::mathfunc::min {*}$xs] - $guide_margin * $dbu))}]
+      set x1 [expr {min([$core xMax], int([tcl::mathfunc::max {*}$xs] + $guide_margin * $dbu))}]
+      set y0 [expr {max([$core yMin], int([tcl::mathfunc::min {*}$ys] - $guide_margin * $dbu))}]
+      set y1 [expr {min([$core yMax], int([tcl::mathfunc::max {*}$ys] + $guide_margin * $dbu))}]
       if {[llength [$net getGuides]] > 0} continue
       if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
       incr mended
@@ -292,8 +309,11 @@ for {} {$pass <= $mend_passes} {incr pass} {
       if {[dict exists $changed_guides [$net getName]]} {
         set saved [dict get $changed_guides [$net getName]]
       } else {
-        set old [$guide_block findNet [$net getName]]
-        if {$old ne "NULL"} { set saved [guide_list $old] }
+        foreach guide_block $guide_blocks {
+          set old [$guide_block findNet [$net getName]]
+          if {$old ne "NULL"} { set saved [guide_list $old] }
+          if {[llength $saved] > 0} break
+        }
       }
       if {[llength $saved] > 0} {
         if {$is_stuck} {
@@ -308,10 +328,12 @@ for {} {$pass <= $mend_passes} {incr pass} {
       foreach layer $layers {
         odb::dbGuide_create $net $layer $layer [odb::Rect x $x0 $y0 $x1 $y1] 0
       }
+      puts "ECO-MEND pass $pass: [$net getName] has no earlier guides; guides over\
+        [format %.1f [expr {($x1 - $x0) / double($dbu)}]] x [format %.1f [expr {($y1 - $y0) / double($dbu)}]] um"
       incr spanned
     }
     puts "ECO-MEND pass $pass: $mended nets lose their wires, $restored get their old guides back, $layered get them on\
-      every signal layer, $spanned get guides over their pins' span"
+      every signal layer, $spanned get guides over their pins' box"
     if {$mended == 0} break
     lappend history $report
     set previous $report
@@ -322,7 +344,7 @@ for {} {$pass <= $mend_passes} {incr pass} {
     -output_drc             $report \
     -droute_end_iter        $route_iterations \
     -drc_report_iter_step   5 \
-    -verbose                1] $build/5_4_vt.odb 4 $mend_name $state]
+    -verbose                1] $guide_files 4 $mend_name $state]
   if {$retries > 0} { puts "ECO-MEND pass $pass: $retries routes stopped on DRT-1231 and were started again" }
   puts "ECO-MEND pass $pass: [drt::detailed_route_num_drvs] violations after detailed routing"
   # The next pass, if there are violations left to mend, starts in a new session.

@@ -7,14 +7,14 @@ source flow/setup.tcl
 source flow/report.tcl
 source flow/guides.tcl
 # ECO_STAGE names the stage whose unrouted database is routed (eco_slew.tcl); else the ECO round does.
-# A net that the router cannot reach (DRT-1231) gets its guides from the database before the repair (for a slew
-# ECO round, the first route's swaps, 5_4_vt, whose nets all have guides).
+# A net that the router cannot reach (DRT-1231) gets its guides from the databases before the repair (for a slew
+# ECO round, the routes of the earlier rounds, then the first route's swaps, 5_4_vt, whose nets all have guides).
 if {[info exists ::env(ECO_STAGE)] && $::env(ECO_STAGE) ne ""} {
   set target $::env(ECO_STAGE)
-  set guide_odb $build/5_4_vt.odb
+  set guide_odbs [expr {$target eq "5_8_slew" ? [list $build/5_5_slew.odb $build/5_4_vt.odb] : [list $build/5_4_vt.odb]}]
 } else {
   set target [dict get {1 5_3_eco 2 5_4_eco} $::env(ECO_ROUND)]
-  set guide_odb $build/5_2_route.odb
+  set guide_odbs [list $build/5_2_route.odb]
 }
 # A route that stopped on DRT-1231 goes on in a new session from the database that it saved (flow/guides.tcl).
 set state [resume_state $target]
@@ -44,7 +44,7 @@ if {$guided == 0} {
     -output_drc             $build/reports/${target}_drc.rpt \
     -droute_end_iter        $route_iterations \
     -drc_report_iter_step   5 \
-    -verbose                1] $guide_odb 4 $target $state]
+    -verbose                1] $guide_odbs 4 $target $state]
   puts "ECO      $retries routes stopped on DRT-1231 and were started again"
 }
 

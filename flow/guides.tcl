@@ -177,12 +177,12 @@ proc resume_state {name} {
 # The router computes access points only for the pins that it has to route. A net that keeps its wires can still be
 # ripped up in a later iteration, and if one of its pins then has no access point the router stops with DRT-1231.
 # As 'signoff help closing' describes, the pin's net then loses its wires too and the route starts again; the net
-# gets back the guides that it had in guide_odb (the database before the ECO), or guides on every layer over its
-# pins' span if it had none there. The router names the pin only in its message, so its messages are teed into a
+# gets back the guides that it had in the first database of guide_odbs (databases before the ECO) that has any for
+# it, or, if none has, guides on every signal layer over its pins' bounding box widened by 5 um. The router names the pin only in its message, so its messages are teed into a
 # string. The route starts again in a new session (continue_in_new_session), with the state given here and the
 # count of routes and the pins met so far added; name is the stage's name for its saved files. Up to max_tries
 # routes; any other error stops the stage. Returns how many routes stopped on DRT-1231 before this one.
-proc route_with_access_retry {route_args guide_odb max_tries name state} {
+proc route_with_access_retry {route_args guide_odbs max_tries name state} {
   set block [ord::get_db_block]
   set tech  [[ord::get_db] getTech]
   set try   [expr {[dict exists $state try] ? [dict get $state try] : 1}]
@@ -208,7 +208,8 @@ proc route_with_access_retry {route_args guide_odb max_tries name state} {
   if {$net eq "NULL"} { error "DRT-1231: no net on $pin" }
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   set restored 0
-  if {[llength [$net getGuides]] == 0} {
+  foreach guide_odb $guide_odbs {
+    if {[llength [$net getGuides]] > 0} break
     set db [odb::dbDatabase_create]
     odb::read_db $db $guide_odb
     set old [[[$db getChip] getBlock] findNet [$net getName]]
@@ -227,19 +228,31 @@ proc route_with_access_retry {route_args guide_odb max_tries name state} {
     }
     odb::dbDatabase_destroy $db
   }
-  # A net without old guides gets one on each routing layer up to the top signal layer over its pins' span.
+  # A net without old guides gets one on each routing layer up to the top signal layer over its pins' bounding box
+  # widened by 5 um, kept to the pins as in flow/eco_mend.tcl (guide_margin).
   if {[llength [$net getGuides]] == 0} {
     set core [$block getCoreArea]
     set xs {}
-    foreach it [$net getITerms] { set box [[$it getInst] getBBox]; lappend xs [$box xMin] [$box xMax] }
-    foreach bt [$net getBTerms] { set box [$bt getBBox]; lappend xs [$box xMin] [$box xMax] }
-    set margin [expr {20 * [$block getDbUnitsPerMicron]}]
+    set ys {}
+    foreach it [$net getITerms] {
+      set box [[$it getInst] getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
+    foreach bt [$net getBTerms] {
+      set box [$bt getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
+    set margin [expr {5 * [$block getDbUnitsPerMicron]}]
     set x0 [expr {max([$core xMin], [tcl::mathfunc::min {*}$xs] - $margin)}]
     set x1 [expr {min([$core xMax], [tcl::mathfunc::max {*}$xs] + $margin)}]
+    set y0 [expr {max([$core yMin], [tcl::mathfunc::min {*}$ys] - $margin)}]
+    set y1 [expr {min([$core yMax], [tcl::mathfunc::max {*}$ys] + $margin)}]
     set top [lindex [split $::signal_layers -] 1]
     foreach layer [$tech getLayers] {
       if {[$layer getType] ne "ROUTING"} continue
-      odb::dbGuide_create $net $layer $layer [odb::Rect x $x0 [$core yMin] $x1 [$core yMax]] 0
+      odb::dbGuide_create $net $layer $layer [odb::Rect x $x0 $y0 $x1 $y1] 0
       if {[$layer getName] eq $top} break
     }
   }
