@@ -768,34 +768,40 @@ shorts.
 Where a changed net meets a kept wire that it cannot pass, the router cannot move the kept net,
 which has no guide, and the two end in a short (run 016: 6 on M2 beside new buffers). The mend
 stage (flow/eco_mend.tcl) takes every net named in the router's report (clock nets excepted): a
-kept net loses its wires and gets back the guides that it had before the slew ECO, a changed net
-loses its wires and keeps its guides, and the router runs again, up to four times while
-violations remain. A marker that the pass before left at the same place and layer, or within 1 um
-of it on the same layer, recurs, and then every signal net with a pin on a cell within 2 um of it
-is routed again with the two that it names (clock nets excepted; adding the nets whose guides lie
-on the marker's layer within 1 um of it took run 023 from 1 marker to 59): B0's one M2 short beside a slew buffer in the allocator's
-logic came back after two passes that routed only its own two nets (run 017), and in A0's run 023
-an SRAM output net, which climbs to M6 at the macro's edge to cross the macro to its register,
-met a different M6 wire one or two tracks from the last after each of six passes, with no cell
-near it. A marker so left in three reports in a row is stuck, and its own nets then get their old
-guides' boxes, widened by 1 um, on every signal layer, so that the router may move them to another
-track and layer along the same corridor (in run 023 that did not clear the SRAM output net's short
-either: the net crosses the macro to a register on its far side, runs/023_a0_handshake): in a B0 run on the earlier RTL an M5 end-of-line keep-out between two nets stayed
-through all three passes of the first round's mend. Guides over the nets' whole span on every
-signal layer, tried first, cleared one stuck marker and stopped the router with signal 11 in its
-guide-tiles iteration at 43 GB on the next (run 023). Each pass saves the database, and the stage can start again from it
-(ECO_MEND_FROM, ECO_MEND_REPORT, ECO_MEND_PREVIOUS, ECO_MEND_TAG). A second round of threshold
-swaps (eco_vt.tcl, ECO_VT_ROUND=2) then moves to SLVT the drivers of nets that the new wires
-beside them brought over the limit. Sign-off then
-extracts the same wires as the finishing stage did.
+changed net loses its wires and keeps its guides; a kept net loses its wires and gets the guides
+of the first database that has any for it, the route of an earlier slew ECO round and then the
+threshold swaps on the first route (5_4_vt), whose nets all have guides; and the router runs
+again, up to four passes while violations remain. A net that none of these gives guides gets them
+over its pins' bounding box widened by 5 um, on M1 to M7: guides over the core's whole height
+stop the router in its guide-tiles iteration (runs 023 and 027_a0_old_defaults). A marker that the pass before left at the same
+place and layer, or within 1 um of it on the same layer, recurs, and then every signal net with a
+pin on a cell within 2 um of it is routed again with the two that it names (clock nets excepted):
+the two nets of such a marker cannot pass each other where the cells stand (B0, run 017: one M2
+short beside a slew buffer in the allocator's logic after two passes). Taking in instead the nets
+whose guides lie near the marker spread the markers (run 023: from 1 to 59). A marker so left in
+three reports in a row is stuck, and its own nets then get their old guides' boxes, widened by
+1 um, on every signal layer, so that the router may move them to another track and layer along
+the same corridor. This does not clear every stuck marker: an SRAM output net that crosses its
+macro to a register on the far side kept an M6 short through every pass (run 023). The stage can
+start from another database and reports (ECO_MEND_FROM, ECO_MEND_REPORT, ECO_MEND_PREVIOUS,
+ECO_MEND_TAG). A second round of threshold swaps (eco_vt.tcl, ECO_VT_ROUND=2) then moves to SLVT
+the drivers of nets that the new wires beside them brought over the limit. Sign-off then extracts
+the same wires as the finishing stage did.
 
 A kept net can still be ripped up in a later iteration of these routes, and the router has then
-computed no access point for its pins: B0's first slew ECO route (run 016) stopped with DRT-1231
-on a register's D pin after its second iteration, with no new cell within 3 um of that register.
-Both route stages therefore catch DRT-1231, read the pin from the router's message, take the
-pin's net off its wires with the guides that it had before the slew ECO (or, lacking those, a
-guide over its pins' span), and start the route again, up to four routes in all
-(route_with_access_retry in flow/guides.tcl); any other router error still stops the stage.
+computed no access point for its pins; it stops with DRT-1231 on the pin (B0's run 016: a
+register's D pin after the second iteration, with no new cell within 3 um of that register).
+Both route stages therefore read the pin from the router's message, take the pin's net off its
+wires with the guides that it had before the round, as the mend gives them, and route again, up
+to four routes in all (route_with_access_retry in flow/guides.tcl); any other router error stops
+the stage.
+
+Every detailed route of these stages is the first of its OpenROAD session: the router reads the
+design from the database only in a session's first call, and a later call starts from its memory
+of the calls before, including the wires of a call that stopped on an error, which no database
+holds (runs/027_a0_old_defaults). A stage that has more to route therefore saves its database and its state (NAME.resume.odb and NAME.resume.tcl in the
+build folder) and exits with status 75, and scripts/run_stage.sh, which runs every stage, starts
+the script again in a new session: after DRT-1231, and before each mend pass after the first.
 
 Both revisions leave out the ECO stage and its route of every net (eco_vt_source in
 flow/settings.tcl). That route stalled in B0's run 015 at 563 markers on M6 over banks 2 and 3,

@@ -50,9 +50,8 @@ set block [ord::get_db_block]
 set tech  [[ord::get_db] getTech]
 set mend_passes 4
 # A net that no earlier database gives guides gets them over its pins' bounding box, widened by this much to each
-# side (um), on every signal layer. The box is kept to the pins: the router's guide-tiles iteration builds a worker
-# over such a guide, and guides over the core's whole height and 20 um beyond the pins' span in x stopped it with
-# 'vector<bool>::_M_fill_insert' (run 027, two nets of the first slew round in the second round's mend).
+# side (um), on every signal layer. Guides over the core's whole height stop the router in its guide-tiles iteration
+# (runs 023 and 027).
 set guide_margin 5.0
 
 # Nets named in a report of the router, each once
