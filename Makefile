@@ -68,10 +68,27 @@ picture: build/flow/4_place.odb
 	    openroad -no_init -no_splash -threads 1 -exit scripts/write_def.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py build/picture/4_place.def doc/images/placed_a0.png --width 1400
 
+# The stage runner (scripts/run_stage.sh) with a stand-in for openroad, and its fault run: a copy that does not start
+# a stage again on status 75 must fail the same test.
+.PHONY: run-stage-check run-stage-fault
+run-stage-check:
+	tests/run_stage/test.sh scripts/run_stage.sh
+
+run-stage-fault:
+	mkdir -p build/faults
+	sed 's/-ne 75/-ne 76/' scripts/run_stage.sh > build/faults/run_stage_no_restart.sh
+	chmod +x build/faults/run_stage_no_restart.sh
+	@if tests/run_stage/test.sh build/faults/run_stage_no_restart.sh > build/faults/run_stage.log 2>&1; then \
+	    echo "run-stage-fault: the test passed a runner that does not restart"; exit 1; fi
+	@grep -q "^FAIL three sessions" build/faults/run_stage.log || \
+	    { echo "run-stage-fault: the test failed, but not on the restart, see build/faults/run_stage.log"; exit 1; }
+	@echo "run-stage-fault: the runner that does not restart was caught"
+
 #------------------------------------------------------------------------------
 # Continuous integration
 #------------------------------------------------------------------------------
-test: vectors model-check mutants xcheck xcheck-fault handshake handshake-fault ring place early check-floorplan check-floorplan-fault
+test: vectors model-check mutants xcheck xcheck-fault handshake handshake-fault run-stage-check run-stage-fault ring \
+      place early check-floorplan check-floorplan-fault
 
 clean:
 	rm -rf build/*
