@@ -773,7 +773,9 @@ of the first database that has any for it, the route of an earlier slew ECO roun
 threshold swaps on the first route (5_4_vt), whose nets all have guides; and the router runs
 again, up to four passes while violations remain. A net that none of these gives guides gets them
 over its pins' bounding box widened by 5 um, on M1 to M7: guides over the core's whole height
-stop the router in its guide-tiles iteration (runs 023 and 027_a0_old_defaults). A marker that the pass before left at the same
+stop the router in its guide-tiles iteration (runs 023 and 027_a0_old_defaults). A net whose pins
+lie far apart in both directions would still get a large box; no net of runs 027 and 028 needed
+one, and such a box has not been routed. A marker that the pass before left at the same
 place and layer, or within 1 um of it on the same layer, recurs, and then every signal net with a
 pin on a cell within 2 um of it is routed again with the two that it names (clock nets excepted):
 the two nets of such a marker cannot pass each other where the cells stand (B0, run 017: one M2
