@@ -40,6 +40,8 @@ Run                   Commit   Stage       WNS     TNS     Hold    Overflow  DRC
 024_a0_sram_registers 4f9e054  slew ECO    +5.4    0       +2.0    0         0     62,174   --
 025_a0_sram_drivers   957a8a2  slew ECO    +9.1    0       +2.1    0         0     60,890   --
 026_a0_present_rtl    a9a2146  sign-off    +7.8    0       +2.5    0         0     60,918   10,374
+027_a0_old_defaults   a0354e2  mend        +10.4   0       +2.1    0         9     61,041   --
+028_a0_repeat         d65390c  slew ECO    +9.1    0       +2.1    0         45    60,890   --
 ====================  =======  ==========  ======  ======  ======  ========  ====  =======  ======
 
 Run 003 stopped in detailed routing. Its timing is as the route stage's gate read it, and its DRC
@@ -139,6 +141,17 @@ Run 026 is the flow of record from an empty folder on commit a9a2146 (build/a0j)
 025's. Its overflow is its global route's, its timing, cell count and area the sign-off run's
 (commit 3f55464, SIGNOFF PASS; hold the worst of all modes and corners), and its DRC count the
 markers that the second round's mend left.
+
+Run 027 is A0 from an empty folder on commit a0354e2 with that commit's default thread counts (8,
+and 14 for routes and mends), as make signoff ran it. Its overflow is its global route's, its
+timing and cell count the second slew round's repaired figures (hold at FF), and its DRC count the
+markers that round's route left; its mend stopped the router in its first pass, and the same mend
+of the present flow was run on its databases (its record).
+
+Run 028 is A0 on run 026's thread counts, make's defaults from commit 7dc378d, its stages from the
+first detailed route on commit d65390c. Its overflow is its global route's, its timing and cell
+count the first slew round's repaired figures (hold at FF), and its DRC count the markers that
+round's route left, all as in run 026; its mend was running when the record was written.
 
 runs/signoff.csv holds the figures of the latest sign-off run made with --record for each
 configuration: A0's from run 026 (SIGNOFF PASS) and B0's (ventspils_age_b0 rows) from run 020

@@ -47,6 +47,18 @@ same run.
 
 B0 at this RTL has not been laid out.
 
+make signoff runs A0's flow on run 026's thread counts (see Sign-off). On them run 028 (build/a0k,
+from an empty folder, its stages from the first detailed route on commit d65390c) gave the figures
+that run 026's record gives, stage for stage, from the global route through the first slew round's
+route (45 markers) and the choice of nets of its mend (runs/028_a0_repeat); its later stages and a
+sign-off run of it are not done. On other thread counts the flow lays out another A0. On the
+earlier defaults (8 and 14 threads) run 027 took it to the second slew round's mend, whose route
+the router could not finish with the guides that the flow then gave two of its nets; on run 027's
+databases the present flow's mend routed those 9 markers away in one pass
+(runs/027_a0_old_defaults). Since B0 has not been laid out at this RTL, make signoff has not ended
+in SIGNOFF PASS on both revisions. B0's rows in runs/signoff.csv are run 020's (earlier RTL), and
+the sign-off command's record check holds a new B0 layout's figures against them.
+
 The last signed-off layouts are of the RTL before commit def050b, and so carry the two handshake
 defects that the mend removed: A0 run 016 (SIGNOFF PASS on commit 283eb5c, flow of commit cbcef04)
 and B0 run 020 (SIGNOFF OPEN on commit 261242c, flow of commit 8475c43, on the frozen logic
@@ -100,8 +112,8 @@ signed off. `make model` also needs Debian's `rumur`, which it installs.
 
 This is what continuous integration runs (`.ci/run`). It checks the generated vectors and the
 reference model, runs the ring cycle model, runs `signoff run signoff/ventspils_age.toml --only
-lock,design,bench,coverage,mutants`, runs the four-state reset check and the command handshake
-check, each with its fault run, simulates eight connected RTL tiles, runs the flow through global
+lock,design,bench,coverage,mutants`, runs the four-state reset check, the command handshake check
+and the check of the stage runner (scripts/run_stage.sh, tests/run_stage), each with its fault run, simulates eight connected RTL tiles, runs the flow through global
 placement, `signoff run --early` on the placed database, and the floorplan and scan check, which
 must also fail on a copy of the layout with one macro turned the wrong way
 (tests/faults/flip_macro.tcl). CI ran it on a clean clone of commit a9a2146 in 69 minutes (4,164
@@ -173,14 +185,27 @@ commit def050b, on the thread counts given.
 A0's stages ran by make alone on the machine: 4 threads up to the global route, 10 for the first
 detailed route, and 14 for the later routes and stages. A0's flow summed to 3.9 hours.
 
-Two detailed routes cannot share the machine's 47 GB: each peaks at 22 to 29 GB. A0's routes have
-the machine to themselves, so make gives them 14 threads (FLOW_ROUTE_THREADS); B0's run beside A0's
-sign-off run and get 7 (B0_ROUTE_THREADS). One make signoff of both revisions from a clean checkout
-has not been run to its end on the present flow. Summed from the table, A0's flow takes about 3.9
-hours, its sign-off run about 2 hours beside B0's flow, and B0's flow and sign-off run about 5
-hours, so the whole exceeds the 6 hours aimed at. The miss stands on the project's own row
-project:flow_time in signoff/pending, which the sign-off command does not judge; the detailed
-routes and the slew rounds' routes and mends are most of the time.
+A stage's result can change with its thread count, so make pins each count to run 026's (on which
+run 028 repeated run 026's figures as far as it went): FLOW_THREADS (4) from synthesis to the
+global route, FLOW_FIRST_ROUTE_THREADS (10) for the first detailed route, FLOW_ECO_THREADS (14) for
+the threshold swaps, the slew ECO and finishing, and FLOW_ROUTE_THREADS (14) for the slew rounds'
+routes and mends. Other counts give another A0 layout, whose figures the sign-off command's record
+check then holds against runs/signoff.csv. B0's stages run on B0_THREADS (4) and its routes on
+B0_ROUTE_THREADS (7), beside A0's sign-off run. Two detailed routes cannot share the machine's 47
+GB: each peaks at 22 to 29 GB.
+
+Every stage runs through scripts/run_stage.sh, which starts the stage's script again in a new
+OpenROAD session for as long as it exits with status 75. The slew rounds' route and mend stages
+so run each detailed route as the first of its session (specification 11.3): a route that stopped
+on DRT-1231, and each mend pass after the first, go on from the database and state that the
+session before saved. A session's log is logs/NAME.log, the next ones logs/NAME.2.log and so on.
+
+One make signoff of both revisions from a clean checkout has not been run to its end on the
+present flow. Summed from the table, A0's flow takes about 3.9 hours, its sign-off run about 2
+hours beside B0's flow, and B0's flow and sign-off run about 5 hours, so the whole exceeds the 6
+hours aimed at. The miss stands on the project's own row project:flow_time in signoff/pending,
+which the sign-off command does not judge; the detailed routes and the slew rounds' routes and
+mends are most of the time.
 
 ## Other targets
 
