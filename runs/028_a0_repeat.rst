@@ -60,7 +60,9 @@ that its record (runs/026_a0_present_rtl) gives. They came out the same, stage f
   count for each iteration, so this is either loose wording in it or a difference before the
   route's end.
 - the mend's first pass took the same 81 nets off their wires, 36 of them kept nets with their old
-  guides back, and gave no net guides over a box.
+  guides back, gave no net guides over a box, and routed them from 2,274 markers after its first
+  iteration to 35, 20 and none, so its second pass had nothing to do (15.2 minutes, 23.9 GB, one
+  session).
 
-The run was still in that mend when this record was written; its later stages and its sign-off
-are not part of it.
+The run was in its second threshold swaps when this record was written; its later stages and a
+sign-off run of it are not part of it.

@@ -151,7 +151,8 @@ of the present flow was run on its databases (its record).
 Run 028 is A0 on run 026's thread counts, make's defaults from commit 7dc378d, its stages from the
 first detailed route on commit d65390c. Its overflow is its global route's, its timing and cell
 count the first slew round's repaired figures (hold at FF), and its DRC count the markers that
-round's route left, all as in run 026; its mend was running when the record was written.
+round's route left, all as in run 026; its mend then left no marker, as run 026's did, and the run
+was in its second threshold swaps when the record was written.
 
 runs/signoff.csv holds the figures of the latest sign-off run made with --record for each
 configuration: A0's from run 026 (SIGNOFF PASS) and B0's (ventspils_age_b0 rows) from run 020

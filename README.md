@@ -50,8 +50,8 @@ B0 at this RTL has not been laid out.
 make signoff runs A0's flow on run 026's thread counts (see Sign-off). On them run 028 (build/a0k,
 from an empty folder, its stages from the first detailed route on commit d65390c) gave the figures
 that run 026's record gives, stage for stage, from the global route through the first slew round's
-route (45 markers) and the choice of nets of its mend (runs/028_a0_repeat); its later stages and a
-sign-off run of it are not done. On other thread counts the flow lays out another A0. On the
+route (45 markers) and its mend (81 nets, no marker left) (runs/028_a0_repeat); its later stages
+and a sign-off run of it are not done. On other thread counts the flow lays out another A0. On the
 earlier defaults (8 and 14 threads) run 027 took it to the second slew round's mend, whose route
 the router could not finish with the guides that the flow then gave two of its nets; on run 027's
 databases the present flow's mend routed those 9 markers away in one pass
