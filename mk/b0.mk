@@ -6,9 +6,20 @@
 # later stages are A0's scripts, run with B0's settings on top of A0's, so their rules follow those of mk/flow.mk.
 A0_BUILD    ?= $(FLOW_BUILD)
 B0_BUILD    ?= build/b0
+# make signoff runs B0's flow beside A0's sign-off run (THREADS, 8), which lasts about as long as B0's stages to the
+# first detailed route (runs 026 and 028), so those stages take what that run leaves of the 15 cores. The slew ECO
+# rounds come after it and have the machine to themselves, as A0's do. A stage's result can change with its thread
+# count, so these counts are pinned.
+# Floorplan to the global route:
 B0_THREADS  ?= 4
-# B0's detailed routes run beside A0's sign-off run (THREADS), so they take what it leaves of the 15 cores.
-B0_ROUTE_THREADS ?= 7
+# The first detailed route:
+B0_FIRST_ROUTE_THREADS ?= 7
+# Threshold swaps, slew ECO and finishing:
+B0_ECO_THREADS ?= 14
+# The routes and mends of the slew ECO rounds:
+B0_ROUTE_THREADS ?= 14
+# B0's sign-off run, after A0's:
+B0_SIGNOFF_THREADS ?= 14
 B0_MODE     ?= func
 B0_SETTINGS  = flow/b0/settings.tcl
 B0_CONFIG    = signoff/ventspils_age_b0.toml
@@ -49,14 +60,14 @@ $(B0_BUILD)/5_1_grt.odb: $(B0_BUILD)/5_1_cts.odb flow/global_route.tcl
 	$(call B0_RUN,global_route,flow/global_route.tcl)
 
 $(B0_BUILD)/5_2_route.odb: $(B0_BUILD)/5_1_grt.odb flow/route.tcl
-	$(call B0_RUN,route,flow/route.tcl,$(B0_ROUTE_THREADS))
+	$(call B0_RUN,route,flow/route.tcl,$(B0_FIRST_ROUTE_THREADS))
 
 # B0, as A0, leaves out the ECO stage (eco_vt_source in flow/settings.tcl).
 $(B0_BUILD)/5_4_vt.odb: $(B0_BUILD)/5_2_route.odb flow/eco_vt.tcl flow/report.tcl flow/settings.tcl $(B0_SETTINGS)
-	$(call B0_RUN,eco_vt,flow/eco_vt.tcl)
+	$(call B0_RUN,eco_vt,flow/eco_vt.tcl,$(B0_ECO_THREADS))
 
 $(B0_BUILD)/5_5_slew_unrouted.odb: $(B0_BUILD)/5_4_vt.odb flow/eco_slew.tcl flow/guides.tcl flow/report.tcl
-	$(call B0_RUN,eco_slew,flow/eco_slew.tcl)
+	$(call B0_RUN,eco_slew,flow/eco_slew.tcl,$(B0_ECO_THREADS))
 
 $(B0_BUILD)/5_5_slew.odb: $(B0_BUILD)/5_5_slew_unrouted.odb flow/eco_route.tcl flow/guides.tcl
 	export ECO_STAGE=5_5_slew && $(call B0_RUN,eco_slew_route,flow/eco_route.tcl,$(B0_ROUTE_THREADS))
@@ -65,11 +76,11 @@ $(B0_BUILD)/5_6_mend.odb: $(B0_BUILD)/5_5_slew.odb flow/eco_mend.tcl flow/guides
 	export ECO_STAGE=5_5_slew && $(call B0_RUN,eco_mend,flow/eco_mend.tcl,$(B0_ROUTE_THREADS))
 
 $(B0_BUILD)/5_7_vt.odb: $(B0_BUILD)/5_6_mend.odb flow/eco_vt.tcl flow/report.tcl
-	export ECO_VT_ROUND=2 && $(call B0_RUN,eco_vt2,flow/eco_vt.tcl)
+	export ECO_VT_ROUND=2 && $(call B0_RUN,eco_vt2,flow/eco_vt.tcl,$(B0_ECO_THREADS))
 
 # A second slew ECO round (slew_rounds in flow/settings.tcl) on the first round's swaps (run 018).
 $(B0_BUILD)/5_8_slew_unrouted.odb: $(B0_BUILD)/5_7_vt.odb flow/eco_slew.tcl flow/guides.tcl flow/corridor.tcl flow/report.tcl
-	export ECO_SLEW_ROUND=2 && $(call B0_RUN,eco_slew2,flow/eco_slew.tcl)
+	export ECO_SLEW_ROUND=2 && $(call B0_RUN,eco_slew2,flow/eco_slew.tcl,$(B0_ECO_THREADS))
 
 $(B0_BUILD)/5_8_slew.odb: $(B0_BUILD)/5_8_slew_unrouted.odb flow/eco_route.tcl flow/guides.tcl
 	export ECO_STAGE=5_8_slew && $(call B0_RUN,eco_slew2_route,flow/eco_route.tcl,$(B0_ROUTE_THREADS))
@@ -78,10 +89,10 @@ $(B0_BUILD)/5_9_mend.odb: $(B0_BUILD)/5_8_slew.odb flow/eco_mend.tcl flow/guides
 	export ECO_STAGE=5_8_slew && $(call B0_RUN,eco_mend2,flow/eco_mend.tcl,$(B0_ROUTE_THREADS))
 
 $(B0_BUILD)/5_10_vt.odb: $(B0_BUILD)/5_9_mend.odb flow/eco_vt.tcl flow/report.tcl
-	export ECO_VT_ROUND=3 && $(call B0_RUN,eco_vt3,flow/eco_vt.tcl)
+	export ECO_VT_ROUND=3 && $(call B0_RUN,eco_vt3,flow/eco_vt.tcl,$(B0_ECO_THREADS))
 
 $(B0_BUILD)/6_final.odb: $(B0_BUILD)/5_10_vt.odb flow/finish.tcl
-	$(call B0_RUN,finish,flow/finish.tcl)
+	$(call B0_RUN,finish,flow/finish.tcl,$(B0_ECO_THREADS))
 
 $(B0_BUILD)/6_final.def $(B0_BUILD)/6_final.v: $(B0_BUILD)/6_final.odb
 
@@ -193,7 +204,7 @@ b0-xcheck:
 # The sign-off run of mk/signoff.mk, on B0's configuration and steps. Its 'flow' variable is A0's build folder.
 b0-signoff-checks: CONFIG        = $(B0_CONFIG)
 b0-signoff-checks: FLOW_BUILD   := $(A0_BUILD)
-b0-signoff-checks: THREADS       = $(B0_THREADS)
+b0-signoff-checks: THREADS       = $(B0_SIGNOFF_THREADS)
 b0-signoff-checks: SIGNOFF_VARS   = -D b0=$(B0_BUILD)
 b0-signoff-checks: SIGNOFF_OUT   = $(B0_BUILD)_signoff/full
 b0-signoff-checks: SIGNOFF_LOGS  = $(B0_BUILD)_signoff/logs

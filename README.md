@@ -190,9 +190,11 @@ run 028 repeated run 026's figures as far as it went): FLOW_THREADS (4) from syn
 global route, FLOW_FIRST_ROUTE_THREADS (10) for the first detailed route, FLOW_ECO_THREADS (14) for
 the threshold swaps, the slew ECO and finishing, and FLOW_ROUTE_THREADS (14) for the slew rounds'
 routes and mends. Other counts give another A0 layout, whose figures the sign-off command's record
-check then holds against runs/signoff.csv. B0's stages run on B0_THREADS (4) and its routes on
-B0_ROUTE_THREADS (7), beside A0's sign-off run. Two detailed routes cannot share the machine's 47
-GB: each peaks at 22 to 29 GB.
+check then holds against runs/signoff.csv. make signoff runs B0's flow beside A0's sign-off run
+(THREADS, 8 threads): B0's stages to the global route on B0_THREADS (4) and its first detailed
+route on B0_FIRST_ROUTE_THREADS (7); its slew rounds come after A0's sign-off run and take
+B0_ECO_THREADS (14) and B0_ROUTE_THREADS (14); B0's sign-off run takes B0_SIGNOFF_THREADS (14).
+Two detailed routes cannot share the machine's 47 GB: each peaks at 22 to 29 GB.
 
 Every stage runs through scripts/run_stage.sh, which starts the stage's script again in a new
 OpenROAD session for as long as it exits with status 75. The slew rounds' route and mend stages
