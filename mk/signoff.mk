@@ -110,9 +110,11 @@ fi; \
 echo "make signoff: SIGNOFF PASS and every own check passed"
 endef
 
-# A0's sign-off run. make signoff (mk/b0.mk) runs it beside the B0 flow.
+# A0's sign-off run. make signoff (mk/b0.mk) runs it beside the B0 flow. The sign-off run and its pin map
+# (views-pins, a prerequisite of signoff-checks) read the flow's final files, so they start in a make of their own
+# once the flow is finished; as prerequisites of this target they would start beside the flow under make -j.
 signoff-a0: flow-final
-	$(signoff_run)
+	@$(SIGNOFF_MAKE) signoff-checks
 
 signoff-checks:
 	$(signoff_run)

@@ -49,7 +49,7 @@ views-pin-map: $(VIEWS_BUILD)/ventspils_age_pins.csv
 	mkdir -p $(dir $(VIEWS_PIN_MAP))
 	cp $< $(VIEWS_PIN_MAP)
 
-signoff-a0 signoff-checks: views-pins
+signoff-checks: views-pins
 
 views-pins:
 	@$(MAKE) --no-print-directory $(VIEWS_BUILD)/ventspils_age_pins.csv
