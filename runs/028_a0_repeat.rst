@@ -33,12 +33,21 @@ Detailed route (10 threads)                   39.5 min        22.6 GB       07:2
 Threshold swaps (14 threads)                  1.8 min         2.4 GB        08:00
 Slew ECO, first round (14 threads)            4.0 min         4.7 GB        08:02
 Its route of the changed nets (14 threads)    58.4 min        28.9 GB       08:30
+Mend, one pass (14 threads)                   15.2 min        23.9 GB       09:28
+Second threshold swaps (14 threads)           1.6 min         2.4 GB        09:44
+Slew ECO, second round (14 threads)           3.1 min         3.6 GB        10:42
+Its route of the changed nets (14 threads)    21.6 min        22.9 GB       10:45
+Mend, one pass (14 threads)                   20.6 min        23.1 GB       11:07
+Third threshold swaps (14 threads)            1.8 min         2.4 GB        11:27
+Finishing; GDS (14 threads)                   2.9; 0.3 min    5.1; 1.7 GB   11:29
 ============================================  ==============  ============  ==============
 
 The global placement ran beside run 027's (8 threads), and the first detailed route and the start
 of the slew ECO's route beside run 027's second mend and the fixed mend on run 027's databases
 (runs/027_a0_old_defaults). make was stopped between the slew ECO and its route from 08:06 to 08:30
-to leave that mend the memory.
+to leave that mend the memory. The session ended during the second slew round's split; the next
+session went on from the saved databases (make flow-final, then make signoff, on commits f68296d
+and 8833f1d, whose changes touch no A0 stage), from 10:42.
 
 Against run 026
 ===============
@@ -64,5 +73,35 @@ that its record (runs/026_a0_present_rtl) gives. They came out the same, stage f
   iteration to 35, 20 and none, so its second pass had nothing to do (15.2 minutes, 23.9 GB, one
   session).
 
-The run was in its second threshold swaps when this record was written; its later stages and a
-sign-off run of it are not part of it.
+- the second threshold swaps: 41 cells to SLVT, setup +8.5 ps at SS, 6 pins over the limit whose
+  drivers were already SLVT;
+- the second slew round: the same 27 nets split on their corridors, 56 nets changed;
+- its route: 1,917 markers after the first iteration, then 27, 15, and 4 from the fourth on;
+- its mend: one pass over the 4 nets (3 kept nets with their old guides back), 232, 6, 5 and no
+  marker left;
+- the third swaps: 2 cells, setup +8.5 ps at SS and hold +2.5 ps at FF;
+- finishing's own extraction: setup +4.8 ps at SS and +154.9 ps at FF, hold +8.4 ps at SS and
+  +2.5 ps at FF, 60,918 cells, 5,487 SLVT (9.0%). Run 026's record gives +154.8 ps for setup at
+  FF and the same other figures.
+
+Sign-off run
+============
+
+make signoff FLOW_BUILD=build/a0k B0_BUILD=build/b0k on commit 8833f1d (make's defaults: the
+sign-off command on 8 threads, beside B0's flow from this layout) ran A0's part, signoff-a0, from
+11:34 to 13:09 (UTC): the sign-off command (signoff 1.6d) in 69.5 minutes, then the own checks
+in 25 minutes.
+
+- The sign-off command ended in **SIGNOFF PASS** ventspils_age: 30 groups passed; frozen, antenna,
+  levels and faults not applicable, each with the command's reason. Its record group passed 19 of
+  19 items against runs/signoff.csv (run 026's figures), which this run did not rewrite.
+- Its figures: setup +7.8 ps at SS, hold +2.5 ps at FF, 150.57 mW, 1.3262e+06 um of wire, 45,816
+  cells at synthesis, 920 cycles for the gather: those of run 026.
+- Every own check and fault run of the step table passed: layout-checks, scan-shift, xcheck,
+  handshake, layout-faults, scan-shift-fault, xcheck-fault, handshake-fault, views, views-check and
+  views-faults.
+
+The first attempt of this make signoff (commit f68296d) did not start A0's sign-off run: the pin
+map of the hand-off views, then a prerequisite of signoff-a0 beside flow-final, was started by
+make -j 2 while A0's last stages were still running, found no 6_final.odb and failed. Commit
+8833f1d starts the pin map and the sign-off run in a make of their own once the flow is finished.

@@ -41,7 +41,7 @@ Run                   Commit   Stage       WNS     TNS     Hold    Overflow  DRC
 025_a0_sram_drivers   957a8a2  slew ECO    +9.1    0       +2.1    0         0     60,890   --
 026_a0_present_rtl    a9a2146  sign-off    +7.8    0       +2.5    0         0     60,918   10,374
 027_a0_old_defaults   a0354e2  mend        +10.4   0       +2.1    0         9     61,041   --
-028_a0_repeat         d65390c  slew ECO    +9.1    0       +2.1    0         45    60,890   --
+028_a0_repeat         8833f1d  sign-off    +7.8    0       +2.5    0         0     60,918   10,374
 ====================  =======  ==========  ======  ======  ======  ========  ====  =======  ======
 
 Run 003 stopped in detailed routing. Its timing is as the route stage's gate read it, and its DRC
@@ -149,10 +149,9 @@ markers that round's route left; its mend stopped the router in its first pass, 
 of the present flow was run on its databases (its record).
 
 Run 028 is A0 on run 026's thread counts, make's defaults from commit 7dc378d, its stages from the
-first detailed route on commit d65390c. Its overflow is its global route's, its timing and cell
-count the first slew round's repaired figures (hold at FF), and its DRC count the markers that
-round's route left, all as in run 026; its mend then left no marker, as run 026's did, and the run
-was in its second threshold swaps when the record was written.
+first detailed route on commit d65390c; it gave run 026's figures stage for stage. Its row is the
+A0 part of make signoff on commit 8833f1d: SIGNOFF PASS, the record group passing against run
+026's figures, and every own check passed.
 
 runs/signoff.csv holds the figures of the latest sign-off run made with --record for each
 configuration: A0's from run 026 (SIGNOFF PASS) and B0's (ventspils_age_b0 rows) from run 020
