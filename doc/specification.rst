@@ -848,15 +848,17 @@ layout with one scan input cut), and neither the stitching nor the regrouping ru
 patterns therefore serve B0, and every B0 register keeps A0's inputs, so that the sign-off command's
 frozen logic item can judge B0 whole. Runs 011 to 018 stitched B0's chains again by location, which
 gave 14,619 registers a new scan input; the frozen logic item cannot except that, and stood open on
-a 'tool:' row. With the chains kept, that item passed on B0's placed layout (run 021).
+a 'tool:' row. With the chains kept, that item passed on B0's placed layout (run 021) and on its
+final layout at the present RTL (run 029), and the row is gone.
 
 12. Measured figures
 ====================
 
 The figures below come from the runs named in the last column, whose records are in runs/. Every
 timing figure rests on the SRAM's typical-only Liberty view and is an estimate.
-A0's layout figures are of the present RTL (run 026_a0_present_rtl, SIGNOFF PASS). B0's are of
-the RTL before commit def050b (the command handshake mend), and B0 has not been laid out again.
+A0's layout figures are of the present RTL (run 026_a0_present_rtl, SIGNOFF PASS, repeated by run
+028). B0's are of the present RTL too (run 029_b0_present_rtl), whose sign-off run ended in SIGNOFF
+FAIL on hold at FF and on the port registers' spread at SS.
 
 =================================  ===============================  =======================
 Figure                             Value                            Run
@@ -871,10 +873,11 @@ func hold WNS at FF, extracted     +2.5 ps                          026_a0_prese
 Slew, extracted                    no pin over the limit            026_a0_present_rtl
 Power, workload run                150.6 mW                         026_a0_present_rtl
 Static IR drop                     1.89% (13.2 mV)                  026_a0_present_rtl
-B0 cells on the final layout       60,341                           011_b0_refit
-B0 utilization, final layout       43.3% (limit 48%)                011_b0_refit
-B0 func setup WNS at SS            +10.1 ps                         011_b0_refit
-B0 func hold WNS at FF             -3.4 ps (2 endpoints)            011_b0_refit
+B0 cells on the final layout       61,768                           029_b0_present_rtl
+B0 utilization, final layout       43.4% (limit 48%)                029_b0_present_rtl
+B0 func setup WNS at SS            +6.6 ps                          029_b0_present_rtl
+B0 func hold WNS at FF             -1.1 ps (3 endpoints), a miss    029_b0_present_rtl
+B0 port registers from the mean    46.6 ps at SS (limit 44.4), miss 029_b0_present_rtl
 Gather, 8 tiles, 8 KB shards       see the README                   testbench workload run
 Gather, 8 RTL tiles, skew 0 to 8   see the README                   tests/ring
 Forward latency, uncontended       8 cycles                         testbench latency check

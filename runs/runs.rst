@@ -42,6 +42,7 @@ Run                   Commit   Stage       WNS     TNS     Hold    Overflow  DRC
 026_a0_present_rtl    a9a2146  sign-off    +7.8    0       +2.5    0         0     60,918   10,374
 027_a0_old_defaults   a0354e2  mend        +10.4   0       +2.1    0         9     61,041   --
 028_a0_repeat         8833f1d  sign-off    +7.8    0       +2.5    0         0     60,918   10,374
+029_b0_present_rtl    8833f1d  sign-off    +6.6    0       -1.1    0         0     61,768   10,450
 ====================  =======  ==========  ======  ======  ======  ========  ====  =======  ======
 
 Run 003 stopped in detailed routing. Its timing is as the route stage's gate read it, and its DRC
@@ -152,6 +153,10 @@ Run 028 is A0 on run 026's thread counts, make's defaults from commit 7dc378d, i
 first detailed route on commit d65390c; it gave run 026's figures stage for stage. Its row is the
 A0 part of make signoff on commit 8833f1d: SIGNOFF PASS, the record group passing against run
 026's figures, and every own check passed.
+
+Run 029 is B0's first layout at the present RTL, made by the same make signoff from run 028's final
+A0 layout. Its sign-off run ended in SIGNOFF FAIL on two misses: hold -1.1 ps at FF on 3 endpoints,
+and port registers 46.6 ps from the mean arrival at SS against 44.4 ps.
 
 runs/signoff.csv holds the figures of the latest sign-off run made with --record for each
 configuration: A0's from run 026 (SIGNOFF PASS) and B0's (ventspils_age_b0 rows) from run 020

@@ -24,8 +24,8 @@ final DEF by scripts/layout_picture.py with --width 1400.
 Routed B0 layout of the RTL before commit def050b, 599.7 um x 128.0 um core, from run
 018_b0_second_slew_round (build/b0z2, flow of commit 8475c43; SIGNOFF OPEN on the frozen logic
 'tool:' row alone in run 020), drawn the same way: the macro row keeps its A0 height above the
-south edge, and the strip north of it is 5.94 um shorter than in A0. B0 has not been laid out at
-the present RTL.
+south edge, and the strip north of it is 5.94 um shorter than in A0. B0 at the present RTL (run
+029) is not drawn here.
 
 ## Status
 
@@ -45,54 +45,70 @@ clock-pin slew 43.5 ps, IR drop 1.89% (13.2 mV), 150.6 mW, DRC, LVS and routing 
 runs/signoff.csv holds its record. The hand-off views of this layout were built and checked by the
 same run.
 
-B0 at this RTL has not been laid out.
+make signoff was run on run 028's build (build/a0k, A0 from an empty folder on make's default
+thread counts, which gave run 026's figures stage for stage; runs/028_a0_repeat) on commit
+8833f1d, taking A0 from its second slew round on:
 
-make signoff runs A0's flow on run 026's thread counts (see Sign-off). On them run 028 (build/a0k,
-from an empty folder, its stages from the first detailed route on commit d65390c) gave the figures
-that run 026's record gives, stage for stage, from the global route through the first slew round's
-route (45 markers) and its mend (81 nets, no marker left) (runs/028_a0_repeat); its later stages
-and a sign-off run of it are not done. On other thread counts the flow lays out another A0. On the
-earlier defaults (8 and 14 threads) run 027 took it to the second slew round's mend, whose route
-the router could not finish with the guides that the flow then gave two of its nets; on run 027's
-databases the present flow's mend routed those 9 markers away in one pass
-(runs/027_a0_old_defaults). Since B0 has not been laid out at this RTL, make signoff has not ended
-in SIGNOFF PASS on both revisions. B0's rows in runs/signoff.csv are run 020's (earlier RTL), and
-the sign-off command's record check holds a new B0 layout's figures against them.
+- A0: the flow reached run 026's final layout (setup +4.8 ps at SS, hold +2.5 ps at FF, 60,918
+  cells) and A0's part ended in **SIGNOFF PASS** (30 groups passed, the record group against run
+  026's figures; frozen, antenna, levels and faults not applicable, each with the command's reason)
+  with every own check and fault run passed, in 94 minutes beside B0's flow.
+- B0: the flow laid B0 out at this RTL for the first time, from A0's final layout in 3.3 hours,
+  with no router marker left (runs/029_b0_present_rtl). B0's sign-off run (14 threads) ended in
+  **SIGNOFF FAIL** with 29 groups passed and two misses:
+  - hold at FF: -1.1 ps on 3 of 32,974 endpoints, in every mode (ring_ccw_rx_valid to
+    u_ccw_receive.occupied[0], [2] and [4]);
+  - port registers at SS: 46.6 ps from the mean arrival of core_clk, against at most 44.4 ps,
+    for 14 of 5,095 port registers (the worst u_ccw_receive.occupied[3]); 38.9 ps at TT and 35.3 ps
+    at FF.
 
-The last signed-off layouts are of the RTL before commit def050b, and so carry the two handshake
-defects that the mend removed: A0 run 016 (SIGNOFF PASS on commit 283eb5c, flow of commit cbcef04)
-and B0 run 020 (SIGNOFF OPEN on commit 261242c, flow of commit 8475c43, on the frozen logic
-'tool:' row alone). The B0 picture above is of that layout. Release 1.0 is not made: B0 is not yet laid out at this RTL.
+  Both misses are on the u_ccw_receive.occupied registers, whose clock arrives late. The flow's
+  stages that repair hold read the SDC before any parasitics, so the sign-off command's SDC helper
+  takes the input delays from another reference clock pin than in the sign-off run, which reads
+  the SPEF first: the same path read +3.3 ps in the third threshold swaps and -0.8 ps in
+  finishing (runs/029_b0_present_rtl). Neither miss is mended yet, so make signoff does not pass.
+
+Two earlier causes of make signoff's failure are mended: the second slew round's mend stopped in
+the router (vector<bool>::_M_fill_insert) when a kept net got guides over the core's whole height
+(specification 11.3 gives the present guide sources), and under make -j 2 A0's pin map of the
+hand-off views started before A0's flow had finished (A0's sign-off run and pin map now start once
+it has). On thread counts other than make's defaults the flow lays out another A0 (run 027).
+
+The last signed-off B0 layout is of the RTL before commit def050b, and so carries the two handshake
+defects that the mend removed: B0 run 020 (SIGNOFF OPEN on commit 261242c, flow of commit 8475c43,
+on the frozen logic 'tool:' row alone). The B0 picture above is of that layout. Release 1.0 is not
+made: B0 at this RTL is not signed off.
 
 The table gives each target of the requirements against the measured figure, with the run or
 check that made it and the commit it ran on. A0's layout and sign-off figures are run 026's
-(flow of commit a9a2146, sign-off on commit 3f55464). B0's are of the RTL before commit def050b
-(run 020) and do not stand for the design until B0 is laid out again.
+(flow of commit a9a2146, sign-off on commit 3f55464), which run 028 repeated. B0's are run 029's,
+at this RTL, whose sign-off run ended in SIGNOFF FAIL on the two misses in bold: hold at FF and the
+port registers' spread at SS.
 
 | Target | Required | A0 | B0 | From (run, commit) | State |
 |---|---|---|---|---|---|
 | Eight-tile gather, 8 KB shards | at most 1,000 cycles | 920 (927 with neighbours 8 cycles late) | same RTL | bench, workload run (8810405) | met on RTL |
 | Same, eight RTL tiles, start skew 0 to 8 | at most 1,000 cycles | 934 to 937 at SKID_DEPTH 4 and 6 | same RTL | tests/ring (8810405) | met on RTL |
 | Forward latency, uncontended | at most 10 cycles | 8 | same RTL | bench (8810405) | met on RTL |
-| Bench, coverage, mutants | signoff bars | 16 of 16 bench items; 100% of lines and branches; 100% of mutants and 90% of control mutants caught (design review row M4) | earlier RTL: 15 of 15 | signoff run, runs/026 (a9a2146; PASS on 3f55464); runs/020 (8475c43; OPEN on 261242c) | met |
-| Gate simulation, equivalence, RTL match | signoff | pass on the synthesized and routed netlists | final netlist proved equal to A0's final netlist with scan_enable and test_mode at 0; gate simulation passes (earlier RTL) | signoff run, runs/026 (a9a2146; PASS on 3f55464); runs/020 (8475c43; OPEN on 261242c) | met (A0) |
-| Size | about 50,000 cells | 45,816 cells at synthesis (signoff's count), 60,918 on the final layout with the clock tree, hold and repair buffers | 60,202 on the final layout (earlier RTL) | signoff run, runs/026 (a9a2146; PASS on 3f55464); runs/020 (8475c43; OPEN on 261242c) | met (see below) |
-| core_clk 1.125 GHz at SS, 5% OCV | setup WNS at least 0 | +7.8 ps; +115.8 ps at TT, +154.9 ps at FF | +5.4 ps (earlier RTL) | signoff run, runs/026 (a9a2146; PASS on 3f55464); runs/020 (8475c43; OPEN on 261242c) | met (A0) |
-| Hold at FF and SS | at least 0 | +2.5 ps at FF, +8.4 ps at SS, +5.0 ps at TT, every mode | +2.1 ps at FF (earlier RTL) | signoff run, runs/026 (a9a2146; PASS on 3f55464); runs/020 (8475c43; OPEN on 261242c) | met (A0) |
-| Slew | Liberty and SDC limits | none over the limit in any mode or corner | none over the limit (earlier RTL) | signoff run, runs/026 (a9a2146; PASS on 3f55464); runs/020 (8475c43; OPEN on 261242c) | met (A0) |
-| Shift and capture modes | setup and hold at least 0 | setup +7.44 ns at SS; hold as in func | setup +7.45 ns at SS (earlier RTL) | signoff run, runs/026 (a9a2146; PASS on 3f55464); runs/020 (8475c43; OPEN on 261242c) | met (A0) |
-| Clock tree | port registers within 44.4 ps of the mean, clock-pin slew at most 60 ps at TT | 43.0 ps; clock-pin slew 43.5 ps | 31.0 ps; 40.3 ps (earlier RTL) | signoff run, runs/026 (a9a2146; PASS on 3f55464); runs/020 (8475c43; OPEN on 261242c) | met (A0) |
-| Utilization | 42% (A0), at most 48% (B0) | 41.4% | 43.3% (earlier RTL) | make signoff-checks, runs/026 (3f55464); runs/020 (8475c43) | met (A0) |
-| SLVT share | at most 32% of cells | 9.0% | 7.2% (earlier RTL) | make signoff-checks, runs/026 (3f55464); runs/020 (8475c43) | met (A0) |
+| Bench, coverage, mutants | signoff bars | 16 of 16 bench items; 100% of lines and branches; 100% of mutants and 90% of control mutants caught (design review row M4) | 16 of 16 bench items; coverage and mutants pass | signoff run, runs/026 (a9a2146; PASS on 3f55464); runs/029 (8833f1d; FAIL) | met |
+| Gate simulation, equivalence, RTL match | signoff | pass on the synthesized and routed netlists | final netlist proved equal to A0's final netlist with scan_enable and test_mode at 0; gate simulation passes | signoff run, runs/026 (a9a2146; PASS on 3f55464); runs/029 (8833f1d; FAIL) | met |
+| Size | about 50,000 cells | 45,816 cells at synthesis (signoff's count), 60,918 on the final layout with the clock tree, hold and repair buffers | 61,768 on the final layout | signoff run, runs/026 (a9a2146; PASS on 3f55464); runs/029 (8833f1d; FAIL) | met (see below) |
+| core_clk 1.125 GHz at SS, 5% OCV | setup WNS at least 0 | +7.8 ps; +115.8 ps at TT, +154.9 ps at FF | +6.6 ps; +109.2 ps at TT, +154.5 ps at FF | signoff run, runs/026 (a9a2146; PASS on 3f55464); runs/029 (8833f1d; FAIL) | met |
+| Hold at FF and SS | at least 0 | +2.5 ps at FF, +8.4 ps at SS, +5.0 ps at TT, every mode | **-1.1 ps at FF** on 3 endpoints, every mode; +3.6 ps at SS, +4.9 ps at TT | signoff run, runs/026 (a9a2146; PASS on 3f55464); runs/029 (8833f1d; FAIL) | met (A0); **missed on B0** by 1.1 ps |
+| Slew | Liberty and SDC limits | none over the limit in any mode or corner | none over the limit in any mode or corner | signoff run, runs/026 (a9a2146; PASS on 3f55464); runs/029 (8833f1d; FAIL) | met |
+| Shift and capture modes | setup and hold at least 0 | setup +7.44 ns at SS; hold as in func | setup +7.64 ns at SS; hold as in func (-1.1 ps at FF) | signoff run, runs/026 (a9a2146; PASS on 3f55464); runs/029 (8833f1d; FAIL) | met (A0); hold missed on B0 |
+| Clock tree | port registers within 44.4 ps of the mean, clock-pin slew at most 60 ps at TT | 43.0 ps; clock-pin slew 43.5 ps | **46.6 ps at SS** (14 of 5,095 over), 38.9 ps at TT, 35.3 ps at FF; clock-pin slew 35.1 ps | signoff run, runs/026 (a9a2146; PASS on 3f55464); runs/029 (8833f1d; FAIL) | met (A0); **missed on B0** at SS by 2.2 ps |
+| Utilization | 42% (A0), at most 48% (B0) | 41.4% | 43.4% | make signoff-checks, runs/026 (3f55464); runs/029 (8833f1d) | met |
+| SLVT share | at most 32% of cells | 9.0% | 9.4% | make signoff-checks, runs/026 (3f55464); runs/029 (8833f1d) | met |
 | West and east pin band | southern 80% | 5% to 76% of the height | as A0 (pins unchanged), within the southern 80% of the B0 edge | make layout-checks, runs/010 (8e68199); runs/011 (83b2da8) | met |
-| Scan | 16 chains, one domain each, full scan | 16 chains, every chain shifts a flush and a random pattern; the fault run's broken chains are caught | earlier RTL: 16 restitched chains shift | make signoff-checks (scan-shift), runs/026 (3f55464); runs/020 (8475c43) | met (A0) |
+| Scan | 16 chains, one domain each, full scan | 16 chains, every chain shifts a flush and a random pattern; the fault run's broken chains are caught | 16 kept chains (A0's), every chain shifts | make signoff-checks (scan-shift), runs/026 (3f55464); runs/029 (8833f1d) | met |
 | Four-state reset check | no control output unknown after reset | 12 runs pass; the fault run is caught | same RTL | make signoff-checks (xcheck), runs/026 (3f55464) | met |
-| Power and static IR drop | at most 3% per rail | 150.6 mW; 1.89% (13.2 mV) | 153.3 mW; 1.74% (earlier RTL) | signoff run, runs/026 (a9a2146; PASS on 3f55464); runs/020 (8475c43; OPEN on 261242c) | met (A0) |
-| DRC | signoff deck | pass (the deck samples 171 of the die's 854 windows) | pass (earlier RTL) | signoff run, runs/026 (a9a2146; PASS on 3f55464); runs/020 (8475c43; OPEN on 261242c) | met (A0) |
-| Routing and LVS | no violation, no short | no router marker; LVS and routing find no short or open | pass (earlier RTL) | signoff run, runs/026 (a9a2146; PASS on 3f55464); runs/020 (8475c43; OPEN on 261242c) | met (A0) |
-| Port registers at their pins | within 90 um (specification 9.2) | 5,079 registers, the farthest 53.1 um | 5,079 registers, the farthest 79.1 um (earlier RTL) | make signoff-checks, runs/026 (3f55464); runs/020 (8475c43) | met (A0) |
+| Power and static IR drop | at most 3% per rail | 150.6 mW; 1.89% (13.2 mV) | 151.2 mW; 2.61% (18.3 mV) on VDD | signoff run, runs/026 (a9a2146; PASS on 3f55464); runs/029 (8833f1d; FAIL) | met |
+| DRC | signoff deck | pass (the deck samples 171 of the die's 854 windows) | pass | signoff run, runs/026 (a9a2146; PASS on 3f55464); runs/029 (8833f1d; FAIL) | met |
+| Routing and LVS | no violation, no short | no router marker; LVS and routing find no short or open | no router marker; LVS and routing pass | signoff run, runs/026 (a9a2146; PASS on 3f55464); runs/029 (8833f1d; FAIL) | met |
+| Port registers at their pins | within 90 um (specification 9.2) | 5,079 registers, the farthest 53.1 um | 5,079 registers, the farthest 64.0 um | make signoff-checks, runs/026 (3f55464); runs/029 (8833f1d) | met |
 | B0 outline | strip of at least 4% of the A0 height, width unchanged | -- | 5.94 um strip (4.37%), die 601.884 x 130.140 um, core 599.724 x 127.980 um (specification 9.4) | B0 floorplan, runs/011; runs/011 (83b2da8) | met |
-| B0 pins | west, east and south unchanged, north order and x kept | -- | pass: 580 west, 580 east, 121 south pins unchanged; 517 north pins at A0's x and order; fault run reports a pin moved by one track | make compare-pins, runs/011 (83b2da8); runs/020 (8475c43) | met |
+| B0 pins | west, east and south unchanged, north order and x kept | -- | pass: 580 west, 580 east, 121 south pins unchanged; 517 north pins at A0's x and order; fault run reports a pin moved by one track | make compare-pins, runs/011 (83b2da8); runs/029 (8833f1d) | met |
 
 The size check of the sign-off command works from a ceiling of 100,000 cells, twice the
 requirements' estimate of about 50,000, because synthesis settings alone move the count by half.
@@ -157,12 +173,8 @@ maintained with the flow.
 
 B0's configuration (signoff/ventspils_age_b0.toml) keeps A0's logic by its [frozen] table. The B0
 flow keeps A0's scan chains register for register, so that A0's test patterns serve B0 and the
-frozen logic item can be judged whole. That item stays on a pending row whose reason starts with
-'tool:' until a B0 layout with kept chains is signed off: on B0 layouts with chains stitched again
-by location, the item lists every register whose scan input moved, and frozen.except can only
-name whole registers, so scan reordering, which the requirements allow, cannot be excepted. The
-command's equivalence of B0's final netlist with A0's, with scan_enable and test_mode held at 0,
-and the scan shift simulation of B0's chains (make b0-scan-shift) stand in for it meanwhile.
+frozen logic item can be judged whole. It passed on B0's final layout at this RTL (run 029),
+so it has no pending row.
 
 Each stage saves its database in build/flow. The stage times below are A0's from run 026 (an
 empty folder, commit a9a2146, alone on the machine) and B0's from runs 013 to 018 on the RTL before
@@ -202,12 +214,12 @@ so run each detailed route as the first of its session (specification 11.3): a r
 on DRT-1231, and each mend pass after the first, go on from the database and state that the
 session before saved. A session's log is logs/NAME.log, the next ones logs/NAME.2.log and so on.
 
-One make signoff of both revisions from a clean checkout has not been run to its end on the
-present flow. Summed from the table, A0's flow takes about 3.9 hours, its sign-off run about 2
-hours beside B0's flow, and B0's flow and sign-off run about 5 hours, so the whole exceeds the 6
-hours aimed at. The miss stands on the project's own row project:flow_time in signoff/pending,
-which the sign-off command does not judge; the detailed routes and the slew rounds' routes and
-mends are most of the time.
+make signoff has not been run from a clean checkout on the present flow. Run 028's A0 and run
+029's B0, which make signoff finished, give: A0's flow 3.9 hours from an empty folder, A0's
+sign-off run 94 minutes beside B0's flow, B0's flow 3.3 hours and B0's sign-off run 73 minutes,
+about 8.4 hours in all, against the 6 hours aimed at. The miss stands on the project's own row
+project:flow_time in signoff/pending, which the sign-off command does not judge; the detailed
+routes and the slew rounds' routes and mends are most of the time.
 
 ## Other targets
 
