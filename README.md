@@ -21,11 +21,10 @@ final DEF by scripts/layout_picture.py with --width 1400.
 
 ![Routed B0 layout](doc/images/routed_b0.png)
 
-Routed B0 layout of the RTL before commit def050b, 599.7 um x 128.0 um core, from run
-018_b0_second_slew_round (build/b0z2, flow of commit 8475c43; SIGNOFF OPEN on the frozen logic
-'tool:' row alone in run 020), drawn the same way: the macro row keeps its A0 height above the
-south edge, and the strip north of it is 5.94 um shorter than in A0. B0 at the present RTL (run
-029) is not drawn here.
+Routed B0 layout at the present RTL, 599.7 um x 128.0 um core, from run 029_b0_present_rtl
+(build/b0k, flow of commit 8833f1d; SIGNOFF FAIL on hold at FF and the port registers' spread at
+SS), drawn the same way: the macro row keeps its A0 height above the south edge, and the strip
+north of it is 5.94 um shorter than in A0.
 
 ## Status
 
@@ -74,10 +73,9 @@ the router (vector<bool>::_M_fill_insert) when a kept net got guides over the co
 hand-off views started before A0's flow had finished (A0's sign-off run and pin map now start once
 it has). On thread counts other than make's defaults the flow lays out another A0 (run 027).
 
-The last signed-off B0 layout is of the RTL before commit def050b, and so carries the two handshake
-defects that the mend removed: B0 run 020 (SIGNOFF OPEN on commit 261242c, flow of commit 8475c43,
-on the frozen logic 'tool:' row alone). The B0 picture above is of that layout. Release 1.0 is not
-made: B0 at this RTL is not signed off.
+B0's sign-off run before this one, run 020 (SIGNOFF OPEN on commit 261242c, flow of commit 8475c43,
+on the frozen logic 'tool:' row alone), was of the RTL before commit def050b, with the two handshake
+defects that the mend removed. Release 1.0 is not made: B0 at this RTL is not signed off.
 
 The table gives each target of the requirements against the measured figure, with the run or
 check that made it and the commit it ran on. A0's layout and sign-off figures are run 026's
